@@ -7,8 +7,8 @@ an AHB-Lite register file. Each port has its own partition ``tsu_port`` (instanc
 ``u_port3``), which stamps frame starts, keeps the completion ring and runs the earliest-departure
 scheduler over its transmit queues.
 
-This document gives what is seen at the ports and registers of both levels. The plan (doc/plan.rst)
-gives the pipelines, floorplans and clocking behind it.
+This document gives what is seen at the ports and registers of both levels. The Cheadle-TSU design
+plan gives the pipelines, floorplans and clocking behind it.
 
 Conventions
 -----------
@@ -351,9 +351,12 @@ the weight (servo increment pulse) or the step less the weight (decrement pulse)
 nanoseconds reach 10^9 they wrap and the seconds count up, in the same cycle. Software keeps the
 weight below the step.
 
-The time bus carries the timer three steps ahead, so that every partition sees ``now(k) = T(k)`` in
-every cycle, with the same latency to all four partitions. Servo pulses are not sent ahead: after a
-pulse ``now`` differs from ``T`` by at most three weights, for three cycles.
+The time bus carries the timer three steps ahead, so that every partition sees ``now(k) = T(k)``,
+with the same latency of 3 cycles to all four partitions. Servo pulses and step changes are not sent
+ahead: in the three cycles after a pulse ``now`` differs from ``T`` by at most three weights, and in
+the three cycles after a new step is used it differs by at most three times the change of step.
+Software writes STEP_NS and STEP_FRAC while the servo is disabled; between the two writes the timer
+runs on the mixed step.
 
 Servo
 ~~~~~
@@ -497,8 +500,9 @@ cycle after the one in which ``reg_wr_valid`` is high at the port. Other address
 RX stamps
 ~~~~~~~~~
 
-For ``mac_rx_sof`` high in cycle ``k`` the stamp is ``T(k+1) + RX_COMP``, with nanosecond rollover
-into the seconds. The frame gets the next value of a 16-bit RX tag, which is 0 for the first frame
+For ``mac_rx_sof`` high in cycle ``k`` the stamp is ``now(k+1) + RX_COMP``, with nanosecond rollover
+into the seconds, where ``now`` is the partition's copy of the time bus (equal to ``T`` but for the
+cases in the timer section) and the fraction is the timer's fraction[31:16]. The frame gets the next value of a 16-bit RX tag, which is 0 for the first frame
 after reset and wraps. ``rxrec_valid`` is high for one cycle, in cycle ``k+4``, with
 ``rxrec_data = {tag, stamp seconds, stamp nanoseconds}``. If ``mac_rx_event`` was high with the
 frame start and PORT_CTRL[0] is 1, the servo sample {0, tag, stamp seconds[15:0], stamp
@@ -508,7 +512,7 @@ TX stamps and completions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For ``mac_tx_sof`` high in cycle ``k`` with ``mac_tx_tag = {flags, queue, handle}`` the stamp is
-``T(k+1) + TX_COMP``. The completion word
+``now(k+1) + TX_COMP``, formed as the RX stamp. The completion word
 
 ``{seconds[47:0], nanoseconds[31:0], fraction[15:0], handle[15:0], queue[4:0], flags[2:0],
 status[7:0]}``
@@ -565,10 +569,13 @@ reaches it), its entry is at the head of an enabled queue, and no other entry is
 ``mac_rel_valid`` rises in cycle ``k+4`` or ``k+5``, within the specification's 6.
 
 Held entries. Entries kept in the deadline SRAMs are visited by a background sweep that marks them
-reached and overdue: every ring entry is visited at least once every 16,384 cycles. A SET or ADJUST
-that moves the time forward by more than 256 s within that interval can make a held entry read as not
-reached until it is swept again. A disabled queue keeps its entries; enabling it again releases them
-in order.
+reached and overdue: every ring entry is visited at least once every 16,384 cycles. The sweep uses
+bank cycles that no refill read or enqueue write needs. Once it has waited 64 cycles for a slot, it
+goes ahead of the next enqueue write to that bank, which then waits one cycle more, so the bound
+holds under full release and enqueue load. A SET or ADJUST must not move the time forward by more
+than 256 s while entries are held: such a jump can carry a held entry past both windows, and it then
+reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
+order.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -582,7 +589,8 @@ Where requests meet
      - the refill read goes first; the enqueue write waits in a one-entry holding register and
        ``desc_ready`` is 0 while it waits
    * - sweep and any other bank access
-     - the sweep waits; a sweep write-back to a row that was released meanwhile is cancelled
+     - the sweep waits, for at most 64 cycles behind enqueue writes and never behind refill reads;
+       a sweep write-back to a row that was read by a refill meanwhile is cancelled
    * - release and enqueue on one queue in one cycle
      - both take effect; the queue's count is taken after the release, so the enqueue is accepted
        if the release freed the 34th place; order is kept

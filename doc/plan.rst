@@ -1,0 +1,627 @@
+Cheadle-TSU design plan
+=======================
+
+Cheadle-TSU has two levels. The partition ``tsu_port`` serves one 200GbE port and is hardened
+once, then placed four times, in mirrored pairs either side of a vertical spine. The top
+``tsu_top`` holds the primary timer, the servo, the AHB-Lite register file and the time bus, and
+assembles the four partitions. Everything seen at the ports and registers is given in the
+Cheadle-TSU interface specification. This plan gives the pipelines, memories, floorplans, clocks
+and power behind it, and derives the main sizes and margins. Figures marked as estimates rest on
+the cell area estimate, on the SRAMs' typical-only view or on synthesis without placement, and are
+replaced by measured figures as the flow produces them.
+
+Architecture
+------------
+
+Partition
+~~~~~~~~~
+
+Every partition port is registered inside the partition, in and out, so no port path has logic on
+both sides of the boundary. The units are:
+
+* ``port_rx_stamp`` stamps each ``mac_rx_sof`` with ``now`` plus RX_COMP, counts frames into the
+  16-bit RX tag and drives the RX record. A frame marked by ``mac_rx_event`` is also offered as a
+  servo sample.
+* ``port_tx_stamp`` stamps each ``mac_tx_sof`` with ``now`` plus TX_COMP, writes the completion
+  word into the completion ring and offers a servo sample for a PTP event frame (``flags[0]``).
+* ``port_cmpl`` keeps the 256-entry completion ring in one 256x128 SRAM and reads it out over
+  ``cmpl_*``.
+* ``port_sched`` holds the enqueue logic, the per-queue rings and entry flops, the sweep and the
+  earliest-departure selection.
+* ``port_regs`` decodes ``reg_wr_*`` into QUEUE_EN, RX_COMP, TX_COMP and PORT_CTRL.
+* ``port_samples`` merges RX and TX samples onto ``smp_*``, RX first.
+
+Memories. Four 256x64 SRAMs hold the deadline rings. Bank ``b`` holds queues ``8b`` to ``8b+7``
+and each queue owns 32 consecutive rows. A ring word is the descriptor's deadline, handle and flags
+(59 bits) plus the reached and overdue bits, with three bits spare. One 256x128 SRAM holds the
+completion ring, one completion word a row. Each SRAM sits behind its wrapper (``tsu_sram_256x64``,
+``tsu_sram_256x128``). Both are single-port, so on a deadline bank a refill read, an enqueue write
+and a sweep access compete for one slot a cycle.
+
+Queue ring rules. Each queue keeps its first two entries (head and next) in flops. The two flops
+are a two-entry FIFO, written at most once a cycle. The rules are:
+
+* Occupancy is counted after this cycle's release and includes a refill read in flight.
+* An enqueue bypasses the ring only when the ring holds no entry and no read is in flight, and then
+  goes to the first flop left free after the shift.
+* A refill read is issued only for a ring entry that has not been read yet.
+* An enqueue write waiting for its bank behind a refill read is forwarded into the flops when the
+  ring is otherwise empty.
+* On a bank the refill read goes first, the enqueue write waits in a one-entry holding register
+  (``desc_ready`` low while it waits), and the sweep waits for both.
+
+These rules keep order, lose and duplicate nothing, and never leave an entry behind an empty head.
+They are model-checked cycle by cycle (see the ring model section below).
+
+Sweep. A held entry in the SRAM would read as a future deadline once its lateness passes 512 s,
+because reached is judged from the sign of a 40-bit difference. Each bank therefore has a sweep
+pointer that visits its 256 rows in turn. A visit reads the row in an idle slot, compares the
+deadline with ``now`` and, when the entry has become reached (``D[39] = 0``) or overdue
+(``D[39:38] = 01``), writes the bits back in a later idle slot. A write-back to a row that was
+released in between is cancelled. The refill read also forms both bits, from the stored bits and
+its own compare, so an entry keeps them when it moves into the flops. A pass needs at most 512 bank
+slots, 3.1% of the 16,384 cycles within which the specification requires every row to be visited.
+In steady state each release costs its bank one refill read and one enqueue write. With releases
+at the line rate of minimum-size frames (one every 2.86 cycles, see below), all from one bank, they
+use 70% of its slots, so a pass ends within about 1,700 cycles.
+
+Drop rules. No input is ever stalled for lack of room. A descriptor is accepted and dropped, with
+an ``evt_desc_drop`` pulse, when its queue number is ``QUEUES`` or more or its queue already holds
+34 entries (32 in the ring, two in flops). A completion is dropped, with an ``evt_cmpl_drop``
+pulse, when the ring holds 256 completions not yet read out. The pulses are counted in ``top_regs``,
+because the partition has no read path.
+
+Top
+~~~
+
+* ``top_timer`` holds seconds[47:0], nanoseconds[29:0] and fraction[31:0] and adds one of three
+  registered operands every cycle (step, step plus weight, step less weight).
+* ``top_timebus`` sends the time three steps ahead over stages X and P.
+* ``top_servo`` with ``top_servo_samples`` and ``top_servo_mult`` pairs samples with parser
+  records by tag, forms offset and mean path delay, runs the PI filter and drives the 2-bit
+  increment and decrement bus.
+* ``top_regs`` is the register file in the ``clk_core`` domain. It forwards partition writes over
+  ``reg_wr_*``, keeps a readable copy of each partition register and counts the ``evt_*`` pulses.
+* ``top_ahb`` is the AHB-Lite slave in the ``clk_fabric`` domain. A transfer crosses to
+  ``clk_core`` as a four-phase request and acknowledge with held address, direction and data. The
+  held registers have no reset and change only when a new transfer starts with request and
+  acknowledge both low.
+* ``top_reset`` synchronizes both resets and runs the core reset pipeline.
+
+Scheduler pipeline
+------------------
+
+A selection round takes five stages and a new round starts every second cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle of the round
+     - work
+   * - T
+     - every cycle
+     - ``tb_time`` registered at the partition boundary as ``now``
+   * - E
+     - c
+     - per queue and entry, eligible = valid and enabled and (reached bit or ``D[39] = 0``), and
+       overdue beside it, both registered
+   * - S1
+     - c+1
+     - candidate mux (next entry for the queue that won the previous round, head otherwise), tree
+       levels 1 and 2 (32 to 8), registered
+   * - S2
+     - c+2
+     - tree levels 3 to 5 (8 to 1), winner's queue registered
+   * - R
+     - c+3
+     - winner's next entry moves to head, refill read issued, release word loaded into the
+       two-entry output buffer, so ``mac_rel_valid`` is high from cycle c+4
+
+Each tree node compares two candidates (valid, overdue, deadline[39:0] and the queue bits decided
+so far). The right input, which is the higher queue, wins only when it is valid and either the left
+is not valid, or the left is not overdue and the right is overdue or earlier. Earlier is the sign of
+the 40-bit difference of the deadlines, so equal deadlines and two overdue candidates go to the
+lower queue, and the order holds across the wrap of seconds[9:0].
+
+Latency. ``now(k)`` equals ``T(k)`` (see the time bus below), so a deadline first reached by the
+timer in cycle ``k`` is reached at E in cycle ``k``. If a round's E falls in cycle ``k``,
+``mac_rel_valid`` rises in cycle ``k+4``. If cycle ``k`` is the second cycle of a round, the next
+round's E is cycle ``k+1`` and the release comes in ``k+5``. The specification's limit is 6.
+
+Throughput. A minimum-size frame occupies 64 bytes plus 8 of preamble and 12 of inter-frame gap,
+which is 672 bits, so 200 Gb/s carries 297.6 M frames/s. At 850 MHz that is one frame every 2.856
+cycles. One release every two cycles is 425 M/s, 1.43 times the frame rate. A single queue keeps
+this rate because the round after a win offers the winner's next entry, and the refill issued at R
+returns 240 ps into the next cycle, is compared with ``now`` in that cycle and is a candidate in
+the round after that.
+
+Stage delays
+~~~~~~~~~~~~
+
+The period is 1,176 ps. Against it we hold 35 ps of setup uncertainty, the capturing flop's setup
+time and 5% on every data path delay (10% on the SRAM's clock-to-output, whose only view is
+typical). We measured each stage by synthesizing a model of it between registers and timing it
+with static timing analysis on the ASAP7 SS LVT Liberty (and the SLVT Liberty for comparison), with
+ideal clocks, 20 ps input slew and no wire load. The synthesis was run for speed (a 400 ps clock) so
+that no logic was slowed to save area. These are estimates until placed timing replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - LVT arrival (ps)
+     - setup (ps)
+     - slack with derate (ps)
+     - SLVT arrival (ps)
+   * - one tree level, register to register (40-bit compare, 46-bit select)
+     - 320
+     - 23
+     - 782
+     - 333
+   * - S1 (candidate mux and levels 1 and 2)
+     - 674
+     - 22
+     - 411
+     - 544
+   * - S2 (levels 3 to 5)
+     - 717
+     - 20
+     - 368
+     - 566
+   * - refill compare (SRAM read data to eligible flop)
+     - 395 (218 of it SRAM)
+     - 22
+     - 694
+     - 375
+   * - timer step with rollover
+     - 418
+     - 16
+     - 686
+     - 346
+   * - timer ADJUST with rollover either way
+     - 457
+     - 20
+     - 642
+     - 381
+
+Slack with derate is ``1176 - 35 - setup - 1.05 * arrival``, with 1.10 in place of 1.05 on the
+SRAM's 218 ps (240 ps).
+One level measures 320 ps register to register, the same as the per-level Liberty figure that the
+first plan used. A whole stage is shorter than the sum of its levels, because synthesis forms the
+next level's compare while the previous level's select is still being buffered. S2 is the
+critical stage. If wires add 30% to its delay after placement, LVT still leaves 143 ps. SLVT on the
+seven S2 nodes is therefore held in reserve, and the saturated-lateness compare behind it. The
+refill compare starts 240 ps into its cycle and still has more than half of the period left, which
+also covers the bank in the west SRAM column, whose read data crosses the columns to the scheduler
+(about 40 um on M5 and M6 over the macros).
+
+Timer and time bus
+------------------
+
+Timer update. The step operand is {nanoseconds[7:0], fraction[31:0]}, 40 bits. Because 10^9 is 256
+times 3,906,250, subtracting 10^9 ns touches only nanoseconds[29:8]. The update therefore needs one
+40-bit add of {nanoseconds[7:0], fraction} and the operand, and a select:
+
+* The operand is chosen from the three registers (step, step plus weight, step less weight) by the
+  registered servo pulse.
+* nanoseconds[29:8] + 1 and seconds + 1 are formed in parallel from the registers.
+* Rollover is the add's carry while nanoseconds[29:8] equals 3,906,249. Then nanoseconds[29:8]
+  becomes 0 and the seconds take seconds + 1.
+
+This relies on the step being below 256 ns and the time below 10^9 ns, which the register map
+guarantees. ADJUST uses a fourth operand (the step plus ADJ_NS[7:0], formed when ADJ_NS is written)
+and adds the signed ADJ_NS[31:8] to nanoseconds[29:8] beside the low add, then corrects by 3,906,250
+either way with seconds less one, same or plus one. SET loads the written time. The table above
+gives 418 ps for the step path and 457 ps for ADJUST in LVT.
+
+Time bus. Stage X registers the timer plus three steps, with rollover, in the hub. Stage P copies X
+once for each pair. The near pair's P stands in the hub at the foot of the spine and the far pair's
+in the spine at the channel. Stage T is the partition's port register. So ``now(k) = X(k-2) =
+T(k-3) + 3 steps = T(k)`` on all four partitions, with a latency of exactly 3 cycles each, against
+the specification's limit of 4. The longest stage is X to the far pair's P (about 165 um) or P to
+the far pair's T flops (about 150 um), which we route on M7.
+
+Steering error. Pulses are not sent ahead. ``now(k)`` contains the pulses up to cycle ``k-4`` and
+``T(k)`` those up to cycle ``k-1``, so after a pulse they differ for three cycles, by at most three
+weights. At the largest weight (2^24 fraction units) that is 11.7 ps. A SET or ADJUST reaches
+``now`` 3 cycles after the timer for the same reason.
+
+Servo
+-----
+
+The servo keeps the last four RX and four TX event samples of the selected port and matches each
+parser record by tag. On an origin record (kind 0) it forms ``ms = (t2 - t1) - corr``,
+``offset = ms - delay``, the saturated integral and ``rate = sat17((KP * offset + KI * integral)
+>>> 12)``. On a delay response (kind 1) it forms ``sm = (t4 - t3) - corr`` and ``delay =
+(ms + sm) >>> 1``. The differences use seconds[15:0] and saturate to 32 bits of nanoseconds. The
+two 16 x 32-bit products take a pipelined multiplier over several cycles, which is enough because
+records arrive at the PTP message rate. A 16-bit phase accumulator adds ``|rate|`` every cycle and
+each carry is one pulse, so the pulse rate is ``|rate| / 65536`` per cycle.
+
+Steering range. A fraction unit is 2^-32 ns and a cycle is 1.1765 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - WEIGHT
+     - step change a pulse
+     - range (every cycle a pulse)
+     - one unit of rate
+   * - 1
+     - 2.3e-7 ps
+     - 0.198 ppb
+     - 3.0e-6 ppb
+   * - 2^16
+     - 0.015 ps
+     - 13.0 ppm
+     - 0.198 ppb
+   * - 2^20
+     - 0.244 ps
+     - 207.5 ppm
+     - 3.17 ppb
+   * - 2^24
+     - 3.906 ps
+     - 3,320 ppm
+     - 50.7 ppb
+
+A weight of one unit could not follow even a 1 ppm drift, which is why the weight is programmable
+up to 2^24. Software trades range for resolution. The bench's closed-loop case (timer 100 ppm fast)
+needs a weight of at least 505,290 units, so it uses 2^20.
+
+Clocking and reset
+------------------
+
+Clocks and modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional
+     - shift
+     - domain
+   * - ``clk_core``
+     - 850 MHz (1.176 ns)
+     - 100 MHz
+     - timer, time bus, servo, register file, core side of the AHB crossing, partitions
+   * - ``clk_fabric``
+     - 500 MHz (2.0 ns), asynchronous to ``clk_core``
+     - 100 MHz
+     - fabric side of the AHB slave
+
+In shift mode ``scan_en`` and ``test_mode`` are 1. Scan chains are per clock domain, so no shift
+path crosses between the clocks. A partition has 8 chains (``scan_in[7:0]``) and the top 8 of its
+own. The only crossings are the AHB request, acknowledge and held data, all through ``tsu_sync`` or
+held stable while the other side samples them.
+
+Clock tree. ``clk_core`` enters at the bottom centre of the top. The top builds one tree whose
+leaves are the four partition clock pins and the top's own registers. The four partition pins get
+equal insertion delay, so the near pair's branch is delayed to match the far pair's longer route.
+The top's registers are delayed further by the partition's internal insertion delay (read from the
+partition's timing view), so a register in the top and a register inside any partition see the
+same clock edge and the port budgets need no skew term. ``clk_fabric`` has its own tree in the hub.
+
+Clock gates. Gating uses ``tsu_clock_gate`` only, with ``test_enable`` driven by ``scan_en`` so that
+gated flops shift. Gated groups are the entry flops of each queue, the enqueue holding register, the
+completion staging register, the stamp and sample registers, the servo's pipeline, the timer's
+operand registers (which change only on register writes) and the register file by register group.
+
+Reset. Both resets are asserted asynchronously and released synchronously behind
+``tsu_reset_sync`` in their own domains, in the hub. The synchronized core reset then runs through
+two pipeline stages to every partition (the first in the hub, the second in the hub for the near
+pair and in the spine at the channel for the far pair) and through two stages to the top's own core
+logic, so the whole core domain leaves reset in the same cycle. The partition registers ``rst_n``
+at its boundary like every other input. Every flop outside the synchronizers has a synchronous
+reset. In test mode the synchronizer output follows the reset input, so scan controls it. The
+minimum reset lengths in the specification cover the two synchronizer stages, this pipeline, the
+partition's deepest pipeline and one request or acknowledge through the other domain's
+synchronizer.
+
+Partition floorplan
+-------------------
+
+Outline. Before the first synthesis we take 4,000 um2 of standard cells (about 6,000 scan flops at
+0.36 um2 and compare and mux logic) and 4,213 um2 of SRAM (four 16.72 x 42 um and one 16.72 x 84
+um). At 52% starting utilization the core is 15,795 um2, which at 1.2:1 tall gives about 115 x
+138 um. This is an estimate. The flow's first floorplan uses a core of 117.0 x 140.4 um, which is
+50.0% at the same estimate, and the outline is set again from the first synthesis's cell area.
+
+Macros. The R0 view has the spine edge on the west and the MAC edge on the east. The SRAMs stand in
+two columns west of the centre, behind a 14 um strip of port logic along the spine edge.
+
+* The west column holds the completion SRAM and deadline bank 0 (84 + 42 um) in R0, pins facing
+  west towards the enqueue, completion and register logic.
+* The east column holds deadline banks 1 to 3 (126 um) in MY, back to back with the west column,
+  pins facing east towards the scheduler.
+
+The scheduler fills the middle and the release, RX and TX units stand against the east edge. Each
+SRAM input needs about five hold buffers at the fast corner (50 ps hold plus derate), which is 370
+buffers (27 um2) per 256x64 and 690 (50 um2) for the 256x128. A 4 um room is kept in front of each
+pin edge, 168 um2 for a 42 um macro, so the buffers take about 16% of it.
+
+Pins. Every port bit by edge, from the partition table of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - bits
+   * - spine
+     - ``clk_core``, ``rst_n``
+     - 2
+   * - spine
+     - ``tb_time``
+     - 96
+   * - spine
+     - ``reg_wr_*``
+     - 41
+   * - spine
+     - ``desc_*``
+     - 66
+   * - spine
+     - ``cmpl_*``
+     - 130
+   * - spine
+     - ``smp_*``
+     - 66
+   * - spine
+     - ``evt_*``
+     - 2
+   * - spine
+     - scan
+     - 18
+   * - MAC
+     - ``mac_rx_*``
+     - 2
+   * - MAC
+     - ``mac_tx_*``
+     - 25
+   * - MAC
+     - ``mac_rel_*``
+     - 26
+   * - MAC
+     - ``rxrec_*``
+     - 97
+
+The spine edge carries 421 pins and the MAC edge 150. Pins alternate between M4 and M6 and no M6
+pin stands in a reserved band. Over 140 um the spine edge has about 2,900 M4 tracks and 1,460 M6
+tracks outside the bands, so 421 pins use about one track in ten. The spine-edge M6 pins reach 8 um
+into the partition so that the top can drop onto them from M7 (see the top floorplan). MY mirrors
+the pins with the edge and keeps their heights, so one abstract serves both columns.
+
+Reserved M6 bands. The top keeps a third of the M6 tracks over each partition for the
+packet-datapath buses. The partition leaves four horizontal bands free of M6 routing, straps and
+pins, each a twelfth of the height, centred at 1/8, 3/8, 5/8 and 7/8 of it. At 140.4 um they are
+11.7 um tall, at 11.7 to 23.4, 46.8 to 58.5, 81.9 to 93.6 and 117.0 to 128.7 um, snapped to the M6
+track grid. Horizontal bands keep their heights under MY, and the set is symmetric about the
+middle, so they stand at the same heights in every placement.
+
+Power grid. M1 and M2 rails (0.018 um) follow the rows. M5 straps (0.12 um, a VDD and VSS pair every
+5.4 um) run up the whole height, across the bands. M6 straps (0.288 um, a pair every 5.4 um) run
+across the width outside the bands, and they are the partition's supply pins. The SRAMs' M4 supply
+stripes connect to the M5 straps over them. The partition's share of the static drop is 1.0% of
+the supply (7 mV at 0.7 V). With the M6 straps as the feed, the worst drop is on the M5 straps that
+cross a band over an SRAM (about 1.1 mV for a 256x64 drawing 2.1 mA over three VDD straps), and
+over logic about 0.3 mV, so we expect about 0.2%. This is an estimate from the power below.
+
+Top floorplan
+-------------
+
+Placement. The partitions stand in two columns either side of a 12 um spine, the left column
+mirrored (MY) so that every spine edge faces the spine. The near pair stands on the hub strip along
+the bottom edge, and the far pair above it across a 12 um channel. The hub strip holds the timer,
+servo, register file, AHB slave, stage X and the near pair's stage P and reset stage, and the
+bottom-edge I/O (descriptors, completions, parser, AHB, clocks, resets and scan). Its height
+follows the top's cell area at 45% utilization. The far pair's stage P and reset stage stand in the
+spine at the channel. MAC and RX record ports stand on the left and right edges beside their
+partition. With a 6 um side margin the die is about 254 x 304 um (an estimate from the first
+floorplan with the partition at 117.0 x 140.4 um).
+
+Wires per pair. Each partition's own spine-edge wires are ``reg_wr_*`` (41), ``desc_*`` (66),
+``cmpl_*`` (130), ``smp_*`` (66), ``evt_*`` (2) and ``scan_in`` and ``scan_out`` (16), 321 in all.
+The time bus (96), ``rst_n``, ``scan_en``, ``test_mode`` and the clock are shared by the two
+partitions of a pair and cross the spine once. A pair therefore needs 2 x 321 + 100 = 742 wires
+at the hub end of the near pair, and the same number at the channel for the far pair. If the top
+shares ``reg_wr_addr`` and ``reg_wr_data`` between the partitions of a pair it saves 40.
+
+Spine tracks. From the ASAP7 technology LEF and the platform's track grid, a 12 um spine holds 333
+M3, 250 M5 and 187 M7 vertical tracks, 770 in all. The top's one VDD and VSS pair of M7 straps
+(0.544 um) down the middle of the spine blocks 22 M7 tracks, which leaves 748. The 742 wires would
+fill 99% of them, so each pair also drops wires onto its partitions' spine-edge M6 pins from M7 over
+a strip along each partition's spine edge. A strip gives one M7 track per 0.064 um of pin depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin depth
+     - strip tracks a partition
+     - tracks for a pair
+     - use by 742 wires
+     - capacity at adjustment 0.25
+     - capacity at adjustment 0.10
+   * - 2 um
+     - 31
+     - 810
+     - 92%
+     - 607
+     - 729
+   * - 8 um
+     - 125
+     - 998
+     - 74%
+     - 748
+     - 898
+   * - 10 um
+     - 156
+     - 1,060
+     - 70%
+     - 795
+     - 954
+
+With 2 um pins the pair would need 92% of every track over its full length, too close to route. We
+take 8 um, which gives 250 more tracks and 74% use. The global router's stock layer adjustment of
+0.25 would still show these wires as 99% of capacity, so the top sets the adjustment to 0.10 on M3,
+M5 and M7 (898 tracks, 83% of capacity). The M7 straps keep 21.6 um apart, so the next pair of
+straps stands clear of the drop strips. With every other spine-edge pin on M6 and none in a band, a
+partition has about 135 M6 pins, only just above the 125 strip tracks. Putting more of the
+spine-edge pins on M6 outside the bands would let the router choose which wires drop from the strip.
+
+The far bundle. At the hub end of the near pair, the spine and the near drop strips carry the near
+pair's wires, so the far pair's 742 wires run on M7 over the near partitions outside the strips.
+There the M7 tracks number about 1,700 a partition less 120 under straps, so the far bundle uses
+about a quarter of them. At the channel the bundle jogs towards the spine on M2, M4 and M6, where a
+12 um channel has 770 horizontal tracks. The left and right halves of the bundle (about 371 wires
+each) jog in separate spans of x, so they use about half of them. At the far pair the count is the
+same as at the near pair, against the same 998 tracks.
+
+The top keeps the partitions' reserved M6 bands free over the partitions and across the spine. The
+spine's pin access therefore uses M4 throughout and M6 only outside the bands.
+
+Power
+-----
+
+The top is fed from bumps on M9, each rail on a 50 um grid. M9 and M8 straps (1.6 um) run under the
+bumps, one a rail every 50 um in each direction, and M7 straps (0.544 um, a pair every 21.6 um)
+join them to the cell rails of the top and to the partitions' M6 supply pins. The SRAMs are taken
+at 1.5 mW per 256x64 and 2.5 mW per 256x128, 8.5 mW a partition and 34 mW in all.
+
+First estimate of power. We took the average power of a flop and of a gate from the synthesized S1
+model (3,046 flops, 5,878 gates) on the ASAP7 TT LVT Liberty at 850 MHz with an activity of 0.1 on
+the data (1.17 uW a flop and 0.086 uW a gate), then assumed that 65% of the partition's flops sit
+behind clock gates enabled 15% of the time, the clock tree adds 30% of the flops' ungated power and
+wires add half to the gates' power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - SRAM (mW)
+     - flops (mW)
+     - clock tree (mW)
+     - logic (mW)
+     - total (mW)
+   * - one partition (6,000 flops, 20,000 gates)
+     - 8.5
+     - 3.1
+     - 2.1
+     - 2.6
+     - 16.3
+   * - top (4,000 flops, 11,000 gates)
+     - 0
+     - 2.7
+     - 1.4
+     - 1.4
+     - 5.5
+   * - chip (four partitions and the top)
+     - 34.0
+     - 15.3
+     - 9.8
+     - 11.8
+     - 70.9
+
+This is about 71 mW over 0.077 mm2 (0.92 W/mm2), or 101 mA at 0.7 V. The workload run replaces it
+with measured activity.
+
+Static drop. The limit is 3% of the supply per rail, shared as 2.0% (14 mV) for the top and 1.0%
+(7 mV) for the partition, because the two drops add. We used the extraction rules' sheet
+resistances (M7 0.40, M8 0.34, M9 0.36 ohm a square) and took each strap segment as uniformly
+loaded between its feed points, which drops i R L^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length (um)
+     - drop (mV)
+   * - M8 strap between two bumps (current of a 50 um swath)
+     - 50
+     - 4.3
+   * - M7 strap between two M8 straps (current of a 21.6 um swath)
+     - 50
+     - 6.5
+   * - top, worst point
+     - 
+     - 10.9 (1.55%)
+   * - partition M6 strap between M7 straps
+     - 21.6
+     - 0.6
+   * - partition M5 strap across a band over an SRAM
+     - 11.7
+     - 1.1 (0.16%)
+
+The top's estimate leaves 3 mV of its 14 mV. If the workload's power comes out more than a quarter
+above this estimate, halving the M7 strap pitch to 10.8 um brings the top to 7.6 mV (1.09%). Via
+drops (M7 to M8 and M8 to M9 arrays) are below 0.1 mV each.
+
+Budgets
+-------
+
+Revision 1 of the partition's port budgets is derived in the port budgets document. It adds to the
+top's budget the worst estimated top wire and buffer delay over the four placements, taking the far
+pair's route along the spine. Revision 2 is taken once, from the first flat timing with extracted
+parasitics, with a table of each port's budget against its worst flat arrival over the four
+instances, and the set is then frozen.
+
+Ring model check
+----------------
+
+The queue ring is a memory with ordering rules, so it is model-checked before its RTL. One model
+follows the messages between the ring's units, and one follows the pipeline cycle by cycle at 2
+queues on one bank with 3 ring rows each (5 entries a queue with the flops), with the stalls,
+bypasses and sweep listed above. They check order, loss, duplication and deadlock, and ``make
+model`` runs them. The ring model note records what the models decided and what they leave out, and
+it is not written yet. Until it is, this section holds only the rules above, which the models are
+built to.
+
+Verification plan
+-----------------
+
+One self-checking top-level testbench, written from the specification, tests the partitions where
+they stand. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+     - review cases
+   * - ``workload``
+     - every port releasing from many queues and from one queue alone, with
+       ``FIGURE release_mps`` (goal 425) and the activity for power
+     - R1
+   * - ``latency``
+     - both round phases, an entry in flops and a refilled entry, with
+       ``FIGURE release_latency_cycles`` (goal 6)
+     - R1, R7
+   * - ``skew``
+     - frame starts on all four ports in one cycle, with compensation and rollover, and
+       ``FIGURE timebus_skew_cycles`` (goal 0)
+     - R8
+   * - ``queues``
+     - FIFO order, deadline and tie order, full and disabled queues, the 1,024 s wrap, entries held
+       past 512 s, held entries that become due in the ring, overdue entries
+     - R1, R5, R6, R9, S1, S3, S4
+   * - ``completions``
+     - completion order, overflow and the drop counters
+     - R9
+   * - ``servo``
+     - pairing by tag and the closed loop from 100 ppm and 1 us off
+     - R2, S5
+   * - ``registers``
+     - reset values, read-back, ERROR cases, time commands, step changes, partition registers
+     - 
+   * - ``resets``
+     - each reset alone in each cycle of a transfer, both together, in mid-traffic, at minimum
+       length, with an access in the first cycle after each
+     - R4, S2
+   * - ``xcheck``
+     - no control output unknown after reset (four-state simulator)
+     - 
+
+The flow covers the rest: placed timing at SS of the tree and the timer (R2, R3), the floorplan
+check of utilization, pin sides and macro orientation (R10), the top's global route with no overflow
+in the spine (R11, S6) and the cell counts of every synthesis (R12). The Cheadle-TSU design review
+record names the run for each case (R1 to R12 from the review, S1 to S6 from its second reading)
+and whether it has been run.
