@@ -181,8 +181,9 @@ synchronously.
 The lengths cover the two synchronizer stages, the reset pipeline to the partitions, the partition's
 deepest pipeline and one request or acknowledge through the other domain's synchronizer.
 
-No port accepts a transfer while the logic behind it is in reset. During a core reset and until
-the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,
+No port accepts a transfer while the logic behind it is in reset. Outputs follow a reset through
+its synchronizer and pipeline, so they change 2 to 3 ``clk_core`` edges after ``rst_core_n`` falls.
+From then on, and until the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,
 ``mac{p}_rel_valid``, ``rxrec{p}_valid`` and ``psr_ready`` are 0 and frame starts are ignored.
 During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken.
 
@@ -190,6 +191,8 @@ A reset of one domain alone:
 
 * Core reset alone. The fabric side sees the synchronized core reset. Every AHB transfer that is in
   its data phase while it is asserted, or that starts while it is asserted, is answered with ERROR.
+  The fabric side sees the end of the core reset through its synchronizer, so transfers can be
+  answered ERROR for up to 3 ``clk_fabric`` cycles after the core side has left reset.
   A write answered ERROR for this reason may have taken effect, if the core side had acted on it
   before the reset reached it. A read answered ERROR has no effect. Once the core reset has ended and
   the core side has seen the request low, transfers complete as usual.
@@ -341,10 +344,15 @@ Where requests meet:
   pulse is dropped.
 * A write to STEP_NS, STEP_FRAC or WEIGHT is used from the second cycle after the core side performs
   it. Pulses in between use the old values.
+* TIME_CMD acts in the second cycle after the core side performs the write: CAPTURE takes the timer
+  value of that cycle, and SET or ADJUST gives the new time in the cycle after it.
 * The partitions see a SET or ADJUST on the time bus 3 cycles after the timer.
 
 Timer and time bus
 ~~~~~~~~~~~~~~~~~~
+
+The time is 0 after a core reset. In the first cycle after the partitions' ``rst_n`` rises their
+``now`` is still 0 while the timer has made one step; from the next cycle on they are equal.
 
 Every cycle the timer adds to {nanoseconds, fraction} one of three operands: the step, the step plus
 the weight (servo increment pulse) or the step less the weight (decrement pulse). When the
@@ -382,8 +390,15 @@ Arithmetic, on every matched record (``corr`` = correction[63:16], signed nanose
 * kind 1 with TX sample ``t3``: ``sm = (t4 - t3) - corr``; once an ``ms`` exists,
   ``delay = (ms + sm) >>> 1``.
 
-Time differences use seconds[15:0] of both times, modulo 2^16 s, and saturate to 32 bits. A record
-that matches no kept sample changes nothing.
+Time differences use seconds[15:0] of both times, modulo 2^16 s, and saturate to 32 bits. Each
+subtraction saturates to 32 bits in turn (``t2 - t1``, then less ``corr``, then less ``delay``), and
+``>>>`` is an arithmetic shift. KP and KI are unsigned. A record that matches no kept sample changes
+nothing; where a tag matches two kept samples, the newer wins.
+
+With CTRL[0] at 0 the servo makes no pulses and holds its phase accumulator, and it accepts and
+ignores records. A change of the selected port keeps the samples already held; software clears them
+with CTRL[3], which also clears the integral, the rate, the phase accumulator and any record in
+flight, and keeps the last offset, delay and counts.
 
 Steering. A 16-bit phase accumulator adds ``|rate|`` (saturated to 65,535) every cycle. Each carry
 out is one pulse for that cycle: a decrement when ``rate`` is positive (the local time is ahead), an
