@@ -1,0 +1,2 @@
+# SCAN FLOPS
+source $::env(PORT_SCRIPTS)/scan_swap.tcl

@@ -1,0 +1,76 @@
+# Two SRAM columns west of the centre. The west column holds the completion ring
+# and the first deadline bank, pins facing west (R0) towards the port logic on the
+# spine edge. The east column holds the other three deadline banks, abutting it
+# back to back, pins facing east (MY) towards the scheduler. fakeram pins all lie on the
+# macro's left edge, so MY turns them to the east.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set ::core [$block getCoreArea]
+
+set completion {}
+set deadline {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend completion $inst }
+    fakeram_256x64 { lappend deadline $inst }
+  }
+}
+set deadline [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $deadline]
+if {[llength $completion] != 1 || [llength $deadline] != 4} {
+  error "expected one 256x128 and four 256x64 SRAMs, found [llength $completion] and [llength $deadline]"
+}
+
+set site_width 54
+set ::row_height 270
+proc snap {value step} { expr {int(round(double($value) / $step)) * $step} }
+
+# Port logic strip between the spine edge and the west column.
+set strip [expr {14 * $dbu}]
+set halo [expr {int($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set stack_gap $row_height
+
+proc column_height {insts gap} {
+  set height 0
+  foreach inst $insts { incr height [[$inst getMaster] getHeight] }
+  expr {$height + ([llength $insts] - 1) * $gap}
+}
+
+proc place_column {insts x orientation gap} {
+  global core row_height
+  set height [column_height $insts $gap]
+  set y [expr {[$core yMin] + [snap [expr {([$core dy] - $height) / 2}] $row_height]}]
+  foreach inst $insts {
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "Placed [$inst getName] ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orientation"
+    set y [expr {[$core yMin] + int(ceil(double($y + [[$inst getMaster] getHeight] + $gap - [$core yMin]) / $row_height)) * $row_height}]
+  }
+}
+
+set west_x [expr {[$core xMin] + [snap $strip $site_width]}]
+set west_width [[[lindex $deadline 0] getMaster] getWidth]
+set east_x [expr {$west_x + [snap $west_width $site_width]}]
+
+place_column [list [lindex $deadline 0] [lindex $completion 0]] $west_x R0 $stack_gap
+place_column [lrange $deadline 1 end] $east_x MY $stack_gap
+
+if {$east_x + $west_width > [$core xMin] + [$core dx] / 2} {
+  error "SRAM columns reach past the centre of the core"
+}
+
+# Room in front of each pin edge for the SRAMs' hold buffers: a soft blockage
+# keeps the global placement out, while repair may still put buffers there.
+set room [expr {int($::env(PORT_SRAM_PIN_ROOM) * $dbu)}]
+foreach inst [concat $completion $deadline] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {[$box xMin] - $halo - $room}]
+    set x2 [expr {[$box xMin] - $halo}]
+  } else {
+    set x1 [expr {[$box xMax] + $halo}]
+    set x2 [expr {[$box xMax] + $halo + $room}]
+  }
+  set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $blockage setSoft
+}

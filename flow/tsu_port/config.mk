@@ -1,0 +1,67 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
+export PORT_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME = tsu_port
+export DESIGN_NICKNAME = tsu_port
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step; see flow/port.mk.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tsu_port.sdc
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Repair at both corners. The SRAMs have a typical view only, which serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Core 124.524 x 149.58 um (2,306 sites by 554 rows), 1.2:1 tall, for 52% of
+# the first synthesis at QUEUES = 32: 5,465 um2 of cells after the scan swap
+# and 4,213 um2 of SRAMs. The die adds 1.08 um all round.
+export CORE_AREA = 1.08 1.08 125.604 150.66
+export DIE_AREA = 0 0 126.684 151.74
+export PRE_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_floorplan.tcl
+export IO_CONSTRAINTS = $(PORT_SCRIPTS)/port_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PORT_SCRIPTS)/port_macros.tcl
+export PDN_TCL = $(PORT_SCRIPTS)/port_pdn.tcl
+export POST_PDN_TCL = $(PORT_SCRIPTS)/port_pdn_bands.tcl
+
+# Horizontal M6 bands kept free for the top's buses: their count, together a third of the height.
+export PORT_M6_BANDS = 4
+export PORT_M6_BAND_SHARE = 0.3333
+
+# Spine-edge M6 pins reach this deep into the partition, so the top can drop onto them from M7.
+export PORT_M6_PIN_DEPTH = 8.0
+
+# Keep-out round each SRAM, and the depth in front of its pin edge that global
+# placement leaves free for the SRAM's hold buffers.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PORT_SRAM_PIN_ROOM = 4.0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PORT_SCRIPTS)/scan_stitch.tcl
+export PORT_SCAN_CHAINS = 8
+# A chain never ends on the first stage of a synchronizer.
+export PORT_SCAN_NO_END = *sync*.meta*
+export POST_DETAIL_PLACE_TCL = $(PORT_SCRIPTS)/port_place_checks.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
