@@ -1,0 +1,17 @@
+// Behavioural model of the kit's integrated clock gate for the project's own simulations.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA;
+    input SE;
+    input CLK;
+
+    reg enable_latch;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+endmodule
