@@ -19,8 +19,10 @@ Conventions
 * A transfer on a valid/ready link happens in a cycle where both are high. Valid, once high, holds
   with its data until the transfer. No output ready depends combinationally on the input valid, and no
   output valid on the input ready.
-* ``QUEUES`` is the number of transmit queues per port (parameter of ``tsu_port``, 32 in this
-  design). Bit and field numbers below assume 32.
+* ``QUEUES`` is the number of transmit queues per port, a parameter of ``tsu_port`` that the
+  architecture allows from 24 to 32. This design uses 24, the value whose first synthesis came
+  nearest the planned 26,000 cells of a partition. Queue numbers are 5 bits wide, so queues 24 to
+  31 exist in the formats and are dropped on enqueue.
 
 Time formats
 ------------
@@ -560,9 +562,11 @@ deadline SRAM, two in flops). A descriptor is accepted and dropped, with an ``ev
 when its queue number is ``QUEUES`` or more, or when its queue already holds 34 entries that are not
 released (counted after that cycle's release). A full or disabled queue never blocks the port.
 
-``desc_ready`` is 1 outside reset except in the cycle after a descriptor is taken while the earlier
-one still waits for its SRAM bank. The port sustains one descriptor every two cycles under any
-release load, and one a cycle while no release needs the same bank.
+The port holds two descriptors in order. The older one is decided each cycle: dropped, bypassed into
+the queue's flops, written into the ring, or held while a refill read takes its bank. ``desc_ready``
+is 0 while both places are taken, and while a sweep access that has waited 8 cycles for its bank
+claims it (see held entries); it is 1 otherwise outside reset. The port sustains one descriptor every
+two cycles under release load on other banks, and one a cycle while no release needs the same bank.
 
 Scheduling and release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +579,9 @@ is reached. A selection round starts every second cycle and picks among the elig
 3. on equal deadlines, the lowest queue.
 
 The winner is loaded into the release output, a two-entry buffer that drives ``mac_rel_*``. A round
-whose winner finds the buffer full is discarded and repeated. Releases leave at most one every two
+whose winner finds the buffer's second entry taken at the start of its last cycle is discarded, and
+so is the round behind it, which has already used that queue's next entry; the round after that
+selects again from the current heads. Releases leave at most one every two
 cycles; a port sustains 425 M releases per second at 850 MHz, from one queue alone as well as from
 many.
 
@@ -585,9 +591,9 @@ reaches it), its entry is at the head of an enabled queue, and no other entry is
 
 Held entries. Entries kept in the deadline SRAMs are visited by a background sweep that marks them
 reached and overdue: every ring entry is visited at least once every 16,384 cycles. The sweep uses
-bank cycles that no refill read or enqueue write needs. Once it has waited 64 cycles for a slot, it
-goes ahead of the next enqueue write to that bank, which then waits one cycle more, so the bound
-holds under full release and enqueue load. A SET or ADJUST must not move the time forward by more
+bank cycles that no refill read or enqueue write needs. Once a sweep access has waited 8 cycles,
+``desc_ready`` is held at 0 until the sweep has had its bank cycle, so the bound holds under full
+release and enqueue load. A SET or ADJUST must not move the time forward by more
 than 256 s while entries are held: such a jump can carry a held entry past both windows, and it then
 reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
 order.
@@ -601,11 +607,11 @@ Where requests meet
    * - requests
      - outcome
    * - refill read and enqueue write on one SRAM bank in one cycle
-     - the refill read goes first; the enqueue write waits in a one-entry holding register and
-       ``desc_ready`` is 0 while it waits
+     - the refill read goes first; the descriptor waits in the port and is decided again in the next
+       cycle (into the flops if the ring has meanwhile become empty)
    * - sweep and any other bank access
-     - the sweep waits, for at most 64 cycles behind enqueue writes and never behind refill reads;
-       a sweep write-back to a row that was read by a refill meanwhile is cancelled
+     - the sweep waits; after 8 cycles ``desc_ready`` is held at 0 until it has its bank cycle; a
+       sweep write-back to a row that a refill read took meanwhile is cancelled
    * - release and enqueue on one queue in one cycle
      - both take effect; the queue's count is taken after the release, so the enqueue is accepted
        if the release freed the 34th place; order is kept

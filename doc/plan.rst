@@ -31,8 +31,8 @@ both sides of the boundary. The units are:
 * ``port_regs`` decodes ``reg_wr_*`` into QUEUE_EN, RX_COMP, TX_COMP and PORT_CTRL.
 * ``port_samples`` merges RX and TX samples onto ``smp_*``, RX first.
 
-Memories. Four 256x64 SRAMs hold the deadline rings. Bank ``b`` holds queues ``8b`` to ``8b+7``
-and each queue owns 32 consecutive rows. A ring word is the descriptor's deadline, handle and flags
+Memories. Four 256x64 SRAMs hold the deadline rings. With ``QUEUES`` at 24, bank ``b`` holds queues
+``6b`` to ``6b+5`` and each queue owns 32 consecutive rows, so 192 of a bank's 256 rows are used. A ring word is the descriptor's deadline, handle and flags
 (59 bits) plus the reached and overdue bits, with three bits spare. One 256x128 SRAM holds the
 completion ring, one completion word a row. Each SRAM sits behind its wrapper (``tsu_sram_256x64``,
 ``tsu_sram_256x128``). Both are single-port, so on a deadline bank a refill read, an enqueue write
@@ -109,10 +109,10 @@ A selection round takes five stages and a new round starts every second cycle.
    * - S1
      - c+1
      - candidate mux (next entry for the queue that won the previous round, head otherwise), tree
-       levels 1 and 2 (32 to 8), registered
+       levels 1 and 2 (24 to 6; 32 to 8 at the largest ``QUEUES``), registered
    * - S2
      - c+2
-     - tree levels 3 to 5 (8 to 1), winner's queue registered
+     - tree levels 3 to 5 (6 to 1), winner's queue registered
    * - R
      - c+3
      - winner's next entry moves to head, refill read issued, release word loaded into the

@@ -3,7 +3,6 @@
 PORT_TOP = tsu_port
 PORT_BUILD = build/port
 PORT_THREADS = 8
-PORT_QUEUES ?= 32
 PORT_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/port/*.v))
 PORT_SDC = constraints/tsu_port.sdc
 PORT_CONFIG = flow/tsu_port/config.mk
@@ -48,7 +47,7 @@ synth-port: $(PORT_NETLIST)
 
 $(PORT_NETLIST): $(PORT_RTL) $(PORT_SDC) $(PORT_CONFIG) tools/synth.tcl
 	mkdir -p $(PORT_SYNTH)
-	SYNTH_TOP=$(PORT_TOP) SYNTH_RTL='$(PORT_RTL)' SYNTH_PARAMS='QUEUES=$(PORT_QUEUES)' \
+	SYNTH_TOP=$(PORT_TOP) SYNTH_RTL='$(PORT_RTL)' SYNTH_PARAMS='' \
 	SYNTH_SDC=$(PORT_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS='$(PORT_SLOW_LIBS)' \
 	SYNTH_LEFS='$(PORT_LEFS)' SYNTH_DONT_USE='$(PORT_DONT_USE)' SYNTH_THREADS=$(PORT_THREADS) \
 	SYNTH_OUT=$(PORT_SYNTH) $(SYNTHESIZE) > $(PORT_SYNTH)/synth.log 2>&1 \
@@ -87,7 +86,7 @@ check-floorplan-port: $(PORT_PLACED_DEF)
 
 # EQUIVALENCE OF THE PLACED NETLIST AGAINST THE RTL
 equiv-port: $(PORT_PLACED_DEF)
-	LIBS='$(PORT_SLOW_LIBS)' $(call EQUIV_CHECK,$(PORT_TOP),$(PORT_RTL),$(PORT_PLACED_NETLIST),$(PORT_SYNTH)/stages,$(PORT_BUILD)/equiv,QUEUES=$(PORT_QUEUES))
+	LIBS='$(PORT_SLOW_LIBS)' $(call EQUIV_CHECK,$(PORT_TOP),$(PORT_RTL),$(PORT_PLACED_NETLIST),$(PORT_SYNTH)/stages,$(PORT_BUILD)/equiv,)
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early-port: $(PORT_PLACED_DEF)

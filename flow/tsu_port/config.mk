@@ -22,11 +22,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 124.524 x 149.58 um (2,306 sites by 554 rows), 1.2:1 tall, for 52% of
-# the first synthesis at QUEUES = 32: 5,465 um2 of cells after the scan swap
-# and 4,213 um2 of SRAMs. The die adds 1.08 um all round.
-export CORE_AREA = 1.08 1.08 125.604 150.66
-export DIE_AREA = 0 0 126.684 151.74
+# Core 117.936 x 141.48 um (2,184 sites by 524 rows), 1.2:1 tall, for 52% of
+# the synthesis at QUEUES = 24: 4,041 um2 of cells, about 4,430 after the scan
+# swap, and 4,213 um2 of SRAMs. The die adds 1.08 um all round.
+export CORE_AREA = 1.08 1.08 119.016 142.56
+export DIE_AREA = 0 0 120.096 143.64
 export PRE_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_floorplan.tcl
 export IO_CONSTRAINTS = $(PORT_SCRIPTS)/port_pins.tcl
