@@ -121,30 +121,32 @@ Results
    * - ``ring_msg``
      - 1,284,498
      - 5,804,172
-     - 29 s
+     - 27 to 29 s
      - no error, liveness proved
    * - ``ring_pipe``
      - 2,060,100
      - 15,644,502
-     - 123 s
+     - 123 to 129 s
      - no error, both covers hit
    * - ``ring_pipe_bad_target``
-     - 55
-     - 75
+     - 55 to 948
+     - 75 to 1,930
      - under 1 s
      - trace PIPE-1 found
    * - ``ring_pipe_bad_sweep``
-     - 31,455
-     - 131,330
+     - 30,263 to 31,455
+     - 127,377 to 131,330
      - under 1 s
      - trace PIPE-4 found
    * - ``ring_msg_bad_write``
-     - 9,612
-     - 31,343
+     - 9,612 to 14,251
+     - 31,343 to 48,021
      - under 1 s
      - trace MSG-1 found
 
-Times are wall-clock on two threads.
+Times are wall-clock on two threads, over two runs. A state is 132 bits in the pipeline model and
+224 bits in the message model. The broken copies stop at the first error, and where they stop
+depends on how the two threads share the search, so their counts vary from run to run.
 
 Rules the RTL must follow
 -------------------------
@@ -184,10 +186,16 @@ only behind two taken flops (head and next held, or one of them and refill data 
 model checks in every state. So refill data never arrives for a queue that has a free flop and an
 empty ring, and the read-in-flight condition of rule 3 never blocks a bypass. A waiting enqueue write
 likewise never finds the bypass conditions true, so the forwarding of a waiting write into the flops
-never happens. A copy without the read-in-flight condition ran 120 s without a counterexample (not to
-the end). A copy in which a queue with a free flop also asks for a refill outside R gave the same
-2,244,996 states as the plan's rule, before the bounded counters were replaced. We keep both rules as
-the plan states them. They cost a few gates and keep the design correct if the round rate changes.
+never happens. We ran three copies to confirm this:
+
+* without the read-in-flight condition: the same 2,060,100 states, no error;
+* with a cover on a waiting write that is forwarded: never hit in a complete run;
+* with a queue that has a free flop and ring entries also asking for a refill outside R: the same
+  state space as the plan's rule (2,244,996 states in both, in an earlier version of the model with
+  bounded wait counters).
+
+We keep both rules as the plan states them. They cost a few gates and keep the design correct if the
+round rate or the refill rule changes.
 
 The bench can assert the two invariants above in the RTL: a non-zero ring count implies both flops
 taken (refill data counted), and an empty head has nothing behind it but refill data arriving.
@@ -270,7 +278,8 @@ two cycles. Cycles 9 and 10 follow from the rules for the inputs shown.
      - B0, B1 | B2
    * - 8
      - B4
-     - R releases B0; refill read of B2 wins the bank; B3 waits; S1 offers next (B1)
+     - R releases B0; refill read of B2 wins the bank; B3 waits; S1 picks queue 0, whose
+       candidate is its next entry (B1, reached)
      - B1, empty | (B2 in flight)
    * - 9
      -
@@ -343,7 +352,7 @@ the rule, B5 waits one cycle behind the refill read of B2 and is written into B2
    * - cycle
      - event
      - queue 0 head, next | ring after the cycle
-   * - 1 to 5
+   * - 0 to 5
      - B0 to B4 taken and placed; S1 picks queue 0 (B0) in cycle 4
      - B0, B1 | B2 B3 B4
    * - 6
@@ -362,7 +371,7 @@ reached, B5 would carry a reached bit before its deadline and be released early.
    * - cycle
      - event
      - queue 0 head, next | ring rows 0, 1, 2 after the cycle
-   * - 1 to 4
+   * - 0 to 4
      - B0 to B3 placed; S1 picks queue 0 (B0)
      - B0, B1 | B2, B3, free
    * - 5
