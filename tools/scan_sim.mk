@@ -1,0 +1,4 @@
+# Simulator for the partition's scan shift simulation: the command takes the
+# run's file list as its last argument. Cell timing is left out (shift is
+# checked for function), and the testbench is the top.
+SCAN_SHIFT_SIMULATE = poppy sim -nospecify --threads 8 --top scan_shift_tb -f
