@@ -1,7 +1,7 @@
 # Two SRAM columns west of the centre. The west column holds the completion ring
 # and the first deadline bank, pins facing west (R0) towards the port logic on the
-# spine edge. The east column holds the other three deadline banks, abutting it
-# back to back, pins facing east (MY) towards the scheduler. fakeram pins all lie on the
+# spine edge. The east column holds the other three deadline banks, close behind
+# it, pins facing east (MY) towards the scheduler. fakeram pins all lie on the
 # macro's left edge, so MY turns them to the east.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -35,22 +35,53 @@ proc column_height {insts gap} {
   expr {$height + ([llength $insts] - 1) * $gap}
 }
 
+# The lowest row at or above y on which the master's M4 pins lie on M4 tracks,
+# or the router finds no access to them.
+proc on_track {y master} {
+  global core row_height
+  set grid {}
+  foreach track_grid [[ord::get_db_block] getTrackGrids] {
+    if {[[$track_grid getTechLayer] getName] eq "M4"} { set grid $track_grid }
+  }
+  lassign [$grid getGridPatternY 0] origin count step
+  set pin_y {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} { set pin_y [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+    if {$pin_y ne ""} break
+  }
+  if {$pin_y eq ""} { return $y }
+  for {set i 0} {$i < $step} {incr i} {
+    if {($y + $pin_y - $origin) % $step == 0} { return $y }
+    incr y $row_height
+  }
+  error "no row puts the pins of [$master getName] on M4 tracks"
+}
+
 proc place_column {insts x orientation gap} {
   global core row_height
   set height [column_height $insts $gap]
   set y [expr {[$core yMin] + [snap [expr {([$core dy] - $height) / 2}] $row_height]}]
   foreach inst $insts {
+    set y [on_track $y [$inst getMaster]]
     $inst setOrient $orientation
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     puts "Placed [$inst getName] ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orientation"
+    if {$y + [[$inst getMaster] getHeight] > [$core yMax]} { error "[$inst getName] reaches past the core" }
     set y [expr {[$core yMin] + int(ceil(double($y + [[$inst getMaster] getHeight] + $gap - [$core yMin]) / $row_height)) * $row_height}]
   }
 }
 
 set west_x [expr {[$core xMin] + [snap $strip $site_width]}]
 set west_width [[[lindex $deadline 0] getMaster] getWidth]
-set east_x [expr {$west_x + [snap $west_width $site_width]}]
+# The columns stand four sites apart: back to back, the M4 obstructions of the
+# two columns would be closer than M4's spacing rule.
+set east_x [expr {$west_x + [snap $west_width $site_width] + 4 * $site_width}]
 
 place_column [list [lindex $deadline 0] [lindex $completion 0]] $west_x R0 $stack_gap
 place_column [lrange $deadline 1 end] $east_x MY $stack_gap

@@ -7,7 +7,8 @@ export PLATFORM = asap7
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step; see flow/port.mk.
-export SDC_FILE = $(PROJECT_ROOT)/constraints/tsu_port.sdc
+export PORT_SDC_FILE = $(PROJECT_ROOT)/constraints/tsu_port.sdc
+export SDC_FILE = $(PORT_SDC_FILE)
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 
@@ -47,10 +48,6 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PORT_SRAM_PIN_ROOM = 4.0
 
-# ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -63,5 +60,30 @@ export PORT_SCAN_NO_END = *sync*.meta*
 export POST_DETAIL_PLACE_TCL = $(PORT_SCRIPTS)/port_place_checks.tcl
 
 # REPAIR
+# Hold is repaired at both corners with 10 ps in hand; the SRAM inputs need about
+# 50 ps of hold of their own, which their Liberty gives.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The tree is built to the clock-pin slew limit (ps) at the slow corner. The SRAM
+# clock pins are hung on the register tree, and the timing repair after the tree
+# runs in the hook, after the SDC is read again against the built tree.
+export PORT_CLOCK_SLEW = 60
+export PRE_CTS_TCL = $(PORT_SCRIPTS)/port_pre_cts.tcl
+export POST_CTS_TCL = $(PORT_SCRIPTS)/port_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PORT_SRAM_LEAF_CELL = BUFx12_ASAP7_75t_L
+
+# ROUTING
+# M2 to M6; the reserved M6 bands carry routing blockages from the floorplan on.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_GLOBAL_ROUTE_TCL = $(PORT_SCRIPTS)/port_grt_checks.tcl
+# Worst setup or hold slack (ps) at global route below which the run stops.
+export PORT_GRT_SLACK_FLOOR = -25
+export DETAILED_ROUTE_END_ITERATION = 30

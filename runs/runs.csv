@@ -1,0 +1,6 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,record
+port-route-1,tsu_port,placement (flow estimate SS),-2.5,-2.5,,,,9000,33024,tsu_port_route.rst
+port-route-1,tsu_port,clock tree and repair (flow estimate SS and FF),3.7,0.0,10.0,,,9062,,tsu_port_route.rst
+port-route-1,tsu_port,global route (flow estimate SS and FF),3.0,0.0,10.1,0,,9434,,tsu_port_route.rst
+port-route-1,tsu_port,detailed route (router),,,,0,0,9434,37947,tsu_port_route.rst
+port-route-1,tsu_port,sign-off (extracted SS setup and FF hold),13.5,0.0,9.2,0,0,9434,37947,tsu_port_route.rst
