@@ -1,0 +1,42 @@
+SIM_DIR ?= build/sim
+SIM_BUILD_THREADS ?= 3
+SIM_PERIOD_NS := 1.176
+SIM_SOURCES := $(wildcard rtl/common/*.v rtl/port/*.v rtl/top/*.v tb/models/*.v) tb/tsu_tb.sv
+SIM_RUNS := workload latency skew queues completions servo registers resets ring
+SIM_POPPY := poppy sim $(SIM_SOURCES) --top tsu_tb \
+	--threads 1 --build-threads $(SIM_BUILD_THREADS) --cache $(SIM_DIR)/cache
+
+# A run passes only when the simulator exits 0 and the last line is BENCH PASS.
+define sim_check
+	@tail -n 1 $(1) | grep -qx 'BENCH PASS' || { echo "$(1): no BENCH PASS"; tail -n 20 $(1); exit 1; }
+endef
+
+.PHONY: sim xcheck sim-servo-long $(addprefix sim-,$(SIM_RUNS)) sim-resets-random
+
+# every bench run, four-state
+sim: $(addprefix sim-,$(SIM_RUNS)) sim-resets-random sim-servo-long
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_POPPY) +test=$* +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1
+	$(call sim_check,$(SIM_DIR)/$*.log)
+
+# resets from a random start state of the design's flops
+sim-resets-random:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_POPPY) --two-state=random:7 --two-state-module tsu_top +test=resets +seed=2 +period_ns=$(SIM_PERIOD_NS) \
+		> $(SIM_DIR)/resets_random.log 2>&1
+	$(call sim_check,$(SIM_DIR)/resets_random.log)
+
+# servo closed loop from 1 us and 100 ppm to its bound, about 1.1 M cycles
+sim-servo-long:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_POPPY) +test=servo +seed=1 +servo_samples=270 +servo_interval=4096 +period_ns=$(SIM_PERIOD_NS) \
+		> $(SIM_DIR)/servo_long.log 2>&1
+	$(call sim_check,$(SIM_DIR)/servo_long.log)
+
+# fails when a control output of tsu_top is unknown after reset
+xcheck:
+	@mkdir -p $(SIM_DIR)
+	$(SIM_POPPY) +test=xcheck +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1
+	$(call sim_check,$(SIM_DIR)/xcheck.log)
