@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Runs each CI step in turn, keeps going after a failure, and ends with a
+# count of passed and failed steps. Exit status 1 if any step failed.
+set -uo pipefail
+
+JOBS="${CI_JOBS:-12}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="build/ci/$name.log"
+    mkdir -p build/ci
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s); last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" signoff run "$@" -j "$JOBS"
+}
+
+# LOCK AND FUNCTION
+step lock signoff lock
+step model-selftest python3 -m model.tsu_model --selftest
+signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench --out build/ci/signoff-bench-port
+signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench --out build/ci/signoff-bench-top
+
+# PARTITION THROUGH PLACEMENT
+step place-port make place-port
+step check-floorplan-port make check-floorplan-port
+step bad-inputs-port make bad-inputs-port
+step equiv-port make equiv-port
+step early-port make early-port
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed steps: ${failures[*]}"
+    exit 1
+fi
