@@ -10,7 +10,7 @@ help:
 	@echo "bench        sign-off's lock, design and bench checks at both levels"
 	@echo "ci           what CI runs"
 	@echo "signoff      every level from a clean checkout to GDS, then sign-off"
-	@echo "model        the ring model checks"
+	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 
 lock:
 	signoff lock
