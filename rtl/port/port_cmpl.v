@@ -15,10 +15,13 @@ module port_cmpl (
     // Entries are counted modulo 512 as written, read from the SRAM and
     // transferred on the port. Written less transferred is the occupancy that
     // the 256-entry limit applies to, so entries already read out into the
-    // output buffer still count.
+    // output buffer still count. The transfer count keeps its successor in a
+    // register of its own, so that cmpl_ready only selects between registers
+    // and never runs through the incrementer.
     reg  [8:0] written;
     reg  [8:0] read;
     reg  [8:0] transferred;
+    reg  [8:0] transferred_plus_one;
     wire [8:0] in_buffer;
     wire       full;
     wire       accept;
@@ -41,6 +44,7 @@ module port_cmpl (
             written <= 9'd0;
             read <= 9'd0;
             transferred <= 9'd0;
+            transferred_plus_one <= 9'd1;
         end else begin
             if (accept) begin
                 written <= written + 9'd1;
@@ -49,7 +53,8 @@ module port_cmpl (
                 read <= read + 9'd1;
             end
             if (transfer) begin
-                transferred <= transferred + 9'd1;
+                transferred <= transferred_plus_one;
+                transferred_plus_one <= transferred + 9'd2;
             end
         end
     end

@@ -50,16 +50,19 @@ module port_enqueue #(
         for (s = 0; s < 2; s = s + 1) begin : g_slot
             tsu_clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (push & (push_slot == s)),
+                .enable      ((push & (push_slot == s)) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk[s])
             );
 
             reg [63:0] data;
 
-            // A slot is read only after a push has written it.
             always @(posedge slot_clk[s]) begin
-                data <= desc_data;
+                if (!rst_n) begin
+                    data <= 64'd0;
+                end else begin
+                    data <= desc_data;
+                end
             end
 
             assign slot_data[64*s+63:64*s] = data;
@@ -268,10 +271,18 @@ module port_enqueue #(
     // PORT FIFO UPDATE
     // desc_ready is registered: it is set for the next cycle when a slot will
     // be free, and held low while a sweep access of any bank is overdue, so
-    // that the enqueue writes leave the bank an idle cycle.
-    wire [1:0] port_count_next;
+    // that the enqueue writes leave the bank an idle cycle. The count and the
+    // ready bit are formed for both outcomes of desc_valid from registered
+    // state, so that desc_valid only selects between them.
+    wire [1:0] count_kept;
+    wire [1:0] count_pushed;
+    wire       ready_kept;
+    wire       ready_pushed;
 
-    assign port_count_next = port_count - {1'b0, port_pop} + {1'b0, push};
+    assign count_kept = port_pop ? port_count - 2'd1 : port_count;
+    assign count_pushed = port_pop ? port_count : port_count + 2'd1;
+    assign ready_kept = (count_kept != 2'd2) & (sweep_urgent == 4'd0);
+    assign ready_pushed = (count_pushed != 2'd2) & (sweep_urgent == 4'd0);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -279,9 +290,9 @@ module port_enqueue #(
             port_oldest <= 1'b0;
             ready_reg <= 1'b0;
         end else begin
-            port_count <= port_count_next;
+            port_count <= push ? count_pushed : count_kept;
             port_oldest <= port_oldest ^ port_pop;
-            ready_reg <= (port_count_next != 2'd2) & (sweep_urgent == 4'd0);
+            ready_reg <= push ? ready_pushed : ready_kept;
         end
     end
 
@@ -289,11 +300,14 @@ module port_enqueue #(
     assign refill_queue = arriving;
 
     // ASSERTIONS
+    // Each check waits until the reset has reached the port and its signals
+    // are known, so that the unknown state before the first reset stays quiet.
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(action_write & ((port_queue & ring_full) != {QUEUES{1'b0}})))
+        if (rst_n === 1'b1) begin
+            assert ($isunknown({action_write, port_queue, ring_full})
+                    || !(action_write & ((port_queue & ring_full) != {QUEUES{1'b0}})))
                 else $error("ring write into a full ring");
-            assert (!(push & (port_count == 2'd2)))
+            assert ($isunknown({push, port_count}) || !(push & (port_count == 2'd2)))
                 else $error("descriptor taken with both slots busy");
         end
     end

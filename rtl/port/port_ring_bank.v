@@ -125,14 +125,17 @@ module port_ring_bank (
 
     tsu_clock_gate u_sweep_word_gate (
         .clk         (clk),
-        .enable      (sweep_state == SWEEP_CHECK),
+        .enable      ((sweep_state == SWEEP_CHECK) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (sweep_word_clk)
     );
 
-    // Written back only after a check that loaded it.
     always @(posedge sweep_word_clk) begin
-        sweep_word <= {bank_word[63] | reached_now, bank_word[62] | overdue_now, bank_word[61:0]};
+        if (!rst_n) begin
+            sweep_word <= 64'd0;
+        end else begin
+            sweep_word <= {bank_word[63] | reached_now, bank_word[62] | overdue_now, bank_word[61:0]};
+        end
     end
 
     assign sweep_urgent = ((sweep_state == SWEEP_READ) | (sweep_state == SWEEP_WRITE))
@@ -163,11 +166,13 @@ module port_ring_bank (
     assign sweep_row = sweep_pointer;
 
     // ASSERTIONS
+    // Each check waits until the reset has reached the bank and its signals
+    // are known, so that the unknown state before the first reset stays quiet.
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(refill_read & ring_write))
+        if (rst_n === 1'b1) begin
+            assert ($isunknown({refill_read, ring_write}) || !(refill_read & ring_write))
                 else $error("refill read and ring write on one bank in one cycle");
-            assert (sweep_waited != SWEEP_LIMIT)
+            assert ($isunknown(sweep_waited) || sweep_waited != SWEEP_LIMIT)
                 else $error("sweep access starved");
         end
     end

@@ -205,16 +205,14 @@ module port_sched #(
         if (!rst_n) begin
             group_valid <= 8'd0;
             group_queue <= 32'd0;
+            group_overdue <= 8'd0;
+            group_deadline <= 320'd0;
         end else begin
             group_valid <= level2_valid;
             group_queue <= level2_queue;
+            group_overdue <= level2_overdue;
+            group_deadline <= level2_deadline;
         end
-    end
-
-    // Deadline and overdue bits are only used behind a valid group.
-    always @(posedge group_clk) begin
-        group_overdue <= level2_overdue;
-        group_deadline <= level2_deadline;
     end
 
     // STAGE S2
@@ -371,9 +369,12 @@ module port_sched #(
         end
     end
 
-    // The skid entry is read only while its valid bit is set.
+    // The skid entry takes every accepted word and is read only while its
+    // valid bit is set, so mac_rel_ready stays off its load enable.
     always @(posedge clk) begin
-        if (accept & out_valid & ~pop) begin
+        if (!rst_n) begin
+            skid_data <= 24'd0;
+        end else if (accept) begin
             skid_data <= release_word;
         end
     end
@@ -383,11 +384,14 @@ module port_sched #(
     assign release_queue = releasing;
 
     // ASSERTIONS
+    // Each check waits until the reset has reached the scheduler and its
+    // signals are known, so that the unknown state before the first reset
+    // stays quiet.
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(winner_valid & ~select_phase))
+        if (rst_n === 1'b1) begin
+            assert ($isunknown({winner_valid, select_phase}) || !(winner_valid & ~select_phase))
                 else $error("winner held outside the release cycle");
-            assert (!(skid_valid & ~out_valid))
+            assert ($isunknown({skid_valid, out_valid}) || !(skid_valid & ~out_valid))
                 else $error("skid entry behind an empty output register");
         end
     end

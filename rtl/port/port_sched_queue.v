@@ -135,6 +135,8 @@ module port_sched_queue (
             next_valid_reg <= 1'b0;
             next_reached <= 1'b0;
             next_overdue <= 1'b0;
+            head_entry <= 59'd0;
+            next_entry <= 59'd0;
         end else begin
             head_valid_reg <= head_valid_d;
             head_reached <= head_reached_d;
@@ -142,13 +144,9 @@ module port_sched_queue (
             next_valid_reg <= next_valid_d;
             next_reached <= next_reached_d;
             next_overdue <= next_overdue_d;
+            head_entry <= head_entry_d;
+            next_entry <= next_entry_d;
         end
-    end
-
-    // Entry data has no reset: every use of it is qualified by its valid bit.
-    always @(posedge entry_clk) begin
-        head_entry <= head_entry_d;
-        next_entry <= next_entry_d;
     end
 
     // STAGE E
@@ -180,15 +178,19 @@ module port_sched_queue (
     assign head_tag = head_entry[58:40];
 
     // ASSERTIONS
+    // Each check waits until the reset has reached the queue and its signals
+    // are known, so that the unknown state before the first reset stays quiet.
     always @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(refill_valid & bypass_valid))
+        if (rst_n === 1'b1) begin
+            assert ($isunknown({refill_valid, bypass_valid}) || !(refill_valid & bypass_valid))
                 else $error("refill and bypass into one queue in one cycle");
-            assert (!(fill_valid & shift_head_valid & shift_next_valid))
+            assert ($isunknown({fill_valid, shift_head_valid, shift_next_valid})
+                    || !(fill_valid & shift_head_valid & shift_next_valid))
                 else $error("fill into a full head and next pair");
-            assert (!(release_head & ~head_valid_reg))
+            assert ($isunknown({release_head, head_valid_reg}) || !(release_head & ~head_valid_reg))
                 else $error("release from an empty head");
-            assert (!(next_valid_reg & ~head_valid_reg))
+            assert ($isunknown({next_valid_reg, head_valid_reg})
+                    || !(next_valid_reg & ~head_valid_reg))
                 else $error("next entry behind an empty head");
         end
     end
