@@ -232,3 +232,292 @@ matches binds):
    against = "mean"
    driver = "BUFx4_ASAP7_75t_R"
    load_ff = 5.0
+
+Revision 2
+==========
+
+Revision 2 replaces the estimates of revision 1 with the first flat timing of both levels with
+extracted parasitics. It is taken once, and the set is then frozen. The budget of every port
+against its worst flat figure over the four instances is tabled in the revision 2 port budgets
+document, which ``make budget-table`` writes.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the partition's final netlist into ``u_port0`` to ``u_port3`` of the
+top's final netlist, reads the top's extracted parasitics and the partition's own into each instance
+(``read_spef -path``), and applies the top's constraints of each mode. Each mode and corner is a
+session of its own: the slow corner with the SS libraries, the fast corner with the FF libraries,
+both with the constraints' 5% derates. The SRAMs get their 10% there too, because the top's
+constraints have no macro of their own. ``make flat-port-timing`` times the partition alone under
+its own constraints, on the same netlist and parasitics. A session fails on a missing input, a cell
+without a timing view, a driver with a load but no parasitics, or a report without port figures.
+
+The sessions run in OpenSTA, the timer that sign-off uses. The router's own timer counts an output
+delay with a reference register from that register's early clock arrival and OpenSTA from its late
+one, and on the partition's outputs the two were 30 ps apart. The top's last database (after its
+ECO) has no SPEF of its own, so the flat run writes the top's netlist and extracts its parasitics
+from it with the top's own rules.
+
+The first flat timing read the routed partition and the top after its ECO. It meets in both modes
+at both corners (worst slack in ps):
+
+.. list-table:: Flat timing with extracted parasitics
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - where
+   * - functional, slow
+     - 21.7
+     - 23.8
+     - inside every instance (the same path in each)
+   * - functional, fast
+     - 238.4
+     - 7.8
+     - inside every instance
+   * - shift, slow
+     - 772.1
+     - 24.0
+     - setup in the top, hold inside every instance
+   * - shift, fast
+     - 951.5
+     - 8.2
+     - setup in the top, hold inside every instance
+
+The top's own endpoints keep 38.8 ps of setup and 10.8 ps of hold slack. A session takes 4 to 7
+minutes and 3.2 GB on one thread, and the four run side by side. The partition alone takes one
+minute a session.
+
+Flat figures as budgets
+-----------------------
+
+A port is measured at the partition's own cells on the port's net, the loads of an input and the
+driver of an output, in the flat session and in the partition's own session. Both count from the
+mean clock arrival at the registers of the instance, midway between early and late, SRAMs left
+out, as the partition's constraints do. With :math:`a` a late arrival, :math:`r` a late required
+time, :math:`m` the mean and :math:`B_1` the revision 1 budget, the flat figure of a pin is
+
+* for an input, :math:`B_1 + (a_{flat} - m_{flat}) - (a_{own} - m_{own})`;
+* for an output, :math:`B_1 + (r_{own} - m_{own}) - (r_{flat} - m_{flat})`.
+
+This is the budget under which the partition's own timing sees the flat arrival or required time
+at its first or last cell. It takes in the difference between the driving cell that the partition's
+constraints assume and the top's real driver and wire. The least delays are read the same way from
+the earliest arrival and the earliest required time.
+
+The partition's own timing places the outside of a port at its reference register, so it credits
+the clock path that the port's register shares with that register. The flat path shares less of
+the tree with the top's register. We call the difference the clock credit and take it per port
+from the slack of the same pins in both sessions. On this run it was up to 48 ps (``scan_out``,
+whose capture in the top shares only the top's root), with a median of 14 ps at the slow corner.
+
+Margin
+------
+
+Each port's revision 2 budget is its worst flat figure over the four instances and both corners,
+plus its clock credit, plus a margin of 25 ps, rounded up to 10 ps. The margin covers what can move
+between this run and sign-off without a new budget:
+
+* the extraction: the partition's flow extracts its own parasitics, and sign-off extracts them
+  again with OpenROAD. Timed alone on the same layout with both, the port paths differed by at most
+  13 ps, and 95% of them by less than 5 ps. We take the top's extraction to differ as much;
+* the top's clock: the top's tree is built to within 10 ps of its aim
+  (``TOP_CLOCK_BALANCE_TOLERANCE``), so a later build of the top may move its registers by that
+  much against the partitions.
+
+The two add to 23 ps, which we round to 25 ps. Rounding to 10 ps adds up to 10 ps more. A least
+delay is lowered only where the earliest flat figure comes within 25 ps of it.
+
+No budget is set where the partition cannot meet it: its own slack on the port's paths at the new
+budget must stay positive, or the budget is held at what it meets. Five budgets were held this way,
+all still above the flat figure, so every port's budget covers its worst instance. The table lists
+them with the partition's slack that is left.
+
+Findings of the first flat run
+------------------------------
+
+* The top's registers are clocked 52 ps (slow) and 29 ps (fast) ahead of the partitions'
+  registers, where the top aims at balance. The top balances its tree against the partition's
+  timing view, whose clock latency differs from the flat one. The budgets of ports that a top
+  register launches or captures (time bus, register write, reset, servo samples, events) carry this
+  offset, so they hold only while the top's clock stays within the margin of where it is now.
+* Read flat, the top's constraints count its die-port budgets from the mean of every register in
+  the flat design, which sits 46 ps (slow) and 26 ps (fast) after the mean of the top's own
+  registers that the top's sign-off uses. For MAC, RX record, descriptor and completion outputs of
+  the partition the flat figures are optimistic by that much against the top's own sign-off, and
+  for their inputs pessimistic. The offset comes from the clock imbalance above.
+* The top's scan ports reach the far pair about 310 ps after the top's pins. The top's 100 ps
+  budget at its scan pins therefore does not fit inside the partition's 200 ps, as the top's
+  constraints assume, and the scan budgets of revision 2 are about 470 ps.
+* In the shift mode the partition's scan inputs of ``u_port2`` see 4,302 ps (slow) against the
+  4,000 ps that both levels take at their own pins. The shift budgets are a share of the period and
+  stay at 40% in revision 2, so the partition's shift constraints would need 44% on the scan ports
+  to cover the flat figure. The flat shift timing itself keeps over 5 ns of setup slack there.
+
+Sign-off entries
+----------------
+
+The revision 2 entries for the partition's sign-off configuration take the place of the functional
+budget entries of revision 1, in this order, ahead of the driver and shift entries, which stay as
+they are. The matching changes to the partition's functional constraints split each interface's
+delay lines by port. ``make budget-table`` writes both beside the table under ``build/flat/``.
+
+.. code-block:: toml
+
+   [[timing.port]]
+   name = ["mac_rel_ready", "mac_tx_sof"]
+   modes = ["func"]
+   input_ns = [0.000, 0.700]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["mac_rx_event"]
+   modes = ["func"]
+   input_ns = [-0.020, 0.650]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["mac_rx_sof"]
+   modes = ["func"]
+   input_ns = [-0.040, 0.620]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["mac_tx_tag*"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.720]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["mac_rel_data*"]
+   modes = ["func"]
+   output_ns = [0.000, 0.670]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["mac_rel_valid"]
+   modes = ["func"]
+   output_ns = [0.000, 0.660]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["rxrec_data*"]
+   modes = ["func"]
+   output_ns = [-0.020, 0.700]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["rxrec_valid"]
+   modes = ["func"]
+   output_ns = [-0.010, 0.660]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["cmpl_ready"]
+   modes = ["func"]
+   input_ns = [0.000, 0.840]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["desc_data*"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.900]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["desc_valid"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.820]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["cmpl_data*"]
+   modes = ["func"]
+   output_ns = [0.000, 0.920]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["cmpl_valid", "desc_ready"]
+   modes = ["func"]
+   output_ns = [0.000, 0.850]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["tb_time*"]
+   modes = ["func"]
+   input_ns = [0.000, 0.300]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["reg_wr_addr*"]
+   modes = ["func"]
+   input_ns = [0.000, 0.360]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["reg_wr_data*"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.400]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["reg_wr_valid"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.230]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["rst_n"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.220]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["evt_cmpl_drop"]
+   modes = ["func"]
+   output_ns = [0.000, 0.410]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["evt_desc_drop"]
+   modes = ["func"]
+   output_ns = [0.000, 0.480]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["smp_data*"]
+   modes = ["func"]
+   output_ns = [0.000, 0.570]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["smp_valid"]
+   modes = ["func"]
+   output_ns = [0.000, 0.580]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["scan_en"]
+   modes = ["func"]
+   input_ns = [0.000, 0.370]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["scan_in*"]
+   modes = ["func"]
+   input_ns = [-0.010, 0.470]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["test_mode"]
+   modes = ["func"]
+   input_ns = [0.000, 0.200]
+   against = "mean"
+
+   [[timing.port]]
+   name = ["scan_out*"]
+   modes = ["func"]
+   output_ns = [0.000, 0.490]
+   against = "mean"
