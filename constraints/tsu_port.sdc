@@ -25,37 +25,57 @@ set outside [at_mean_arrival clk_core]
 # MAC INTERFACE (outer edge)
 set mac_inputs [get_ports {mac_rx_sof mac_rx_event mac_tx_sof mac_tx_tag[*] mac_rel_ready}]
 set mac_outputs [get_ports {mac_rel_valid mac_rel_data[*]}]
-set_input_delay {*}$outside -max 600 $mac_inputs
-set_input_delay {*}$outside -min 0 $mac_inputs
-set_output_delay {*}$outside -max 600 $mac_outputs
+set_input_delay {*}$outside -max 620 [get_ports {mac_rx_sof}]
+set_input_delay {*}$outside -max 650 [get_ports {mac_rx_event}]
+set_input_delay {*}$outside -max 700 [get_ports {mac_rel_ready mac_tx_sof}]
+set_input_delay {*}$outside -max 720 [get_ports {mac_tx_tag[*]}]
+set_input_delay {*}$outside -min -40 [get_ports {mac_rx_sof}]
+set_input_delay {*}$outside -min -20 [get_ports {mac_rx_event}]
+set_input_delay {*}$outside -min -10 [get_ports {mac_tx_tag[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {mac_rel_ready mac_tx_sof}]
+set_output_delay {*}$outside -max 660 [get_ports {mac_rel_valid}]
+set_output_delay {*}$outside -max 670 [get_ports {mac_rel_data[*]}]
 set_output_delay {*}$outside -min 0 $mac_outputs
 
 # RX RECORD (outer edge)
 set rxrec_outputs [get_ports {rxrec_valid rxrec_data[*]}]
-set_output_delay {*}$outside -max 660 $rxrec_outputs
-set_output_delay {*}$outside -min 0 $rxrec_outputs
+set_output_delay {*}$outside -max 660 [get_ports {rxrec_valid}]
+set_output_delay {*}$outside -max 700 [get_ports {rxrec_data[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {rxrec_data[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {rxrec_valid}]
 
 # DESCRIPTORS AND COMPLETIONS (spine edge, host engine at the bottom of the die)
 set host_inputs [get_ports {desc_valid desc_data[*] cmpl_ready}]
 set host_outputs [get_ports {desc_ready cmpl_valid cmpl_data[*]}]
-set_input_delay {*}$outside -max 840 $host_inputs
-set_input_delay {*}$outside -min 0 $host_inputs
-set_output_delay {*}$outside -max 840 $host_outputs
+set_input_delay {*}$outside -max 820 [get_ports {desc_valid}]
+set_input_delay {*}$outside -max 840 [get_ports {cmpl_ready}]
+set_input_delay {*}$outside -max 900 [get_ports {desc_data[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {desc_data[*] desc_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {cmpl_ready}]
+set_output_delay {*}$outside -max 850 [get_ports {cmpl_valid desc_ready}]
+set_output_delay {*}$outside -max 920 [get_ports {cmpl_data[*]}]
 set_output_delay {*}$outside -min 0 $host_outputs
 
 # TIME BUS (spine edge, from the top's last time bus stage)
 set time_inputs [get_ports {tb_time[*]}]
-set_input_delay {*}$outside -max 170 $time_inputs
+set_input_delay {*}$outside -max 300 $time_inputs
 set_input_delay {*}$outside -min 0 $time_inputs
 
 # REGISTER WRITE AND RESET (spine edge, from top registers in the hub)
 set register_inputs [get_ports {reg_wr_valid reg_wr_addr[*] reg_wr_data[*] rst_n}]
-set_input_delay {*}$outside -max 270 $register_inputs
-set_input_delay {*}$outside -min 0 $register_inputs
+set_input_delay {*}$outside -max 220 [get_ports {rst_n}]
+set_input_delay {*}$outside -max 230 [get_ports {reg_wr_valid}]
+set_input_delay {*}$outside -max 360 [get_ports {reg_wr_addr[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {reg_wr_data[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {reg_wr_data[*] reg_wr_valid rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_wr_addr[*]}]
 
 # SERVO SAMPLES AND EVENTS (spine edge, to top registers in the hub)
 set servo_outputs [get_ports {smp_valid smp_data[*] evt_desc_drop evt_cmpl_drop}]
-set_output_delay {*}$outside -max 190 $servo_outputs
+set_output_delay {*}$outside -max 410 [get_ports {evt_cmpl_drop}]
+set_output_delay {*}$outside -max 480 [get_ports {evt_desc_drop}]
+set_output_delay {*}$outside -max 570 [get_ports {smp_data[*]}]
+set_output_delay {*}$outside -max 580 [get_ports {smp_valid}]
 set_output_delay {*}$outside -min 0 $servo_outputs
 
 # SCAN PORTS (spine edge, static in this mode)
@@ -63,7 +83,10 @@ set_output_delay {*}$outside -min 0 $servo_outputs
 # hold repair in the functional mode too; the shift mode holds them by case analysis.
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max 200 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 200 $scan_outputs
+set_input_delay {*}$outside -max 200 [get_ports {test_mode}]
+set_input_delay {*}$outside -max 370 [get_ports {scan_en}]
+set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_output_delay {*}$outside -max 490 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

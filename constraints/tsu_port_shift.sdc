@@ -31,5 +31,9 @@ set outside [at_mean_arrival clk_core]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+
+# The scan inputs reach the far pair over about 310 ps of top wire, which the
+# top's own 40% leaves out, so the partition takes them at 44% (revision 2).
+set_input_delay {*}$outside -max 4400 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -40,62 +40,180 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+# Revision 2 of the port budgets, from the first flat timing (frozen).
 [[timing.port]]
-name = ["mac_*"]
+name = ["mac_rel_ready", "mac_tx_sof"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.000, 0.700]
 against = "mean"
 
 [[timing.port]]
-name = ["rxrec_*"]
+name = ["mac_rx_event"]
 modes = ["func"]
-output_ns = [0.0, 0.660]
+input_ns = [-0.020, 0.650]
 against = "mean"
 
 [[timing.port]]
-name = ["desc_*", "cmpl_*"]
+name = ["mac_rx_sof"]
 modes = ["func"]
-input_ns = [0.0, 0.840]
-output_ns = [0.0, 0.840]
+input_ns = [-0.040, 0.620]
+against = "mean"
+
+[[timing.port]]
+name = ["mac_tx_tag*"]
+modes = ["func"]
+input_ns = [-0.010, 0.720]
+against = "mean"
+
+[[timing.port]]
+name = ["mac_rel_data*"]
+modes = ["func"]
+output_ns = [0.000, 0.670]
+against = "mean"
+
+[[timing.port]]
+name = ["mac_rel_valid"]
+modes = ["func"]
+output_ns = [0.000, 0.660]
+against = "mean"
+
+[[timing.port]]
+name = ["rxrec_data*"]
+modes = ["func"]
+output_ns = [-0.020, 0.700]
+against = "mean"
+
+[[timing.port]]
+name = ["rxrec_valid"]
+modes = ["func"]
+output_ns = [-0.010, 0.660]
+against = "mean"
+
+[[timing.port]]
+name = ["cmpl_ready"]
+modes = ["func"]
+input_ns = [0.000, 0.840]
+against = "mean"
+
+[[timing.port]]
+name = ["desc_data*"]
+modes = ["func"]
+input_ns = [-0.010, 0.900]
+against = "mean"
+
+[[timing.port]]
+name = ["desc_valid"]
+modes = ["func"]
+input_ns = [-0.010, 0.820]
+against = "mean"
+
+[[timing.port]]
+name = ["cmpl_data*"]
+modes = ["func"]
+output_ns = [0.000, 0.920]
+against = "mean"
+
+[[timing.port]]
+name = ["cmpl_valid", "desc_ready"]
+modes = ["func"]
+output_ns = [0.000, 0.850]
 against = "mean"
 
 [[timing.port]]
 name = ["tb_time*"]
 modes = ["func"]
-input_ns = [0.0, 0.170]
+input_ns = [0.000, 0.300]
 against = "mean"
 
 [[timing.port]]
-name = ["reg_wr_*", "rst_n"]
+name = ["reg_wr_addr*"]
 modes = ["func"]
-input_ns = [0.0, 0.270]
+input_ns = [0.000, 0.360]
 against = "mean"
 
 [[timing.port]]
-name = ["smp_*", "evt_*"]
+name = ["reg_wr_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.190]
+input_ns = [-0.010, 0.400]
 against = "mean"
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["reg_wr_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [-0.010, 0.230]
+against = "mean"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.010, 0.220]
+against = "mean"
+
+[[timing.port]]
+name = ["evt_cmpl_drop"]
+modes = ["func"]
+output_ns = [0.000, 0.410]
+against = "mean"
+
+[[timing.port]]
+name = ["evt_desc_drop"]
+modes = ["func"]
+output_ns = [0.000, 0.480]
+against = "mean"
+
+[[timing.port]]
+name = ["smp_data*"]
+modes = ["func"]
+output_ns = [0.000, 0.570]
+against = "mean"
+
+[[timing.port]]
+name = ["smp_valid"]
+modes = ["func"]
+output_ns = [0.000, 0.580]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.000, 0.370]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.010, 0.470]
+against = "mean"
+
+[[timing.port]]
+name = ["test_mode"]
+modes = ["func"]
+input_ns = [0.000, 0.200]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.000, 0.490]
 against = "mean"
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 5.000
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [0.0, 44.0]
+against = "mean"
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.000, 40.000]
+output_pct = [0.000, 40.000]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 5.000
