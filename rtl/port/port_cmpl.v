@@ -96,9 +96,10 @@ module port_cmpl (
     end
 
     // OUTPUT BUFFER
-    // The port register is followed by a two-entry skid queue. cmpl_ready
-    // reaches only the clock gate enables, the valid and count flops and
-    // the transfer counter; the data muxes select on registered state.
+    // The port register is followed by a two-entry skid queue. The clock
+    // gates open on registered state alone and each register keeps its
+    // value unless loaded, so cmpl_ready reaches no clock gate enable: at a
+    // gate it would meet the gate's early clock and miss its budget.
     reg          out_valid;
     reg  [127:0] out_data;
     reg  [1:0]   skid_count;
@@ -129,21 +130,21 @@ module port_cmpl (
 
     tsu_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_load | ~rst_n),
+        .enable      ((skid_count != 2'd0) | arriving | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     tsu_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_load | ~rst_n),
+        .enable      ((skid_count == 2'd2) | arriving | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
 
     tsu_clock_gate u_tail_gate (
         .clk         (clk),
-        .enable      (tail_load | ~rst_n),
+        .enable      (arriving | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (tail_clk)
     );
@@ -161,27 +162,23 @@ module port_cmpl (
     always @(posedge out_clk) begin
         if (!rst_n) begin
             out_data <= 128'd0;
-        end else if (skid_count != 2'd0) begin
-            out_data <= skid_head;
-        end else begin
-            out_data <= ram_rdata;
+        end else if (out_load) begin
+            out_data <= (skid_count != 2'd0) ? skid_head : ram_rdata;
         end
     end
 
     always @(posedge head_clk) begin
         if (!rst_n) begin
             skid_head <= 128'd0;
-        end else if (skid_count == 2'd2) begin
-            skid_head <= skid_tail;
-        end else begin
-            skid_head <= ram_rdata;
+        end else if (head_load) begin
+            skid_head <= (skid_count == 2'd2) ? skid_tail : ram_rdata;
         end
     end
 
     always @(posedge tail_clk) begin
         if (!rst_n) begin
             skid_tail <= 128'd0;
-        end else begin
+        end else if (tail_load) begin
             skid_tail <= ram_rdata;
         end
     end

@@ -45,12 +45,16 @@ module port_enqueue #(
     assign push = desc_valid & ready_reg;
     assign push_slot = port_oldest ^ port_count[0];
 
+    // The free slot takes desc_data in every cycle that the port is ready,
+    // and only a push marks it taken. desc_valid then reaches no clock gate
+    // enable, where it would meet the gate's early clock.
+
     genvar s;
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_slot
             tsu_clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      ((push & (push_slot == s)) | ~rst_n),
+                .enable      ((ready_reg & (push_slot == s)) | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk[s])
             );
