@@ -5,7 +5,7 @@ Each row is a case in which the plan failed when worked through step by step, wi
 the fix now in the plan and the specification (or the reason for none) and the run that covers it.
 Rows R1 to R12 come from the review of the first plan, before any design work. Rows S1 to S6 come
 from a second reading of the revised plan. Bench runs are ``+test=NAME`` of the top-level
-testbench. No run in this table has been run yet, so every one is marked planned.
+testbench. Each entry says what was run and its result; "planned" marks what has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +27,19 @@ testbench. No run in this table has been run yet, so every one is marked planned
        after the release and includes a refill in flight. Bypass only with an empty ring and no
        read in flight, refill only for an unread ring entry, and a ring write waiting for its bank
        is forwarded into the flops.
-     - ring model, ``queues``, ``latency``, ``workload`` with one queue alone, and each model
-       counterexample as a directed case (all planned)
+     - ring model (``make model``, both R1 traces reached, no error); ``ring`` with each model
+       trace as a directed case, ``queues``, ``latency`` and ``workload`` with one queue alone
+       (all pass)
    * - R2
      - Steering by one fraction unit (2^-32 ns) a cycle moves the timer by at most 0.2 ppb, so a
        1 ppm drift saturates the PI filter and the time runs away at 1 us/s.
      - high
      - The pulse weight is programmable up to 2^24 units (3,320 ppm). Step, step plus weight and
        step less weight are held in registers, so the one-cycle update keeps two operands.
-     - ``servo`` with the closed loop from 100 ppm fast and 1 us ahead, and placed timing of the
-       timer update at SS (both planned)
+     - ``servo`` (pass); the closed loop from 100 ppm fast and 1 us ahead runs as ``make
+       sim-servo-long`` in the four-state simulator (1.1 M cycles, too long for the bench's
+       budget): offset under 400 ns by sample 243, against 260 required; flat timing of the timer
+       update at SS meets (run flat-1)
    * - R3
      - S1 with the candidate mux and three tree levels needed about 1,182 ps at SS in LVT (320 ps a
        level), 125 ps over the period after OCV and uncertainty.
@@ -44,8 +47,8 @@ testbench. No run in this table has been run yet, so every one is marked planned
      - S1 takes the candidate mux and two levels, S2 the other three. SLVT on S2's seven nodes and a
        saturated-lateness compare are held in reserve. The synthesized stages measure 674 ps (S1)
        and 717 ps (S2) in LVT before wires.
-     - placed timing at SS with scan, clock gates, OCV and uncertainty, worst tree paths recorded in
-       the run records (planned)
+     - partition placed at WNS -1.9 ps at SS with scan, clock gates, OCV and uncertainty (the S2
+       winner at +61 ps), signed off at +13.5 ps routed (runs port-route-1, tsu_port_synth)
    * - R4
      - The toggle handshake between the AHB and core domains replays or skips a transfer when one
        domain is reset alone. A core reset after a completed write performs it again, and a fabric
@@ -55,59 +58,58 @@ testbench. No run in this table has been run yet, so every one is marked planned
        low since its own reset. The fabric side answers ERROR while the synchronized core reset is
        asserted, and the specification states which ERROR writes may have taken effect.
      - ``resets``, each reset alone in each cycle of a transfer and an access in the first cycle
-       after, and the clock-domain crossing check (both planned)
+       after (pass); the crossing check at the top (planned)
    * - R5
      - Raw 40-bit deadlines misorder across the 1,024 s wrap of seconds[9:0]. The later
        {0 s, 50 ns} beats the earlier {1023 s, 999,999,900 ns}.
      - medium
      - Deadlines are ordered by the sign of their difference modulo 2^40.
-     - ``queues``, entries released from both sides of the wrap (planned)
+     - ``queues``, entries released from both sides of the wrap (pass)
    * - R6
      - An entry held back for more than 512 s (disabled queue or ``mac_rel_ready`` low) reads as a
        future deadline again and blocks its queue until it comes due once more (424 s later for an
        entry 600 s late).
      - medium
      - A sticky reached bit per entry, extended to ring entries by S1 and to ordering by S4.
-     - ``queues``, an entry held past 512 s by a disabled queue (planned)
+     - ``queues``, an entry held past 512 s by a disabled queue (pass)
    * - R7
      - Release latency counted from the partition's ``now`` hid the time bus. Counted from the
        timer it was 7 cycles against the 6 allowed.
      - medium
      - The time bus is sent three steps ahead, so ``now`` equals the timer, and the latency counted
        from the timer is 4 or 5 cycles.
-     - ``latency``, goal of at most 6 cycles at both levels (planned)
+     - ``latency``, 5 cycles against the goal of at most 6 at both levels (pass)
    * - R8
      - No limit held the time bus to one latency on all four ports, so an extra stage for the far
        pair would have passed.
      - medium
      - Stages X, P and T give 3 cycles to every partition, stated in the specification. The bench
        prints the spread over the four ports, with a goal of 0 at the top.
-     - ``skew``, frame starts on all four ports in one cycle (planned)
+     - ``skew``, frame starts on all four ports in one cycle, spread 0 (pass)
    * - R9
      - Drop counts kept in the partition had no read path, so synthesis would remove them and a
        lost descriptor or completion could never be seen.
      - medium
      - The partition pulses ``evt_desc_drop`` and ``evt_cmpl_drop``, counted in readable
        saturating counters in ``top_regs``.
-     - ``queues`` with drops of a full queue (a queue number at or above ``QUEUES`` cannot occur
-       at 32 queues), and ``completions`` with overflow under ``cmpl_ready`` low and the counters
-       read over AHB (both planned)
+     - ``queues`` with drops of a full queue and of queue numbers 24 to 31, and ``completions``
+       with overflow under ``cmpl_ready`` low and the counters read over AHB (both pass)
    * - R10
      - Cell area was taken as 3,400 um2, but about 6,000 scan flops alone take 2,190 um2. At a
        realistic 4,000 um2 the planned outline starts at 56%.
      - medium
      - The core is about 115 x 138 um at the 4,000 um2 estimate, and the outline is set from the
        first synthesis at 52%, with room for about five hold buffers at each SRAM input.
-     - floorplan check of utilization and aspect in CI, and the first synthesis area in the run
-       records (both planned)
+     - floorplan check of utilization and aspect in CI (51.8%, 1.20) and the synthesis areas in
+       run tsu_port_synth
    * - R11
      - The near pair's own spine-edge wires (about 740 at the hub end) also exceed the spine's
        tracks, not only the far pair's.
      - medium
      - Each pair drops part of its wires from M7 onto deep spine-edge M6 pins over a strip along the
        partition's edge, and the far bundle keeps outside the strip. The depth is set by S6.
-     - top global route with no overflow in the spine, congestion picture in the run records
-       (planned)
+     - top global route with no overflow; spine use at the hub end 91% on M3, 88% on M5, 81% on
+       M7 and 95% in the M7 drop strips (run tsu_top_first)
    * - R12
      - The locked cell-count bars (52,000 and 30,000) are twice the estimates, so the size check
        would pass a design 1.5 times too large.
@@ -115,7 +117,8 @@ testbench. No run in this table has been run yet, so every one is marked planned
      - None. The bar is a ceiling against runaway synthesis. The estimate is tracked by the first
        synthesis, where ``QUEUES`` is set to come nearest 26,000 cells, and the floorplan check
        holds the area.
-     - cell counts of every synthesis in the run records (planned)
+     - cell counts of the synthesis runs (run tsu_port_synth); ``QUEUES`` set to 24, 30,898
+       cells
    * - S1
      - Entries waiting in the deadline SRAMs never got a reached bit. With a queue disabled at 9 s
        holding five entries due at 10 s and enabled at 700 s, the ring entries read as future
@@ -123,8 +126,8 @@ testbench. No run in this table has been run yet, so every one is marked planned
      - medium
      - Reached and overdue bits in spare bits of the ring word, set by a background sweep that
        visits every ring entry at least once every 16,384 cycles.
-     - ``queues`` with five entries, three in the ring, held while they become due, and the ring
-       model (both planned)
+     - ``queues`` with five entries, three in the ring, held while they become due (pass), and
+       the sweep in the ring model (no error)
    * - S2
      - A reset of one clock domain cleared the held AHB address and data while the other domain
        was still about to use them, giving a write of 0 to address 0 or a mixture of old and
@@ -133,21 +136,21 @@ testbench. No run in this table has been run yet, so every one is marked planned
      - Held address, write data and read data have no reset and change only when a new transfer
        starts with request and acknowledge both low. The minimum reset lengths cover the
        synchronizers.
-     - ``resets`` (planned)
+     - ``resets`` (pass)
    * - S3
      - The outcome of a descriptor for a full queue was undefined, and ``desc_ready`` going low
        would have blocked every other queue.
      - high
      - The descriptor is accepted, dropped and counted through ``evt_desc_drop``. The capacity of
        34 entries a queue is stated.
-     - ``queues``, full queue beside a busy one (planned)
+     - ``queues``, full queue beside a busy one (pass)
    * - S4
      - Entries more than 512 s late lost to newer ones, because the reached bit alone cannot order
        eligible candidates whose deadlines are more than 512 s apart.
      - medium
      - A sticky overdue bit (lateness of 256 s or more). Overdue candidates go first, the lowest
        queue first among them.
-     - ``queues``, an entry more than 512 s late against newer backlog (planned)
+     - ``queues``, an entry more than 512 s late against newer backlog (pass)
    * - S5
      - The servo could not pair a transmitted Delay_Req with its Delay_Resp, nor a two-step Sync
        with its Follow_Up, because the tags had no common meaning.
@@ -155,11 +158,58 @@ testbench. No run in this table has been run yet, so every one is marked planned
      - Tag rules per kind in the specification. The handle is the sequenceId for transmitted event
        frames, and the parser returns the Delay_Req's sequenceId with the Delay_Resp and the Sync's
        RX tag with the Follow_Up.
-     - ``servo``, pairing by tag (planned)
+     - ``servo``, pairing by tag (pass)
    * - S6
      - With 2 um spine-edge pins a pair's 742 wires need 92% of the 810 vertical tracks into the
        spine (748 in the spine after its M7 straps, 31 in each drop strip), too many to route.
      - medium
      - Spine-edge M6 pins 8 um deep with a matching M7 drop strip, 998 tracks and 74% use, and a
        global-route layer adjustment of 0.10 on M3, M5 and M7 at the top.
-     - top global route with no overflow in the spine (planned)
+     - top global route with no overflow in the spine (run tsu_top_first)
+
+Cases found during implementation
+---------------------------------
+
+These came from unit runs, the bench and the flow after the plan was fixed. Each changed the
+specification or the design, so each went through the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The sweep waited for every other bank access. With one queue backlogged on a bank,
+       releasing every second cycle while the host enqueued at the same rate, refill reads and
+       ring writes took every slot and the sweep never ran, breaking the 16,384-cycle bound.
+     - medium
+     - Once a sweep access has waited 8 cycles, ``desc_ready`` is held at 0 until it has its
+       bank cycle.
+     - RTL assertion "sweep access starved", seen to fire with the throttle removed; ``workload``
+       and ``queues`` (pass)
+   * - I2
+     - An AHB transfer whose address phase fell in the first two ``clk_fabric`` cycles after
+       ``rst_fabric_n`` rose was answered OKAY and had no effect, because the slave was still in
+       its synchronized reset.
+     - medium
+     - The specification states that the fabric side leaves reset two edges after
+       ``rst_fabric_n`` rises, and that the master starts no transfer before then, as behind any
+       slave with a synchronized reset.
+     - ``resets``, an access in the first cycle after that edge (pass)
+   * - I3
+     - Port inputs (``cmpl_ready``, ``desc_valid``) fed clock-gate enables. A gate's clock comes
+       early in the tree, so under revision 2 global route missed by 29.6 ps.
+     - medium
+     - The gates open on registered state; registers hold unless loaded.
+     - run port-r2-2, global route at +16.6 ps
+   * - I4
+     - Flat timing showed the top's registers clocked 52 ps (SS) ahead of the partitions'
+       registers, since the top balanced its tree against the partition's timing view.
+     - low
+     - None in this pass. Revision 2 was taken against this tree and holds while the top's clock
+       stays within 10 ps of it; flat timing meets in both modes at both corners.
+     - run flat-1
