@@ -1,63 +1,227 @@
-# Top level tsu_top: synthesis with the partition as a hardened block,
-# floorplan with power grid and pins, placement. Run from the project's root.
+# Top level tsu_top: synthesis against the partition's timing view, floorplan
+# with power grid and pins, scan, placement, clock tree, routing, fill, GDS with
+# the partitions merged, and the CI path that needs no routed partition.
+#
+# Each stage is redone when the content of its inputs changes, not their dates:
+# its stamp under build/top/stamps holds a hash of its input files and
+# settings, and is rewritten only when that hash changes.
 
 include flow/tsu_top/settings.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-export TOP_BUILD = build/top
+export TOP_BUILD ?= build/top
+TOP_CI_BUILD = build/ci
 
-# The partition is read from its timing view, not from its RTL.
-TOP_RTL ?= $(wildcard rtl/common/*.v rtl/top/*.v)
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v))
+TOP_PORT_RTL ?= $(sort $(wildcard rtl/port/*.v))
 TOP_SDC = constraints/tsu_top.sdc
+TOP_SHIFT_SDC = constraints/tsu_top_shift.sdc
+TOP_SETTINGS = flow/tsu_top/settings.mk
+
 TOP_NETLIST = $(TOP_BUILD)/synth/tsu_top.v
 TOP_FLOORPLAN = $(TOP_BUILD)/2_floorplan.odb
 TOP_PLACED = $(TOP_BUILD)/3_place.odb
-TOP_LAYOUT_SCRIPTS = $(wildcard flow/scripts/top_*.tcl)
+TOP_CTS = $(TOP_BUILD)/4_cts.odb
+TOP_GRT = $(TOP_BUILD)/5_1_grt.odb
+TOP_ROUTED = $(TOP_BUILD)/5_route.odb
+TOP_FINAL_DB = $(TOP_BUILD)/6_final.odb
+TOP_FINAL_DEF = $(TOP_BUILD)/tsu_top_final.def
+TOP_GDS = $(TOP_BUILD)/tsu_top.gds
+TOP_CI_NETLIST = $(TOP_CI_BUILD)/synth-top/tsu_top.v
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top image-top
+TOP_READ_SCRIPTS = flow/scripts/top_read.tcl
+TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitions.tcl top_pins.tcl \
+  top_pdn.tcl top_scan_swap.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)
+TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_clock.tcl top_reports.tcl)
+TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_congestion.tcl top_reports.tcl)
+TOP_ROUTE_SCRIPTS = $(addprefix flow/scripts/,top_route.tcl top_reports.tcl)
+TOP_FINAL_SCRIPTS = $(addprefix flow/scripts/,top_final.tcl top_clock.tcl top_reports.tcl top_power_sources.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/scripts/,top_eco.tcl top_clock.tcl top_reports.tcl)
 
-# SYNTHESIS
+# Settings that each stage reads, by name; their values go into the stage's hash.
+TOP_SYNTH_VARS = TOP_LIBS_SLOW TOP_TECH_LEF TOP_CELL_LEFS TOP_DONT_USE TOP_SLVT_MAX_PCT
+TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WIDTH TOP_SIDE_MARGIN \
+  TOP_FAR_MARGIN TOP_PARTITION_HALO TOP_HOST_PIN_SPAN TOP_HUB_UTILIZATION TOP_M6_BAND_COUNT \
+  TOP_M6_BAND_SHARE TOP_SPINE_CELLS TOP_SPINE_REGION_HEIGHT TOP_SPINE_CLOCK_ROWS TOP_SPINE_ISLAND_HEIGHT TOP_M7_STRAP_WIDTH TOP_M7_STRAP_PITCH \
+  TOP_BUMP_STRAP_WIDTH TOP_BUMP_PITCH
+TOP_PLACE_VARS = TOP_SCAN_CHAINS TOP_SCAN_NO_END TOP_PLACE_DENSITY TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
+TOP_CTS_VARS = TOP_LIBS_FAST TOP_CLOCK_SLEW TOP_CLOCK_BUFFERS TOP_CLOCK_DELAY_CELL \
+  TOP_CLOCK_BALANCE_TOLERANCE TOP_HOLD_MARGIN
+TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT
+TOP_ROUTE_VARS = TOP_ROUTE_MINUTES
+TOP_FINAL_VARS = TOP_FILL_CELLS TOP_BUMP_PAD TOP_BUMP_PAD_POINTS
+TOP_ECO_VARS = TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_GRT_ADJUSTMENT
+top_settings = $(foreach name,$(1),$(name)=$($(name))) $(PNR_EXE) $(FLOW_HOME)
+
+# Stages run on the router's executable; results and reports go to build/top.
+top_run = $(PNR_EXE) -exit -threads $(TOP_THREADS) flow/scripts/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
+  || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
+
+# STAMPS
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_CI_STAMPS = $(TOP_CI_BUILD)/stamps
+.PHONY: top-stamp-force
+top-stamp-force:
+
+# $(call top_stamp,files,settings): hash the files' content and the settings
+# into $@, and rewrite $@ only when the hash differs.
+define top_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1) | cut -d' ' -f1; printf '%s\n' '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top gds-top \
+        image-top check-floorplan-top early-top synth-top-ci early-top-ci
+
+# SYNTHESIS AGAINST THE PARTITION'S SLOW VIEW
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_LIB_SLOW) flow/tsu_top/settings.mk
+$(TOP_STAMPS)/synth: top-stamp-force $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_LIB_SLOW) tools/synth.tcl
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(SYNTHESIZE) $(call top_settings,$(TOP_SYNTH_VARS)))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth
 	mkdir -p $(TOP_BUILD)/synth
-	SYNTH_TOP=tsu_top \
-	SYNTH_RTL="$(TOP_RTL)" \
-	SYNTH_PARAMS="" \
-	SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS="$(TOP_LIBS_SLOW) $(TOP_PORT_LIB_SLOW)" \
-	SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PORT_LEF)" \
-	SYNTH_DONT_USE="$(TOP_DONT_USE)" \
-	SYNTH_THREADS=$(TOP_THREADS) \
-	SYNTH_OUT=$(TOP_BUILD)/synth \
-	$(SYNTHESIZE) > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth/synth.log; exit 1)
+	SYNTH_TOP=tsu_top SYNTH_RTL='$(TOP_RTL)' SYNTH_PARAMS='' \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS='$(TOP_LIBS_SLOW) $(TOP_PORT_LIB_SLOW)' \
+	SYNTH_LEFS='$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PORT_LEF)' \
+	SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(TOP_THREADS) SYNTH_OUT=$(TOP_BUILD)/synth \
+	  $(SYNTHESIZE) > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@
 
-# FLOORPLAN, PINS AND POWER GRID
+# FLOORPLAN, PARTITIONS, BANDS, SPINE FENCE, PINS, POWER GRID AND SCAN SWAP
 floorplan-top: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_PORT_LEF) $(TOP_SDC) $(TOP_LAYOUT_SCRIPTS) flow/tsu_top/settings.mk
-	$(PNR_EXE) -exit flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1 || (tail -20 $(TOP_BUILD)/2_floorplan.log; exit 1)
+$(TOP_STAMPS)/floorplan: top-stamp-force $(TOP_NETLIST) $(TOP_PORT_LEF) $(TOP_PORT_LIB_SLOW) $(TOP_SDC) \
+    $(TOP_FLOORPLAN_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_FLOORPLAN_VARS)))
 
-# PLACEMENT
-place-top: $(TOP_PLACED) image-top
+$(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
+	$(call top_run,top_floorplan,2_floorplan)
+	grep -E "^(Top cells|Spine|u_port|Scan swap|Spine region)" $(TOP_BUILD)/2_floorplan.log
 
-$(TOP_PLACED): $(TOP_FLOORPLAN) $(TOP_LAYOUT_SCRIPTS)
-	$(PNR_EXE) -exit flow/scripts/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 || (tail -20 $(TOP_BUILD)/3_place.log; exit 1)
+# PLACEMENT WITH SCAN STITCHING
+place-top: $(TOP_PLACED)
+
+$(TOP_STAMPS)/place: top-stamp-force $(TOP_FLOORPLAN) $(TOP_PLACE_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_FLOORPLAN_VARS) $(TOP_PLACE_VARS)))
+
+$(TOP_PLACED): $(TOP_STAMPS)/place
+	$(call top_run,top_place,3_place)
+	grep -E "^(Scan |worst slack|tns|Design area)" $(TOP_BUILD)/3_place.log
 	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $(TOP_BUILD)/3_place.v
 
-# The router draws no picture, so OpenROAD draws it from the DEF.
-image-top: $(TOP_PLACED)
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; exit 1)
-	mkdir -p runs
-	cp $(TOP_BUILD)/3_place.png runs/tsu_top_place.png
+# CLOCK TREE, BALANCE AGAINST THE PARTITIONS AND REPAIR AFTER THE TREE
+cts-top: $(TOP_CTS)
 
-# CHECKS
+$(TOP_STAMPS)/cts: top-stamp-force $(TOP_PLACED) $(TOP_SDC) $(TOP_PORT_LIB_FAST) $(TOP_CTS_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_CTS_VARS)))
+
+$(TOP_CTS): $(TOP_STAMPS)/cts
+	$(call top_run,top_cts,4_cts)
+	grep -E "^(Clock |Balance|Slack)" $(TOP_BUILD)/4_cts.log
+
+# GLOBAL ROUTE, JUDGED BEFORE DETAILED ROUTING
+grt-top: $(TOP_GRT)
+
+$(TOP_STAMPS)/grt: top-stamp-force $(TOP_CTS) $(TOP_GRT_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_CTS_VARS) $(TOP_GRT_VARS)))
+
+$(TOP_GRT): $(TOP_STAMPS)/grt
+	$(call top_run,top_grt,5_1_grt)
+	grep -E "^(Congestion|Overflow|Slack)" $(TOP_BUILD)/5_1_grt.log
+
+# DETAILED ROUTE
+route-top: $(TOP_ROUTED)
+
+$(TOP_STAMPS)/route: top-stamp-force $(TOP_GRT) $(TOP_ROUTE_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_CTS_VARS) $(TOP_ROUTE_VARS)))
+
+$(TOP_ROUTED): $(TOP_STAMPS)/route
+	timeout $(TOP_ROUTE_MINUTES)m $(call top_run,top_route,5_2_route)
+	grep -E "^(Router|Antenna|Slack)" $(TOP_BUILD)/5_2_route.log
+
+# FILL, FINAL DATABASE, SUPPLY FEED POINTS, EXTRACTED TIMING AT BOTH CORNERS
+final-top: $(TOP_FINAL_DB)
+
+$(TOP_STAMPS)/final: top-stamp-force $(TOP_ROUTED) $(TOP_FINAL_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_CTS_VARS) $(TOP_FINAL_VARS)))
+
+$(TOP_FINAL_DB): $(TOP_STAMPS)/final
+	$(call top_run,top_final,6_final)
+	grep -E "^(Clock |Slack|Fill|Cells|Bumps)" $(TOP_BUILD)/6_final.log
+
+# ECO: HOLD AND SETUP ON EXTRACTED WIRES, THE CHANGED NETS ROUTED AGAIN
+# Its DEF is the one that sign-off reads.
+eco-top: $(TOP_FINAL_DEF)
+
+$(TOP_STAMPS)/eco: top-stamp-force $(TOP_FINAL_DB) $(TOP_ECO_SCRIPTS) $(TOP_READ_SCRIPTS)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,$(TOP_CTS_VARS) $(TOP_ECO_VARS)))
+
+$(TOP_FINAL_DEF): $(TOP_STAMPS)/eco
+	$(call top_run,top_eco,6_eco)
+	grep -E "^(ECO|Router|Clock |Slack|Cells)" $(TOP_BUILD)/6_eco.log
+
+# GDS WITH THE FOUR PARTITIONS MERGED
+# KLayout streams the DEF with the cells' and the partition's layouts. Its
+# technology file names the LEFs relative to the DEF's folder, or the GDS
+# would lose its vias. The kit's SRAMs have no layout and stay empty cells.
+gds-top: $(TOP_GDS)
+
+TOP_CELL_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TOP_STAMPS)/gds: top-stamp-force $(TOP_FINAL_DEF) $(TOP_PORT_GDS) $(TOP_PORT_LEF)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(FLOW_HOME) $(TOP_CELL_GDS))
+
+$(TOP_GDS): $(TOP_STAMPS)/gds
+	mkdir -p $(TOP_BUILD)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/gds/tsu_top.lyt --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PORT_LEF) \
+	  --reference-dir $(TOP_BUILD) > $(TOP_BUILD)/gds/lyt.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/lyt.log; exit 1; }
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tsu_top -rd in_def=$(TOP_FINAL_DEF) \
+	  -rd in_files='$(TOP_CELL_GDS) $(TOP_PORT_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_BUILD)/gds/tsu_top.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds/merge.log 2>&1 || { tail -20 $(TOP_BUILD)/gds/merge.log; rm -f $@; exit 1; }
+	! grep -i "error" $(TOP_BUILD)/gds/merge.log || { rm -f $@; exit 1; }
+
+# LAYOUT PICTURE OF THE ROUTED TOP
+# The router draws no picture, so OpenROAD draws it from the DEF.
+image-top: $(TOP_FINAL_DEF)
+	IMAGE_DEF=$(TOP_FINAL_DEF) IMAGE_PNG=$(TOP_BUILD)/tsu_top_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(TOP_THREADS) flow/scripts/top_image.tcl \
+	  > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
+	mkdir -p runs
+	cp $(TOP_BUILD)/tsu_top_routed.png runs/tsu_top_routed.png
+
+# FLOORPLAN, SCAN AND LAYER TARGETS ON THE PLACED DESIGN
 check-floorplan-top: $(TOP_PLACED)
 	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/3_place.def --lef $(TOP_PORT_LEF) \
-	  --settings flow/tsu_top/settings.mk
+	  --settings $(TOP_SETTINGS)
 
 early-top: $(TOP_PLACED)
 	signoff run signoff/tsu_top.toml --early $(TOP_BUILD)/3_place.def
+
+# CI: SYNTHESIS WITH THE PARTITION AS A BLACK BOX, THEN THE EARLY CHECKS
+# All RTL is read, and the partition keeps the ports of its RTL but no body
+# and no views, so CI needs no routed partition.
+synth-top-ci: $(TOP_CI_NETLIST)
+
+$(TOP_CI_STAMPS)/synth-top: top-stamp-force $(TOP_RTL) $(TOP_PORT_RTL) $(TOP_SDC) tools/synth.tcl tools/synth_boxed.tcl
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(SYNTHESIZE_BOXED) $(TOP_BLACKBOXES) $(call top_settings,$(TOP_SYNTH_VARS)))
+
+$(TOP_CI_NETLIST): $(TOP_CI_STAMPS)/synth-top
+	mkdir -p $(dir $@)
+	SYNTH_TOP=tsu_top SYNTH_RTL='$(TOP_RTL) $(TOP_PORT_RTL)' SYNTH_PARAMS='' SYNTH_BLACKBOXES='$(TOP_BLACKBOXES)' \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS='$(TOP_LIBS_SLOW)' \
+	SYNTH_LEFS='$(TOP_TECH_LEF) $(TOP_CELL_LEFS)' \
+	SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(TOP_THREADS) SYNTH_OUT=$(dir $@) \
+	  $(SYNTHESIZE_BOXED) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
+	grep -c "^ *tsu_port " $@ | grep -qx 4 || { echo "expected 4 tsu_port instances in $@"; exit 1; }
+	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@
+
+early-top-ci: $(TOP_CI_NETLIST)
+	signoff run signoff/tsu_top.toml --early $(TOP_CI_NETLIST) --out $(TOP_CI_BUILD)/early-top -j $(TOP_THREADS)

@@ -6,7 +6,8 @@ placement, the clock tree, global and detailed routing, fill, a hold ECO on extr
 GDS with the four partitions merged, then signed off in both modes at both corners with
 ``signoff run`` (``-j 4``). The flow runs on 4 threads and takes about 8 minutes from the netlist to
 the GDS (placement 20 s, clock tree 50 s, global route with its repairs 1 minute, detailed route
-4.7 minutes, fill, ECO and GDS under a minute).
+4.7 minutes, fill, ECO and GDS under a minute). A rebuild from an empty build folder on 3 threads took
+7.4 minutes and gave the same figures at every stage.
 
 All figures rest on the partition's abstract and timing views of its routed run of the same day,
 taken as a snapshot (LEF, Liberty at three corners and GDS), since the partition was still being
@@ -218,8 +219,10 @@ The failing items and their causes:
      - error
      - feed points were written past the ends of the M9 straps. Fixed in the flow (points now stay on
        the straps); ``--only ir`` then passed at 1.04% (7.3 mV) against 2.0%, with 130 VDD and 186 VSS
-       points. The power counted only the partitions' Liberty (4.3 mW in all), since no run of the
-       partition has judged this GDS.
+       points. That power counted only the partitions' Liberty (4.3 mW in all), since no run of the
+       partition has judged this GDS. With 15 mW taken for each partition (``macro_mw``, an estimate:
+       8.5 mW of SRAMs and the logic), the drop is 3.36% on VDD and 2.90% on VSS, worst at the far
+       pair's top edge, so the grid over the partitions is open.
    * - constrained
      - 8 endpoints a mode
      - ``rxrec{p}_data[31:30]`` are constant in the partition, and its views have no arc on them, so

@@ -19,6 +19,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SCAN SWAP
+# Before the outline is sized, so that the hub strip has room for the scan flops.
+source flow/scripts/top_scan_swap.tcl
+
 proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
@@ -130,9 +134,30 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # SPINE ROWS
-# The spine keeps rows only for its fenced cells at the channel, and none in a
-# band, where its cells would reach their M7 straps through M6. The rest of it
-# is kept for the vertical buses.
+# The spine keeps rows for its fenced cells at the channel, for the last clock
+# buffers beside each partition's clock pin, and for repeater islands midway
+# between the reserved M6 bands, where long nets along the spine get their
+# buffers. It keeps none in a band, where its cells would reach their M7
+# straps through M6. The rest of it is kept for the vertical buses.
+set clock_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsu_port"} {
+    set pin [[$inst findITerm clk_core] getBBox]
+    set middle [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    lappend clock_rows [expr {$middle - $::env(TOP_SPINE_CLOCK_ROWS) / 2.0}] \
+      [expr {$middle + $::env(TOP_SPINE_CLOCK_ROWS) / 2.0}]
+  }
+}
+set island_rows {}
+set gaps [concat 0.0 $bands $port_height]
+foreach row_y [list $near_y $far_y] {
+  foreach {gap_bottom gap_top} $gaps {
+    set middle [expr {$row_y + ($gap_bottom + $gap_top) / 2.0}]
+    lappend island_rows [expr {$middle - $::env(TOP_SPINE_ISLAND_HEIGHT) / 2.0}] \
+      [expr {$middle + $::env(TOP_SPINE_ISLAND_HEIGHT) / 2.0}]
+  }
+}
+set kept_rows [concat $clock_rows $island_rows]
 set spine_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -140,6 +165,11 @@ foreach row [$block getRows] {
     continue
   }
   set keep [expr {[$box yMin] >= [to_dbu $region_bottom] && [$box yMax] <= [to_dbu $region_top]}]
+  foreach {kept_bottom kept_top} $kept_rows {
+    if {[$box yMin] >= [to_dbu $kept_bottom] && [$box yMax] <= [to_dbu $kept_top]} {
+      set keep 1
+    }
+  }
   foreach row_y [list $near_y $far_y] {
     foreach {band_bottom band_top} $bands {
       if {[$box yMax] >= [to_dbu [expr {$row_y + $band_bottom}]] &&
@@ -173,6 +203,13 @@ foreach tap [lsort -unique $removed] {
 }
 foreach row $spine_rows {
   odb::dbRow_destroy $row
+}
+
+# The repeater islands are held for the buffers of the repairs: global
+# placement finds them under placement blockages, which the placement step
+# removes before its repairs.
+foreach {kept_bottom kept_top} $island_rows {
+  odb::dbBlockage_create $block [to_dbu $spine_x0] [to_dbu $kept_bottom] [to_dbu $spine_x1] [to_dbu $kept_top]
 }
 puts "Spine rows removed outside the channel and at the M6 bands: [llength $spine_rows]"
 

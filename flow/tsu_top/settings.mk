@@ -1,22 +1,28 @@
-# Settings of the top level, by stage of the flow. Lengths in um.
+# Settings of the top level, by stage of the flow. Lengths in um, times in ps.
 
-# PARTITION VIEWS (written by the partition's flow, one corner a file)
-export TOP_PORT_LEF ?= build/port/views/tsu_port.lef
-export TOP_PORT_LIB_SLOW ?= build/port/views/tsu_port_slow.lib
+# PARTITION VIEWS
+# Written by the partition's flow, one corner a file. The top reads them from
+# the partition's build unless another folder is given.
+export TOP_PORT_VIEWS ?= build/port/views
+export TOP_PORT_LEF = $(TOP_PORT_VIEWS)/tsu_port.lef
+export TOP_PORT_LIB_SLOW = $(TOP_PORT_VIEWS)/tsu_port_slow.lib
+export TOP_PORT_LIB_FAST = $(TOP_PORT_VIEWS)/tsu_port_fast.lib
+export TOP_PORT_GDS ?= build/port/tsu_port.gds
 
 # SYNTHESIS
 # Timing libraries at the slow corner. RVT serves only the port driver named in
 # the constraints and the clock gate that the wrapper instantiates, so RVT cells
 # are kept out of the netlist otherwise.
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-export TOP_LIBS_SLOW = \
-  $(ASAP7_LIB)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-  $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+top_libs = $(ASAP7_LIB)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+export TOP_LIBS_SLOW = $(call top_libs,SS)
+export TOP_LIBS_FAST = $(call top_libs,FF)
 export TOP_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 export TOP_CELL_LEFS = \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,6 +31,8 @@ export TOP_CELL_LEFS = \
 export TOP_SLVT_MAX_PCT = 25
 # Flops without a scan twin, the kit's weak cells, and RVT
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+# The partition is a black box without views in the CI synthesis.
+export TOP_BLACKBOXES = tsu_port
 
 # FLOORPLAN
 # Slots of the partitions: the left column is mirrored so that every spine
@@ -38,7 +46,7 @@ export TOP_PARTITION_HALO = 0.5
 # Span of each column's descriptor and completion pins beside the spine
 export TOP_HOST_PIN_SPAN = 60.0
 # The hub strip holds the top's own logic at this utilization
-export TOP_HUB_UTILIZATION = 0.40
+export TOP_HUB_UTILIZATION = 0.25
 # Reserved M6 bands: the partition's count and share of its height. Each band
 # is centred at (i + 0.5) / count of the partition's height, with its edges
 # half an M6 pitch off the tracks, as the partition draws them.
@@ -49,18 +57,69 @@ export TOP_M6_BAND_SHARE = $(shell sed -n 's/^export PORT_M6_BAND_SHARE *= *//p'
 # stage P and reset stage, as patterns on instance names
 export TOP_SPINE_CELLS = u_timebus.p_far_reg* u_reset.port_far_n*
 export TOP_SPINE_REGION_HEIGHT = 30.0
+# Height of the rows that the spine keeps round each partition's clock pin
+export TOP_SPINE_CLOCK_ROWS = 4.32
+# Height of each repeater island in the spine, midway between two bands
+export TOP_SPINE_ISLAND_HEIGHT = 2.16
 
 # POWER GRID
 export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_PITCH = 21.6
 export TOP_BUMP_STRAP_WIDTH = 1.6
 export TOP_BUMP_PITCH = 50.0
+# Bump pad size and the feed points along the M9 strap under it
+export TOP_BUMP_PAD = 16.0
+export TOP_BUMP_PAD_POINTS = 5
+
+# SCAN
+# The top's own flops form chains 32 to 39 of the scan ports: 32 to 38 on
+# clk_core and 39 on clk_fabric. The reset synchronizers' flops keep their
+# asynchronous reset and stay out of the chains, and no chain ends on the
+# first stage of a synchronizer.
+export TOP_SCAN_CHAINS = clk_core 32 33 34 35 36 37 38 clk_fabric 39
+export TOP_SCAN_NO_END = *sync*.meta*
+
+# PLACEMENT
+export TOP_PLACE_DENSITY = 0.60
+export TOP_THREADS ?= 4
+
+# CLOCK TREE
+# Slew aim on clock pins at the slow corner; sign-off allows 60 at typical.
+export TOP_CLOCK_SLEW = 60
+export TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Cell that adds delay in front of a branch of the tree
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# Largest gap between the top's registers and the partition's registers that
+# the tree may leave before delay is inserted
+export TOP_CLOCK_BALANCE_TOLERANCE = 10
+
+# REPAIR
+# Hold is repaired at both corners with this margin in hand.
+export TOP_HOLD_MARGIN = 10
+
+# ECO
+# Hold margin of the repair on extracted wires after routing
+export TOP_ECO_HOLD_MARGIN = 5
 
 # ROUTING
 # Signals up to M7; M8 and M9 carry the supply alone
 export TOP_MIN_ROUTING_LAYER = M2
 export TOP_MAX_ROUTING_LAYER = M7
+# Width of the strip along each partition's spine edge where the top drops
+# onto the partition's M6 pins from M7
+export TOP_DROP_STRIP_WIDTH = 8.0
+# Share of each layer's tracks that global routing holds back. The far pair's
+# wires jog through the channel on the horizontal layers, and with the stock
+# quarter held back the channel overflowed by 8,500 cells.
+export TOP_GRT_ADJUSTMENT = 0.0
+# Worst setup or hold slack at global route below which detailed routing is
+# not started
+export TOP_GRT_SLACK_FLOOR = -25
+# Detailed routing is stopped after this many minutes.
+export TOP_ROUTE_MINUTES = 90
 
-# PLACEMENT
-export TOP_PLACE_DENSITY = 0.60
-export TOP_THREADS = 4
+# FILL
+# LVT fill, and RVT fill beside the RVT clock gates
+top_fill = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+  DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
+export TOP_FILL_CELLS = $(call top_fill,L) $(call top_fill,R)
