@@ -82,7 +82,8 @@
   "model": "model/tsu_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tsu_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -6,6 +6,11 @@ create_clock -name clk_fabric -period 2000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 35 [get_clocks {clk_core clk_fabric}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fabric}]
 
+# TEST CONTROLS
+# The functional mode holds test_mode at 0: it selects the reset
+# synchronizers' outputs, so the raw resets reach only the synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -1,4 +1,5 @@
-include = "signoff/tsu_top.limits.toml"
+include = ["signoff/tsu_top.limits.toml", "signoff/tsu_top.power.toml"]
+patience = 3
 design = "design.json"
 
 [files]
@@ -19,6 +20,22 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "tsu_port"
+lef = "build/port/views/tsu_port.lef"
+gds = "build/port/tsu_port.gds"
+lib = { slow = "build/port/views/tsu_port_slow.lib", typical = "build/port/views/tsu_port_typical.lib", fast = "build/port/views/tsu_port_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: htrans[1] alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["psr_data[112]", "psr_data[113]", "psr_data[114]", "psr_data[115]", "psr_data[116]", "psr_data[117]", "psr_data[118]", "psr_data[119]", "psr_data[120]", "psr_data[121]", "psr_data[122]", "psr_data[123]", "psr_data[124]", "psr_data[125]", "psr_data[126]", "psr_data[127]", "psr_data[128]", "psr_data[129]", "psr_data[130]", "psr_data[131]", "psr_data[132]", "psr_data[133]", "psr_data[134]", "psr_data[135]", "psr_data[136]", "psr_data[137]", "psr_data[138]", "psr_data[139]", "psr_data[140]", "psr_data[141]", "psr_data[142]", "psr_data[143]", "psr_data[0]", "psr_data[1]", "psr_data[2]", "psr_data[3]", "psr_data[4]", "psr_data[5]", "psr_data[6]", "psr_data[7]", "psr_data[8]", "psr_data[9]", "psr_data[10]", "psr_data[11]", "psr_data[12]", "psr_data[13]", "psr_data[14]", "psr_data[15]"]
+reason = "the servo uses seconds[15:0] of the parser's origin time and the correction in whole nanoseconds (correction[63:16]), as the specification's servo section states"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -41,3 +58,21 @@ reason = "four-phase request and acknowledge of the AHB-Lite crossing, and the c
 scheme = "qualified"
 from = ["u_ahb.u_fabric.held_addr_reg", "u_ahb.u_fabric.held_write_reg", "u_ahb.u_fabric.held_wdata_reg", "u_ahb.u_core.rdata_reg"]
 reason = "held address, direction, write data and read data, sampled only under the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so that the scan controller drives the resets directly"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.rxrec_data"]
+to = ["rxrec*_data"]
+reason = "nanoseconds[31:30] of the RX record are 0 by format; the partition drives them from tie cells, which its timing view gives no arc"
