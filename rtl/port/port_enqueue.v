@@ -304,10 +304,20 @@ module port_enqueue #(
     assign refill_queue = arriving;
 
     // ASSERTIONS
-    // Each check waits until the reset has reached the port and its signals
-    // are known, so that the unknown state before the first reset stays quiet.
+    // Each check waits until the reset has been seen low and its signals are
+    // known, so that a random or unknown power-up state is not judged before
+    // the reset pipeline has reached the port. checked is read by the
+    // assertions alone, and synthesis drops it with them.
+    reg checked = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b0) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checked && rst_n === 1'b1) begin
             assert ($isunknown({action_write, port_queue, ring_full})
                     || !(action_write & ((port_queue & ring_full) != {QUEUES{1'b0}})))
                 else $error("ring write into a full ring");

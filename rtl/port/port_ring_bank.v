@@ -166,10 +166,20 @@ module port_ring_bank (
     assign sweep_row = sweep_pointer;
 
     // ASSERTIONS
-    // Each check waits until the reset has reached the bank and its signals
-    // are known, so that the unknown state before the first reset stays quiet.
+    // Each check waits until the reset has been seen low and its signals are
+    // known, so that a random or unknown power-up state is not judged before
+    // the reset pipeline has reached the bank. checked is read by the
+    // assertions alone, and synthesis drops it with them.
+    reg checked = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b0) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checked && rst_n === 1'b1) begin
             assert ($isunknown({refill_read, ring_write}) || !(refill_read & ring_write))
                 else $error("refill read and ring write on one bank in one cycle");
             assert ($isunknown(sweep_waited) || sweep_waited != SWEEP_LIMIT)

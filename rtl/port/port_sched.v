@@ -384,11 +384,20 @@ module port_sched #(
     assign release_queue = releasing;
 
     // ASSERTIONS
-    // Each check waits until the reset has reached the scheduler and its
-    // signals are known, so that the unknown state before the first reset
-    // stays quiet.
+    // Each check waits until the reset has been seen low and its signals are
+    // known, so that a random or unknown power-up state is not judged before
+    // the reset pipeline has reached the scheduler. checked is read by the
+    // assertions alone, and synthesis drops it with them.
+    reg checked = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b0) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checked && rst_n === 1'b1) begin
             assert ($isunknown({winner_valid, select_phase}) || !(winner_valid & ~select_phase))
                 else $error("winner held outside the release cycle");
             assert ($isunknown({skid_valid, out_valid}) || !(skid_valid & ~out_valid))

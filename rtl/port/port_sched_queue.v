@@ -178,10 +178,20 @@ module port_sched_queue (
     assign head_tag = head_entry[58:40];
 
     // ASSERTIONS
-    // Each check waits until the reset has reached the queue and its signals
-    // are known, so that the unknown state before the first reset stays quiet.
+    // Each check waits until the reset has been seen low and its signals are
+    // known, so that a random or unknown power-up state is not judged before
+    // the reset pipeline has reached the queue. checked is read by the
+    // assertions alone, and synthesis drops it with them.
+    reg checked = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b0) begin
+            checked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checked && rst_n === 1'b1) begin
             assert ($isunknown({refill_valid, bypass_valid}) || !(refill_valid & bypass_valid))
                 else $error("refill and bypass into one queue in one cycle");
             assert ($isunknown({fill_valid, shift_head_valid, shift_next_valid})
