@@ -44,6 +44,10 @@ step bad-inputs-port make bad-inputs-port
 step equiv-port make equiv-port
 step early-port make early-port
 
+# TOP, SYNTHESIZED WITH THE PARTITIONS AS BLACK BOXES
+step synth-top-ci make synth-top-ci
+step early-top-ci make early-top-ci
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

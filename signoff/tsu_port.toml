@@ -21,16 +21,6 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 [[allow]]
-what = "constant_output"
-names = ["rxrec_data[30]", "rxrec_data[31]"]
-reason = "nanoseconds[31:30] of the RX record are 0 by format, since nanoseconds stay below 10^9"
-
-[[allow]]
-what = "unread_input"
-names = ["tb_time[46]", "tb_time[47]"]
-reason = "nanoseconds[31:30] of the time bus are 0 by format, since nanoseconds stay below 10^9"
-
-[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset or clock bypass; test_mode stands in the scan interface so that both levels share one scan port list"

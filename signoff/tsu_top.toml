@@ -70,9 +70,3 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so that the scan controller drives the resets directly"
-
-[[crossing]]
-scheme = "static"
-from = ["u_port*.rxrec_data"]
-to = ["rxrec*_data"]
-reason = "nanoseconds[31:30] of the RX record are 0 by format; the partition drives them from tie cells, which its timing view gives no arc"

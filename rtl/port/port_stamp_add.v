@@ -21,6 +21,7 @@ module port_stamp_add #(
     reg               capture_valid;
     reg [47:0]        capture_seconds;
     reg [29:0]        capture_ns;
+    reg [1:0]         capture_ns_high;
     reg [15:0]        capture_fraction;
     reg [31:0]        capture_comp;
     reg [PAYLOAD-1:0] capture_payload;
@@ -41,21 +42,18 @@ module port_stamp_add #(
         end
     end
 
-    // Nanoseconds[31:30] of the time bus are always 0 and are not kept.
-    wire [1:0] unused_ns_high;
-
-    assign unused_ns_high = now[47:46];
-
     always @(posedge capture_clk) begin
         if (!rst_n) begin
             capture_seconds <= 48'd0;
             capture_ns <= 30'd0;
+            capture_ns_high <= 2'd0;
             capture_fraction <= 16'd0;
             capture_comp <= 32'd0;
             capture_payload <= {PAYLOAD{1'b0}};
         end else begin
             capture_seconds <= now[95:48];
             capture_ns <= now[45:16];
+            capture_ns_high <= now[47:46];
             capture_fraction <= now[15:0];
             capture_comp <= comp;
             capture_payload <= start_payload;
@@ -79,6 +77,7 @@ module port_stamp_add #(
     reg               sum_valid;
     reg [47:0]        sum_seconds;
     reg [29:0]        sum_ns;
+    reg [1:0]         sum_ns_high;
     reg [15:0]        sum_fraction;
     reg               sum_wrap;
     reg [PAYLOAD-1:0] sum_payload;
@@ -103,12 +102,14 @@ module port_stamp_add #(
         if (!rst_n) begin
             sum_seconds <= 48'd0;
             sum_ns <= 30'd0;
+            sum_ns_high <= 2'd0;
             sum_fraction <= 16'd0;
             sum_wrap <= 1'b0;
             sum_payload <= {PAYLOAD{1'b0}};
         end else begin
             sum_seconds <= capture_seconds;
             sum_ns <= ns_wrap ? ns_less[29:0] : ns_plain;
+            sum_ns_high <= capture_ns_high;
             sum_fraction <= fraction_sum[15:0];
             sum_wrap <= ns_wrap;
             sum_payload <= capture_payload;
@@ -119,6 +120,7 @@ module port_stamp_add #(
     reg               done_valid;
     reg [47:0]        done_seconds;
     reg [29:0]        done_ns;
+    reg [1:0]         done_ns_high;
     reg [15:0]        done_fraction;
     reg [PAYLOAD-1:0] done_data;
     wire              done_clk;
@@ -145,18 +147,22 @@ module port_stamp_add #(
         if (!rst_n) begin
             done_seconds <= 48'd0;
             done_ns <= 30'd0;
+            done_ns_high <= 2'd0;
             done_fraction <= 16'd0;
             done_data <= {PAYLOAD{1'b0}};
         end else begin
             done_seconds <= sum_wrap ? seconds_next : sum_seconds;
             done_ns <= sum_ns;
+            done_ns_high <= sum_ns_high;
             done_fraction <= sum_fraction;
             done_data <= sum_payload;
         end
     end
 
     assign done = done_valid;
-    assign stamp = {done_seconds, 2'b00, done_ns, done_fraction};
+    // Nanoseconds[31:30] are carried from the time bus, where they are 0 by
+    // format, so that every stamp bit comes from a register.
+    assign stamp = {done_seconds, done_ns_high, done_ns, done_fraction};
     assign done_payload = done_data;
 
 endmodule
