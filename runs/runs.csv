@@ -7,3 +7,4 @@ port-route-1,tsu_port,sign-off (extracted SS setup and FF hold),13.5,0.0,9.2,0,0
 port-r2-1,tsu_port,global route (flow estimate SS and FF),-29.6,-48.1,10.2,,,,,tsu_port_rev2.rst
 port-r2-2,tsu_port,global route (flow estimate SS and FF),16.6,0.0,10.0,0,,,,tsu_port_rev2.rst
 flat-1,flat,flat timing (extracted; func SS setup and FF hold),21.7,0.0,7.8,,,,,flat_rev2.rst
+port-r2-2,tsu_port,sign-off (extracted SS setup and FF hold),31.6,0.0,9.0,0,0,,,tsu_port_signoff_r2.rst
