@@ -82,6 +82,36 @@ module tsu_tb;
   always @(posedge clk_core) cyc <= cyc + 1;
   always @(posedge clk_fabric) fcyc <= fcyc + 1;
 
+  // RESET EXIT
+  // The fabric side leaves reset on the second clk_fabric edge after rst_fabric_n
+  // rises. The partitions' rst_n and the top's core logic behind the reset
+  // pipeline rise on the fourth clk_core edge after rst_core_n rises (two
+  // synchronizer stages, two pipeline stages).
+  localparam int FABRIC_EXIT_EDGES = 2;
+  localparam int CORE_EXIT_EDGES = 4;
+  int     core_up_edges = 0;
+  int     fabric_up_edges = 0;
+  longint core_exit_fcyc = 0;              // clk_fabric edges counted when the core side left reset
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_up_edges <= 0;
+    else if (core_up_edges < 1000) core_up_edges <= core_up_edges + 1;
+    if (rst_core_n && core_up_edges == CORE_EXIT_EDGES - 1) core_exit_fcyc <= fcyc;
+  end
+
+  int     fabric_down_edges = 0;
+
+  always @(posedge clk_fabric) begin
+    if (!rst_fabric_n) fabric_up_edges <= 0;
+    else if (fabric_up_edges < 1000) fabric_up_edges <= fabric_up_edges + 1;
+    if (rst_fabric_n) fabric_down_edges <= 0;
+    else if (fabric_down_edges < 1000) fabric_down_edges <= fabric_down_edges + 1;
+  end
+
+  function automatic bit core_up();
+    return rst_core_n && core_up_edges >= CORE_EXIT_EDGES;
+  endfunction
+
   // DUT PORTS
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
@@ -350,8 +380,6 @@ module tsu_tb;
   int          window_count [PORTS];
 
   bit          rx_req [PORTS];
-  bit          rx_probe_req [PORTS];       // frame start whose record is optional
-  longint      rx_probe_due [PORTS];
   bit          rx_event_req [PORTS];
   logic [15:0] rx_tag [PORTS];
   longint      rx_last_sof [PORTS];
@@ -364,6 +392,8 @@ module tsu_tb;
   int          rx_seen [PORTS];
   logic [31:0] rx_comp [PORTS];
   logic [31:0] tx_comp [PORTS];
+  logic [1:0]  port_ctrl [PORTS];
+  longint      rx_at [PORTS];              // cycle of a frame start placed by a test, or -1
 
   longint      tx_at [PORTS][$];
   logic [23:0] tx_tags [PORTS][$];
@@ -386,6 +416,8 @@ module tsu_tb;
   int          psr_idle_run = 0;
 
   bit          power_on = 1;              // outputs are unknown until the first reset acts
+  bit          exit_probe = 0;            // accesses around the end of a core reset
+  int          exit_probe_phase = 0;
   bit          quiet_outputs = 1;
 
   initial begin
@@ -410,8 +442,6 @@ module tsu_tb;
       last_release_cyc[p] = 0;
       window_count[p] = 0;
       rx_req[p] = 0;
-      rx_probe_req[p] = 0;
-      rx_probe_due[p] = -1;
       rx_event_req[p] = 0;
       rx_tag[p] = '0;
       rx_last_sof[p] = -10;
@@ -420,6 +450,8 @@ module tsu_tb;
       rx_seen[p] = 0;
       rx_comp[p] = '0;
       tx_comp[p] = '0;
+      port_ctrl[p] = 2'b11;
+      rx_at[p] = -1;
       tx_last_sof[p] = -10;
       cmpl_mode[p] = 0;
       cmpl_dropped[p] = 0;
@@ -462,6 +494,7 @@ module tsu_tb;
       queue_en[p] = 32'hFFFF_FFFF;
       rx_comp[p] = '0;
       tx_comp[p] = '0;
+      port_ctrl[p] = 2'b11;
       rel_prev_valid[p] = 0;
       cmpl_prev_valid[p] = 0;
     end
@@ -487,10 +520,18 @@ module tsu_tb;
           desc_data[p] = desc_out[p].pop_front();
         end
       end
+      // a descriptor offered in the first cycle after rst_n rises, taken once desc_ready is 1
+      if (exit_probe && rst_core_n && core_up_edges == CORE_EXIT_EDGES && !desc_valid[p]) begin
+        desc_valid[p] = 1'b1;
+        desc_data[p] = {5'(5 * p + 1), 3'b000, 16'hE0E0 + 16'(p), 40'd0};
+        pending[p][5 * p + 1]++;
+      end
+      if (exit_probe && rst_core_n && core_up_edges == CORE_EXIT_EDGES + 1 && desc_ready[p] !== 1'b1)
+        fail($sformatf("port %0d desc_ready not 1 in the second cycle after rst_n rises", p));
       if (desc_valid[p] === 1'b1 && desc_ready[p] === 1'b1) begin
         desc_done_last[p] = 1;
         if (!rst_core_n) reset_leak($sformatf("port %0d descriptor transfer", p));
-        else accept_descriptor(p, desc_data[p]);
+        else if (core_up()) accept_descriptor(p, desc_data[p]);
       end
     end
   end
@@ -649,19 +690,28 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) begin
       mac_rx_sof[p] = 1'b0;
       mac_rx_event[p] = 1'b0;
-      if (rx_probe_req[p]) begin
+      if (exit_probe && rst_core_n && core_up_edges == CORE_EXIT_EDGES - (p + exit_probe_phase) % 2) begin
+        // half the ports start a frame in the last cycle before rst_n rises, which is
+        // ignored, the others in the first cycle after it, which is stamped
         mac_rx_sof[p] = 1'b1;
-        rx_probe_req[p] = 0;
-        rx_probe_due[p] = cyc + 4;
+        mac_rx_event[p] = 1'b1;
         rx_last_sof[p] = cyc;
-      end else if (rx_req[p]) begin
+        if (core_up()) begin
+          rx_due[p].push_back(cyc + 4);
+          rx_exp_tag[p].push_back(rx_tag[p]);
+          rx_exp_stamp[p].push_back('0);
+          rx_exp_known[p].push_back(1'b0);
+          rx_tag[p] = rx_tag[p] + 1;
+        end
+      end else if (rx_req[p] || rx_at[p] == cyc) begin
         if (cyc - rx_last_sof[p] < 2) fail($sformatf("bench drove two RX frame starts within two cycles on port %0d", p));
         mac_rx_sof[p] = 1'b1;
         mac_rx_event[p] = rx_event_req[p];
         rx_req[p] = 0;
+        rx_at[p] = -1;
         rx_event_req[p] = 0;
         rx_last_sof[p] = cyc;
-        if (rst_core_n) begin
+        if (core_up()) begin
           rx_due[p].push_back(cyc + 4);
           rx_exp_tag[p].push_back(rx_tag[p]);
           rx_exp_stamp[p].push_back(stamp_units(time_at(cyc + 1), rx_comp[p]));
@@ -678,11 +728,7 @@ module tsu_tb;
       end else if (rxrec_valid[p] === 1'b1) begin
         rx_seen[p]++;
         rx_last[p] = rxrec_data[p];
-        if (rx_due[p].size() == 0 && rx_probe_due[p] == cyc) begin
-          // a frame start in the first cycle after a core reset was taken
-          if (rxrec_data[p][95:80] !== 16'h0000) fail($sformatf("port %0d first RX tag after reset %04h", p, rxrec_data[p][95:80]));
-          rx_tag[p] = rx_tag[p] + 1;
-        end else if (rx_due[p].size() == 0) fail($sformatf("port %0d RX record %h with no frame start", p, rxrec_data[p]));
+        if (rx_due[p].size() == 0) fail($sformatf("port %0d RX record %h with no frame start", p, rxrec_data[p]));
         else begin
           rx_last_k[p] = rx_due[p][0] - 4;
           if (rx_due[p][0] != cyc) fail($sformatf("port %0d RX record in cycle %0d, expected in %0d", p, cyc, rx_due[p][0]));
@@ -727,11 +773,16 @@ module tsu_tb;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       mac_tx_sof[p] = 1'b0;
-      if (tx_at[p].size() > 0 && tx_at[p][0] <= cyc && cyc - tx_last_sof[p] >= 2) begin
+      if (exit_probe && rst_core_n && core_up_edges == CORE_EXIT_EDGES - (p + exit_probe_phase + 1) % 2) begin
+        mac_tx_sof[p] = 1'b1;
+        mac_tx_tag[p] = {3'b001, 5'(p), 16'hE1E0 + 16'(p)};
+        tx_last_sof[p] = cyc;
+        if (core_up()) write_completion(p, mac_tx_tag[p], cyc);
+      end else if (tx_at[p].size() > 0 && tx_at[p][0] <= cyc && cyc - tx_last_sof[p] >= 2) begin
         mac_tx_sof[p] = 1'b1;
         mac_tx_tag[p] = tx_tags[p][0];
         tx_last_sof[p] = cyc;
-        if (rst_core_n) write_completion(p, tx_tags[p][0], cyc);
+        if (core_up()) write_completion(p, tx_tags[p][0], cyc);
         void'(tx_at[p].pop_front());
         void'(tx_tags[p].pop_front());
       end else begin
@@ -873,8 +924,22 @@ module tsu_tb;
     end
   end
 
+  // From the end of rst_core_n until the first cycle after the partitions' rst_n rises
+  always @(negedge clk_core) begin
+    if (!power_on && rst_core_n && core_up_edges < CORE_EXIT_EDGES) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (desc_ready[p] !== 1'b0 || cmpl_valid[p] !== 1'b0 || mac_rel_valid[p] !== 1'b0 || rxrec_valid[p] !== 1'b0)
+          fail($sformatf("port %0d output active %0d clk_core edges after rst_core_n rose", p, core_up_edges));
+      end
+      if (psr_ready !== 1'b0) fail($sformatf("psr_ready high %0d clk_core edges after rst_core_n rose", core_up_edges));
+    end
+  end
+
+  // The fabric side's flops take the reset on the first clk_fabric edge after
+  // rst_fabric_n falls, and hold it until the second edge after it rises.
   always @(negedge clk_fabric) begin
-    if (!rst_fabric_n && !power_on) begin
+    if (((!rst_fabric_n && fabric_down_edges >= 1) || (rst_fabric_n && fabric_up_edges < FABRIC_EXIT_EDGES)) && !power_on) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("AHB outputs not idle OKAY during fabric reset");
     end
   end
@@ -883,6 +948,8 @@ module tsu_tb;
   int last_waits = 0;
   longint xfer_start_cyc = 0;
   longint xfer_end_cyc = 0;
+  longint addr_fcyc = 0;                   // clk_fabric edge that took the last address phase
+  int addr_up_edges = 0;                   // fabric edges since rst_fabric_n rose, at that address phase
 
   // resp: 0 OKAY, 1 ERROR, 2 cut by a fabric reset
   task automatic ahb_perform(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input logic [2:0] size,
@@ -891,6 +958,9 @@ module tsu_tb;
     int waits;
     @(negedge clk_fabric);
     rdata = '0;
+    // as behind any slave with a synchronized reset, no transfer starts before the
+    // fabric side has left reset
+    while (rst_fabric_n && fabric_up_edges < FABRIC_EXIT_EDGES) @(negedge clk_fabric);
     if (!rst_fabric_n) begin
       resp = 2;
       return;
@@ -910,6 +980,8 @@ module tsu_tb;
       end
     end
     xfer_start_cyc = cyc;
+    addr_fcyc = fcyc + 1;
+    addr_up_edges = fabric_up_edges;
     @(negedge clk_fabric);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -1304,6 +1376,47 @@ module tsu_tb;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
     latency_track = 0;
+
+    // Every queue releases back to back: four entries in each queue, the queues' deadlines
+    // one after the other, all reached when the queues are enabled. They leave in deadline
+    // order, one every two cycles.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'h0);
+    begin
+      wide_t t;
+      t = time_at(cyc) - (wide_t'(1000) << 32);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int q = 0; q < QUEUES; q++) begin
+          /*verilator unroll_disable*/
+          for (int i = 0; i < 4; i++) send_desc(p, q, 3'(i), 16'(16'hB000 + 4 * q + i), units_deadline(t + (wide_t'(4 * q + i) << 32)));
+        end
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(20);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      observe_entries(p);
+      expect_drain(p, 32'hFFFF_FFFF);
+      releases_in_stream[p] = 0;
+      stream_gap[p] = 0;
+    end
+    gap_track = 1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+    gap_track = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d releases back to back, longest gap %0d cycles", p, releases_in_stream[p], stream_gap[p]);
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases missing", p, rel_expect[p].size()));
+      if (stream_gap[p] > 2) fail($sformatf("port %0d: %0d cycles between releases of eligible entries", p, stream_gap[p]));
+    end
+
     $display("latency over %0d releases: %0d to %0d cycles", latency_samples, latency_min, latency_max);
     if (latency_samples == 0) fail("no latency measured");
     $display("FIGURE release_latency_cycles %0d", latency_max);
@@ -1385,6 +1498,37 @@ module tsu_tb;
       wait_cycles(7 + round);
     end
     wait_quiet(200);
+
+    // RX stamps whose fraction sum lies next to the carry into the nanoseconds: a
+    // compensation fraction of 0xFFFF less the fraction of now(k+1) leaves the sum one
+    // below the carry, and 0x10000 less it makes the carry exactly
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 8; round++) begin
+      longint k;
+      logic [31:0] comp [PORTS];
+      k = cyc + 200;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        logic [15:0] fraction;
+        fraction = 16'(time_at(k + 2 * p + 1) >> 16);
+        comp[p] = {random32()[15:0], (round % 2 == 0 ? 16'hFFFF : 16'h0000) - fraction};
+        reg_write(port_reg(p, 1), comp[p]);
+      end
+      wait_cycles(8);
+      if (cyc + 2 >= k) fail("RX compensation written too late for its frame starts");
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        rx_comp[p] = comp[p];
+        rx_at[p] = k + 2 * p;
+      end
+      while (cyc < k + 2 * PORTS + 8) wait_cycles(1);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) reg_write(port_reg(p, 1), comps[p]);
+    wait_cycles(8);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) rx_comp[p] = comps[p];
+
     set_time(48'h0000_0000_0005, 30'(999_999_900));
     /*verilator unroll_disable*/
     for (int round = 0; round < 60; round++) begin
@@ -1583,16 +1727,23 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) cmpl_mode[p] = 0;
     wait_quiet(2000);
 
-    // overflow with cmpl_ready held low on port 1
-    cmpl_mode[1] = 2;
+    // overflow with cmpl_ready held low, p + 1 drops on port p
     /*verilator unroll_disable*/
-    for (int i = 0; i < RING + 2; i++) begin
-      tx_frame(1, {3'b000, 5'd3, 16'(16'h8000 + i)});
+    for (int p = 0; p < PORTS; p++) cmpl_mode[p] = 2;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < RING + PORTS; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) if (i < RING + 1 + p) tx_frame(p, {3'b000, 5'd3, 16'(16'h8000 + i)});
       wait_cycles(2);
     end
     wait_cycles(20);
-    if (cmpl_drops_expected[1] != 2) fail("bench did not count two completion drops");
-    reg_expect(16'h20C, 32'd2, "completion drop counter");
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (cmpl_drops_expected[p] != p + 1) fail($sformatf("bench did not count %0d completion drops on port %0d", p + 1, p));
+      reg_expect(16'h204 + 16'(8 * p), 32'(p + 1), $sformatf("port %0d completion drop counter", p));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) if (p != 1) cmpl_mode[p] = 0;
     cmpl_mode[1] = 0;
     wait_cycles(1);
     cmpl_mode[1] = 2;
@@ -1610,6 +1761,32 @@ module tsu_tb;
     $display("ring read-out: %0d completions in %0d cycles", cmpl_seen[1] - n, cyc - start);
     if (cyc - start > RING + 12) fail("completion read-out below one a cycle");
     if ((cmpl_last[1][7:0]) !== 8'h00) fail("status[7] stayed set");
+    wait_quiet(2000);
+
+    // each drop counter is cleared by its own address alone
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < p + 2; i++) send_desc(p, QUEUES + (i + p) % (QUEUE_IDS - QUEUES), 3'b000, 16'(16'h8E00 + i), now40(cyc));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(10);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 2 * PORTS; c++) begin
+      int cleared_port;
+      bit cleared_cmpl;
+      cleared_port = c % PORTS;
+      cleared_cmpl = c >= PORTS;
+      reg_write(16'h200 + 16'(8 * cleared_port) + (cleared_cmpl ? 16'h4 : 16'h0), 32'h0);
+      if (cleared_cmpl) cmpl_drops_expected[cleared_port] = 0;
+      else desc_drops_expected[cleared_port] = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        reg_expect(16'h200 + 16'(8 * p), 32'(desc_drops_expected[p]), $sformatf("DESC_DROP%0d after clearing %s%0d", p, cleared_cmpl ? "CMPL_DROP" : "DESC_DROP", cleared_port));
+        reg_expect(16'h204 + 16'(8 * p), 32'(cmpl_drops_expected[p]), $sformatf("CMPL_DROP%0d after clearing %s%0d", p, cleared_cmpl ? "CMPL_DROP" : "DESC_DROP", cleared_port));
+      end
+    end
 
     // drop counters saturate at 65535; clearing restarts them
     reg_write(16'h20C, 32'h0);
@@ -1756,6 +1933,12 @@ module tsu_tb;
     reg_expect(A_COUNT, {16'(delays_model), 16'(offsets_model)}, {what, ": SERVO_COUNT"});
   endtask
 
+  task automatic servo_expect_offset(input string what);
+    wait_quiet(200);
+    wait_cycles(30);
+    reg_expect(A_OFFSET, 32'(offset_model), {what, ": SERVO_OFFSET"});
+  endtask
+
   // one Sync frame on a port: returns its RX stamp (seconds[15:0], nanoseconds) and tag
   task automatic sync_frame(input int p, input bit event_frame, output logic [15:0] tag, output logic [47:0] sec, output logic [31:0] ns);
     tag = rx_tag[p];
@@ -1763,7 +1946,7 @@ module tsu_tb;
     wait_cycles(6);
     sec = rx_last[p][79:32];
     ns = rx_last[p][31:0];
-    if (event_frame && p == servo_port) servo_keep(0, tag, sec[15:0], ns);
+    if (event_frame && p == servo_port && port_ctrl[p][0]) servo_keep(0, tag, sec[15:0], ns);
   endtask
 
   task automatic delay_req_frame(input int p, input logic [15:0] seq, input logic [2:0] flags, output logic [47:0] sec, output logic [31:0] ns);
@@ -1771,7 +1954,7 @@ module tsu_tb;
     wait_cycles(12);
     sec = cmpl_last[p][127:80];
     ns = cmpl_last[p][79:48];
-    if (flags[0] && p == servo_port) servo_keep(1, seq, sec[15:0], ns);
+    if (flags[0] && p == servo_port && port_ctrl[p][1]) servo_keep(1, seq, sec[15:0], ns);
   endtask
 
   wide_t master_base;
@@ -1853,6 +2036,43 @@ module tsu_tb;
       servo_record(2, 0, tag, sec, ns - 32'(200 + 10000 * i), 64'd0);
     end
     servo_check("integral");
+
+    // arithmetic limits: second differences over the scaled range of -8 to 7 s and
+    // beyond it, then saturation of the time difference, the offset and the rate
+    begin
+      int seconds_apart [18];
+      seconds_apart = '{0, 1, 2, 3, 4, 5, 6, 7, -8, -7, -6, -5, -4, -3, -2, -1, 9, -32768};
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 18; i++) begin
+        sync_frame(2, 1, tag, sec, ns);
+        servo_record(2, 0, tag, sec - 48'(seconds_apart[i]), ns, 64'd0);
+        servo_expect_offset($sformatf("Sync %0d s after its origin time", seconds_apart[i]));
+      end
+      // a path delay of -2^31 ns, then an offset that saturates high
+      sync_frame(2, 1, tag, sec, ns);
+      servo_record(2, 0, tag, sec + 48'd3, ns, 64'd0);
+      delay_req_frame(2, 16'h0060, 3'b001, t3_sec, t3_ns);
+      servo_record(2, 1, 16'h0060, t3_sec - 48'd3, t3_ns, 64'd0);
+      sync_frame(2, 1, tag, sec, ns);
+      servo_record(2, 0, tag, sec - 48'd3, ns, 64'd0);
+      servo_check("offset saturated high");
+      // a path delay of 2^31 - 1 ns, then an offset and a rate that saturate low
+      delay_req_frame(2, 16'h0061, 3'b001, t3_sec, t3_ns);
+      servo_record(2, 1, 16'h0061, t3_sec + 48'd3, t3_ns, 64'd0);
+      sync_frame(2, 1, tag, sec, ns);
+      servo_record(2, 0, tag, sec + 48'd3, ns, 64'd0);
+      servo_check("offset and rate saturated low");
+      // a correction that takes the difference out of range
+      sync_frame(2, 1, tag, sec, ns);
+      servo_record(2, 0, tag, sec, ns, 64'h7FFF_FFFF_FFFF_0000);
+      servo_check("correction out of range");
+      // back to a path delay of 200 ns
+      sync_frame(2, 1, tag, sec, ns);
+      servo_record(2, 0, tag, sec, ns - 32'd300, 64'd0);
+      delay_req_frame(2, 16'h0062, 3'b001, t3_sec, t3_ns);
+      servo_record(2, 1, 16'h0062, t3_sec, t3_ns + 32'd100, 64'd0);
+      servo_check("path delay back in range");
+    end
     reg_write(A_CTRL, 32'h0000_000D);
     servo_clear_model();
     servo_check("cleared");
@@ -1862,6 +2082,11 @@ module tsu_tb;
     sync_frame(2, 1, tag, sec, ns);
     servo_record(2, 0, tag, sec, ns - 32'd100, 64'd0);
     servo_check("after clear");
+    // a Sync 5 us behind its origin time: a small negative rate
+    sync_frame(2, 1, tag, sec, ns);
+    if (ns >= 32'd999_995_000) servo_record(2, 0, tag, sec + 48'd1, ns - 32'd999_995_000, 64'd0);
+    else servo_record(2, 0, tag, sec, ns + 32'd5000, 64'd0);
+    servo_check("negative rate");
     reg_write(A_CTRL, 32'h0000_0004);
     servo_on = 0;
     sync_frame(2, 1, tag, sec, ns);
@@ -1869,6 +2094,27 @@ module tsu_tb;
     wait_quiet(200);
     wait_cycles(40);
     reg_expect(A_COUNT, {16'(delays_model), 16'(offsets_model)}, "servo disabled: SERVO_COUNT");
+
+    // samples of each port, under each setting of its PORT_CTRL sample enables
+    servo_on = 1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      servo_port = p;
+      reg_write(A_CTRL, 32'h0000_0001 | (32'(p) << 1));
+      /*verilator unroll_disable*/
+      for (int mask = 0; mask < 4; mask++) begin
+        reg_write(port_reg(p, 3), 32'(mask));
+        wait_cycles(8);
+        port_ctrl[p] = 2'(mask);
+        sync_frame(p, 1, tag, sec, ns);
+        servo_record(p, 0, tag, sec, ns - 32'(300 + 10 * mask), 64'd0);
+        delay_req_frame(p, 16'(16'h0070 + 4 * p + mask), 3'b001, t3_sec, t3_ns);
+        servo_record(p, 1, 16'(16'h0070 + 4 * p + mask), t3_sec, t3_ns + 32'(500 + mask), 64'd0);
+        servo_check($sformatf("port %0d with PORT_CTRL %0d", p, mask));
+      end
+    end
+    servo_port = 2;
+    reg_write(A_CTRL, 32'h0000_0004);
 
     // closed loop: local timer 100 ppm fast and 1 us ahead of the bench's master
     kp = 65535;
@@ -1879,6 +2125,8 @@ module tsu_tb;
     bound = 400;
     void'($value$plusargs("servo_samples=%d", samples));
     void'($value$plusargs("servo_interval=%d", interval));
+    void'($value$plusargs("servo_kp=%d", kp));
+    void'($value$plusargs("servo_bound=%d", bound));
     reg_write(A_CTRL, 32'h0000_0005);
     servo_on = 1;
     sync_frame(2, 1, tag, sec, ns);
@@ -2073,6 +2321,80 @@ module tsu_tb;
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) wait_released(p, 600);
     end
+
+    held_under_load();
+  endtask
+
+  // Held entries under full release and enqueue load. Every queue but one per port keeps
+  // six entries (four in its ring) while disabled, and the remaining queue, in bank p of
+  // port p, streams at the release rate, so that refill reads and ring writes take every
+  // cycle of that bank. The time then moves forward by 600 s in steps of at most 256 s, one
+  // sweep interval apart, and the held entries must keep their reached and overdue bits.
+  // Higher queues hold earlier deadlines, so that the overdue order (by queue) differs
+  // from the deadline order, and every deadline is reached only after its entry is in
+  // the queue.
+  task automatic held_under_load();
+    wide_t t;
+    int stream [PORTS];
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      stream[p] = 6 * p;
+      set_queue_enable(p, 32'h1 << stream[p]);
+    end
+    // a whole second in, so that the deadlines below lie after time 0
+    jump_seconds(1);
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < QUEUES; q++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++)
+          if (q != stream[p]) send_desc(p, q, 3'(i), 16'(16'h9000 + 16 * q + i), units_deadline(t + (wide_t'(2000 - 50 * q + 10 * i) << 32)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      feed_queue[p] = stream[p];
+      feed_on[p] = 1;
+    end
+    while (!is_reached(now40(cyc), units_deadline(t + (wide_t'(2100) << 32)))) wait_cycles(50);
+    wait_cycles(100);
+    jump_seconds(250);
+    wait_cycles(SWEEP_CYCLES + 2000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) observe_entries(p);
+    jump_seconds(250);
+    wait_cycles(SWEEP_CYCLES + 2000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) observe_entries(p);
+    jump_seconds(100);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) feed_on[p] = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    // 600 s late, so without their sticky bits the entries would read as not reached;
+    // all are overdue and leave by queue number, through a release port that stalls
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      observe_entries(p);
+      expect_drain(p, 32'hFFFF_FFFF);
+      rel_mode[p] = 1;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_reg(p, 0), 32'hFFFF_FFFF);
+      queue_en[p] = 32'hFFFF_FFFF;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      feed_queue[p] = -1;
+      wait_released(p, 1000);
+      rel_mode[p] = 0;
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of held entries missing", p, rel_expect[p].size()));
+    end
   endtask
 
   // REGISTERS
@@ -2245,6 +2567,8 @@ module tsu_tb;
     end
     reg_write(A_STEP_NS, 32'hFF);
     reg_expect(A_STEP_NS, 32'hFF, "STEP_NS width");
+    step_units = 64'hFF_0000_0000;
+    adjust_two_rollovers();
     reg_write(A_STEP_NS, 32'h1);
     reg_write(A_STEP_FRAC, RESET_STEP[31:0]);
     step_units = RESET_STEP;
@@ -2252,6 +2576,50 @@ module tsu_tb;
 
     // partition registers reach the partitions: queue enables and compensation
     test_port_registers();
+  endtask
+
+  // ADJUST by 999,999,999 ns with a step of 255 ns, 100 ns before a second ends, so that
+  // the sum rolls over twice. SET and ADJUST are written at the same phase of the two
+  // clocks, 147 clk_fabric cycles (250 clk_core cycles) apart a number of times, so the
+  // core side performs them exactly that many clk_core cycles apart.
+  task automatic adjust_two_rollovers();
+    localparam int PHASE_FABRIC = 147;
+    localparam int PHASE_CORE = 250;
+    localparam int PERIODS = 4;
+    localparam logic [29:0] TARGET_NS = 30'd999_999_900;
+    logic [29:0] set_ns;
+    logic [31:0] hi;
+    logic [31:0] lo;
+    logic [31:0] ns;
+    longint aligned;
+    if (period_ns != 1.176) begin
+      $display("ADJUST with two rollovers needs the clk_core period of 1.176 ns; not run at %0.3f ns", period_ns);
+      return;
+    end
+    set_ns = TARGET_NS - 30'((PERIODS * PHASE_CORE - 1) * 255);
+    time_known = 0;
+    reg_write(A_SEC_HI, 32'h0);
+    reg_write(A_SEC_LO, 32'd7);
+    reg_write(A_TIME_NS, {2'b00, set_ns});
+    reg_write(A_ADJ_NS, 32'd999_999_999);
+    wait_cycles(30);
+    @(negedge clk_fabric);
+    while (fcyc % PHASE_FABRIC != 0) @(negedge clk_fabric);
+    aligned = fcyc;
+    reg_write(A_TIME_CMD, {29'h0, CMD_SET});
+    wait_cycles(10);
+    calibrate(make_units(48'd7, {2'b00, set_ns}, 32'd0));
+    while (fcyc != aligned + PERIODS * PHASE_FABRIC) @(negedge clk_fabric);
+    reg_write(A_TIME_CMD, {29'h0, CMD_ADJUST | CMD_CAPTURE});
+    anchor_units = anchor_units + (wide_t'(999_999_999) << 32);
+    reg_read(A_SNAP_SEC_LO, lo);
+    reg_read(A_SNAP_SEC_HI, hi);
+    reg_read(A_SNAP_NS, ns);
+    if ({hi[15:0], lo} !== 48'd7 || ns !== {2'b00, TARGET_NS})
+      fail($sformatf("ADJUST with two rollovers acted at %0d s %0d ns, planned at 7 s %0d ns", {hi[15:0], lo}, ns, TARGET_NS));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) rx_frame(0, 0);
+    wait_cycles(8);
   endtask
 
   task automatic check_capture(input string what);
@@ -2321,17 +2689,46 @@ module tsu_tb;
     for (int i = 0; i < 6; i++) reg_expect(shadow_addr[i], shadow_value[i], what);
   endtask
 
-  // First access after a core reset: ERROR is allowed until the fabric side sees the reset end.
+  // First access after a core reset, in the first clk_fabric cycle after the core side
+  // leaves reset. ERROR is allowed for up to 3 clk_fabric cycles after that edge.
   task automatic write_after_core_reset(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     int resp;
     int tries;
     tries = 0;
+    wait (rst_core_n && core_up_edges >= CORE_EXIT_EDGES);
     do begin
       ahb_xfer(1'b1, addr, data, 3'd2, unused, resp);
       tries++;
+      if (resp == 1 && addr_fcyc > core_exit_fcyc + 3)
+        fail($sformatf("write to %03h answered ERROR %0d clk_fabric cycles after the core side left reset", addr, addr_fcyc - core_exit_fcyc));
     end while (resp != 0 && tries < 20);
     if (resp != 0) fail("writes keep failing after a core reset");
+  endtask
+
+  // A write address phase offered while the fabric side is still in reset, this many
+  // clk_fabric edges after rst_fabric_n rose (-1: during rst_fabric_n itself).
+  task automatic early_write(input int up_edges, input logic [31:0] data);
+    wait (!rst_fabric_n);
+    if (up_edges < 0) begin
+      @(negedge clk_fabric);
+      @(negedge clk_fabric);
+    end else begin
+      while (!(rst_fabric_n && fabric_up_edges == up_edges)) @(negedge clk_fabric);
+    end
+    ahb_hsel = 1'b1;
+    ahb_haddr = A_SEC_LO;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("write offered %0d clk_fabric edges after rst_fabric_n rose was not ignored", up_edges));
+    @(negedge clk_fabric);
+    ahb_hwdata = '0;
   endtask
 
   task automatic test_resets();
@@ -2384,35 +2781,32 @@ module tsu_tb;
       end
     end
 
-    // an address phase offered during a fabric reset is not taken
-    fork
-      fabric_reset_pulse();
-      begin
-        @(negedge clk_fabric);
-        @(negedge clk_fabric);
-        ahb_hsel = 1'b1;
-        ahb_haddr = A_SEC_LO;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b1;
-        ahb_hsize = 3'd2;
-        @(negedge clk_fabric);
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_hwdata = 32'hDEAD_BEEF;
-        @(negedge clk_fabric);
-        ahb_hwdata = '0;
-      end
-    join
-    wait_cycles(40);
-    reg_read(A_SEC_LO, rdata);
-    reg_expect(A_SEC_LO, shadow_value[1], "write offered during a fabric reset");
+    // an address phase offered during a fabric reset, or before the fabric side has
+    // left it, is not taken
+    /*verilator unroll_disable*/
+    for (int up_edges = -1; up_edges < FABRIC_EXIT_EDGES; up_edges++) begin
+      fork
+        fabric_reset_pulse();
+        early_write(up_edges, 32'hDEAD_BE00 + 32'(up_edges + 1));
+      join
+      wait_cycles(40);
+      reg_expect(A_SEC_LO, shadow_value[1], $sformatf("write offered %0d clk_fabric edges after rst_fabric_n rose", up_edges));
+    end
 
-    // a write as the first access after a fabric reset
+    // a write as the first access after a fabric reset, in the first cycle after the
+    // fabric side leaves reset
     fabric_reset_pulse();
     reg_write(A_ADJ_NS, 32'h0BAD_F00D);
-    reg_read(A_ADJ_NS, rdata);
+    if (addr_up_edges != FABRIC_EXIT_EDGES)
+      fail($sformatf("first write after a fabric reset started %0d clk_fabric edges after rst_fabric_n rose", addr_up_edges));
     reg_expect(A_ADJ_NS, 32'h0BAD_F00D, "write in the first cycle after a fabric reset");
     shadow_value[3] = 32'h0BAD_F00D;
+
+    // a read as the first access after a fabric reset
+    fabric_reset_pulse();
+    reg_expect(A_ADJ_NS, 32'h0BAD_F00D, "read in the first cycle after a fabric reset");
+    if (addr_up_edges != FABRIC_EXIT_EDGES)
+      fail($sformatf("first read after a fabric reset started %0d clk_fabric edges after rst_fabric_n rose", addr_up_edges));
 
     // core reset in each cycle of a write and of a read
     /*verilator unroll_disable*/
@@ -2440,6 +2834,31 @@ module tsu_tb;
         shadow_value[4] = 32'h0000_A5A5;
       end
     end
+
+    // core reset in each cycle of a transfer that another follows at once, so that the
+    // second may wait for the first acknowledge to fall
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= length + 4; i++) begin
+      longint first_start;
+      first_start = xfer_start_cyc;
+      fork
+        begin
+          ahb_xfer(1'b1, A_KI, 32'h0000_0011, 3'd2, rdata, resp);
+          ahb_xfer(1'b1, A_KP, 32'h0000_7E7E, 3'd2, rdata, resp);
+        end
+        begin
+          wait (xfer_start_cyc != first_start);
+          repeat (i) @(negedge clk_fabric);
+          core_reset_pulse();
+        end
+      join
+      clear_core_state();
+      write_after_core_reset(A_KI, 32'h0000_0033);
+      wait_cycles(30);
+      reg_expect(A_KP, 32'h0, "no write is replayed after a core reset behind another transfer");
+      reg_expect(A_KI, 32'h33, "write after a core reset behind another transfer");
+    end
+    reg_write(A_KP, 32'h0000_A5A5);
 
     // core resets that start at a falling clk_core edge, at each phase of clk_fabric
     /*verilator unroll_disable*/
@@ -2508,6 +2927,7 @@ module tsu_tb;
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) feed_on[p] = 0;
       quiet_outputs = 1;
+      exit_probe = 1;
       fork
         core_reset_pulse();
         if (which == 2) fabric_reset_pulse();
@@ -2520,11 +2940,10 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) if (desc_valid[p]) pending[p][desc_data[p][63:59]] = 1;
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) for (int q = 0; q < QUEUE_IDS; q++) if (!(desc_valid[p] && desc_data[p][63:59] == q)) pending[p][q] = 0;
-      @(negedge clk_core);
-      /*verilator unroll_disable*/
-      for (int p = 0; p < PORTS; p++) rx_probe_req[p] = 1;
       write_after_core_reset(A_KI, 32'h0000_0044);
       wait_cycles(40);
+      exit_probe = 0;
+      exit_probe_phase = 1 - exit_probe_phase;
       quiet_outputs = 0;
       calibrate('0);
     end else begin
