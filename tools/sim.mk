@@ -28,10 +28,13 @@ sim-resets-random:
 		> $(SIM_DIR)/resets_random.log 2>&1
 	$(call sim_check,$(SIM_DIR)/resets_random.log)
 
-# servo closed loop from 1 us and 100 ppm to its bound, about 1.1 M cycles
+# servo closed loop from 1 us and 100 ppm to its bound, about 1.1 M cycles; SIM_SERVO_ARGS
+# takes +servo_kp=N or +servo_bound=N to see the loop check fail on a bad gain or bound
+SIM_SERVO_ARGS ?=
+
 sim-servo-long:
 	@mkdir -p $(SIM_DIR)
-	$(SIM_POPPY) +test=servo +seed=1 +servo_samples=270 +servo_interval=4096 +period_ns=$(SIM_PERIOD_NS) \
+	$(SIM_POPPY) +test=servo +seed=1 +servo_samples=270 +servo_interval=4096 $(SIM_SERVO_ARGS) +period_ns=$(SIM_PERIOD_NS) \
 		> $(SIM_DIR)/servo_long.log 2>&1
 	$(call sim_check,$(SIM_DIR)/servo_long.log)
 
