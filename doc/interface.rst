@@ -346,7 +346,8 @@ Where requests meet:
 * An event pulse in the cycle in which its counter is cleared leaves the count at 1.
 * TIME_CMD with several bits: CAPTURE takes the timer value before SET or ADJUST acts, and SET wins
   over ADJUST.
-* SET loads the written time into the timer in place of that cycle's step. ADJUST adds ADJ_NS to the
+* SET loads the written seconds and nanoseconds, with a fraction of 0, into the timer in place of
+  that cycle's step. ADJUST adds ADJ_NS to the
   time in the same cycle as the step, with rollover in either direction. In both cycles any servo
   pulse is dropped.
 * A write to STEP_NS, STEP_FRAC or WEIGHT is used from the second cycle after the core side performs
@@ -406,6 +407,12 @@ With CTRL[0] at 0 the servo makes no pulses and holds its phase accumulator, and
 ignores records. A change of the selected port keeps the samples already held; software clears them
 with CTRL[3], which also clears the integral, the rate, the phase accumulator and any record in
 flight, and keeps the last offset, delay and counts.
+
+Convergence. With KP = 65,535, KI = 64 and WEIGHT = 2^24, a Sync every 4,096 cycles, the local
+step 100 ppm fast and the local time 1 us ahead of the master, the offset falls below 400 ns in
+magnitude by the 260th Sync (the reference model's closed loop reaches it at the 242nd). The loop's
+time constant is at least 2^20 cycles, so this case runs in the four-state simulator outside the
+sign-off bench.
 
 Steering. A 16-bit phase accumulator adds ``|rate|`` (saturated to 65,535) every cycle. Each carry
 out is one pulse for that cycle: a decrement when ``rate`` is positive (the local time is ahead), an
