@@ -141,3 +141,12 @@ budget-table-bad:
 	  2> $(FLAT_BUILD)/bad/table.log
 	cat $(FLAT_BUILD)/bad/table.log
 	grep -q 'no port of group' $(FLAT_BUILD)/bad/table.log
+
+# After the freeze: the same table from the latest layouts, written beside the
+# flat results, fails where a revision 2 budget no longer covers its worst
+# instance. The committed table stays the one that revision 2 was taken from.
+.PHONY: budget-check
+budget-check: flat-timing flat-port-timing
+	mkdir -p $(FLAT_RESULTS)/check
+	$(budget_table) --flat $(FLAT_RESULTS)/top --alone $(FLAT_BUILD)/port \
+	  --table $(FLAT_RESULTS)/check/budget_table.rst --proposal $(FLAT_RESULTS)/check/revision3

@@ -31,11 +31,11 @@ signoff_step() {
     step "$name" signoff run "$@" -j "$JOBS"
 }
 
-# LOCK AND FUNCTION
+# LOCK AND FUNCTION (bench, coverage and mutants at both levels)
 step lock signoff lock
 step model-selftest python3 -m model.tsu_model --selftest
-signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench --out build/ci/signoff-bench-port
-signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench --out build/ci/signoff-bench-top
+signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench-port
+signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench-top
 
 # PARTITION THROUGH PLACEMENT
 step place-port make place-port

@@ -37,6 +37,14 @@ global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
+# The router keeps the congestion markers of the earlier full route and writes
+# them into this route's report when the incremental round clears them, so
+# they are removed first: the report then holds only what is left now.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL" && $markers ne ""} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete $out/5_1_congestion.rpt
 global_route -end_incremental -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
 
 # ANTENNAS
