@@ -47,8 +47,11 @@ are a two-entry FIFO, written at most once a cycle. The rules are:
 * A refill read is issued only for a ring entry that has not been read yet.
 * An enqueue write waiting for its bank behind a refill read is forwarded into the flops when the
   ring is otherwise empty.
-* On a bank the refill read goes first, the enqueue write waits in a one-entry holding register
-  (``desc_ready`` low while it waits), and the sweep waits for both.
+* On a bank the refill read goes first and the descriptor waits in the port, which holds two
+  descriptors in order and decides the older one again in the next cycle. The sweep waits for
+  both, but once a sweep access has waited 8 cycles ``desc_ready`` is held low until it has had
+  its bank cycle, so the sweep's visiting bound holds under full load (a case found in the
+  scheduler's unit runs, I1 of the review record).
 
 These rules keep order, lose and duplicate nothing, and never leave an entry behind an empty head.
 They are model-checked cycle by cycle (see the ring model section below).
@@ -303,7 +306,7 @@ partition's timing view), so a register in the top and a register inside any par
 same clock edge and the port budgets need no skew term. ``clk_fabric`` has its own tree in the hub.
 
 Clock gates. Gating uses ``tsu_clock_gate`` only, with ``test_enable`` driven by ``scan_en`` so that
-gated flops shift. Gated groups are the entry flops of each queue, the enqueue holding register, the
+gated flops shift. Gated groups are the entry flops of each queue, the descriptor slots, the
 completion staging register, the stamp and sample registers, the servo's pipeline, the timer's
 operand registers (which change only on register writes) and the register file by register group.
 
