@@ -135,7 +135,10 @@ budget-table: flat-timing flat-port-timing
 # The same on a flat report that lacks a port group: passes only if the table fails there.
 budget-table-bad:
 	mkdir -p $(FLAT_BUILD)/bad
-	! $(budget_table) --flat tests/cases/budget_table_missing_group/top \
+	! python3 scripts/budget_table.py --entries tests/cases/budget_table_missing_group/entries.toml \
+	  --sdc tests/cases/budget_table_missing_group/tsu_port.sdc \
+	  --margin $(FLAT_BUDGET_MARGIN) --round $(FLAT_BUDGET_ROUND) --instances '$(FLAT_INSTANCES)' \
+	  --flat tests/cases/budget_table_missing_group/top \
 	  --alone tests/cases/budget_table_missing_group/port \
 	  --table $(FLAT_BUILD)/bad/budget_table.rst --proposal $(FLAT_BUILD)/bad/revision2 \
 	  2> $(FLAT_BUILD)/bad/table.log

@@ -380,11 +380,15 @@ def main():
             total["late"] = worse(total["late"], slack["late"], False)
             total["early"] = worse(total["early"], slack["early"], False)
 
-    # Every budget group must be seen in the flat timing of every instance.
+    # Every budget group must be seen in the flat timing of every instance,
+    # unless every port of it is reported there with no timed path (a port that
+    # the partition leaves unread, or that the top holds by case analysis).
     for (index, kind), group in groups.items():
         for instance in instances:
             absent = {(instance, port) for port in group["ports"]}
             seen = absent - untimed - {item[1:] for item in missing}
+            if not seen and absent <= untimed:
+                continue
             if not seen:
                 raise TableError(f"no port of group {entry_label(entries[index])} ({kind}s) is timed at {instance} "
                                  f"in {args.flat}")
