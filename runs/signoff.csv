@@ -1,0 +1,16 @@
+name,figure,value
+tsu_port,bench_release_latency_cycles,5
+tsu_port,bench_release_mps,425.17
+tsu_port,bench_timebus_skew_cycles,0
+tsu_port,cell_area_um2,5163.29
+tsu_port,core_area_um2,16685.6
+tsu_port,die_area_um2,17250.6
+tsu_port,excepted_endpoints,0
+tsu_port,exceptions,2
+tsu_port,hold_slack_ns,0.006311
+tsu_port,period_ns,1.176
+tsu_port,power_mw,24.3343
+tsu_port,setup_slack_ns,0.021654
+tsu_port,synth_cells,29805
+tsu_port,timed_endpoints,30607
+tsu_port,wire_length_um,249289
