@@ -2331,8 +2331,8 @@ module tsu_tb;
   // cycle of that bank. The time then moves forward by 600 s in steps of at most 256 s, one
   // sweep interval apart, and the held entries must keep their reached and overdue bits.
   // Higher queues hold earlier deadlines, so that the overdue order (by queue) differs
-  // from the deadline order, and every deadline is reached only after its entry is in
-  // the queue.
+  // from the deadline order. The first entry of each queue is late when it is taken, the
+  // others are reached only once they are in the queue.
   task automatic held_under_load();
     wide_t t;
     int stream [PORTS];
@@ -2350,7 +2350,8 @@ module tsu_tb;
       for (int q = 0; q < QUEUES; q++) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < 6; i++)
-          if (q != stream[p]) send_desc(p, q, 3'(i), 16'(16'h9000 + 16 * q + i), units_deadline(t + (wide_t'(2000 - 50 * q + 10 * i) << 32)));
+          if (q != stream[p]) send_desc(p, q, 3'(i), 16'(16'h9000 + 16 * q + i),
+                                        units_deadline(t + (wide_t'(2000 - 50 * q + 10 * i) << 32) - (i == 0 ? wide_t'(3000) << 32 : '0)));
       end
     end
     /*verilator unroll_disable*/
@@ -2593,7 +2594,7 @@ module tsu_tb;
     logic [31:0] ns;
     longint aligned;
     if (period_ns != 1.176) begin
-      $display("ADJUST with two rollovers needs the clk_core period of 1.176 ns; not run at %0.3f ns", period_ns);
+      fail($sformatf("ADJUST with two rollovers needs the clk_core period of 1.176 ns, not %0.3f ns", period_ns));
       return;
     end
     set_ns = TARGET_NS - 30'((PERIODS * PHASE_CORE - 1) * 255);
