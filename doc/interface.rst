@@ -191,8 +191,10 @@ During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no trans
 The fabric side leaves reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n``
 rises, the depth of its reset synchronizer. The AHB-Lite master starts no transfer before that edge,
 as it would behind any slave with a synchronized reset; a transfer whose address phase falls earlier
-is ignored. In the same way the core logic leaves reset on the second rising edge of ``clk_core``
-after ``rst_core_n`` rises, and the partitions when their ``rst_n`` rises.
+is ignored. The core reset runs through its synchronizer and then a two-stage pipeline to every partition
+and to the top's own core logic, so both leave reset on the fourth rising edge of ``clk_core``
+after ``rst_core_n`` rises. The AHB-Lite outputs go idle on the first ``clk_fabric`` edge after
+``rst_fabric_n`` falls, and ``desc_ready`` rises in the second cycle after ``rst_n`` does.
 
 A reset of one domain alone:
 
