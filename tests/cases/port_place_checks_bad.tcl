@@ -36,7 +36,7 @@ catch {exec [info nameofexecutable] -exit $work/read_sdc.tcl > $work/read_sdc.lo
 # An output left without its delay: constraints without the servo and event lines.
 set lines {}
 foreach line [split $text "\n"] {
-  if {![string match "*servo_outputs*" $line]} { lappend lines $line }
+  if {![regexp {servo_outputs|smp_|evt_} $line]} { lappend lines $line }
 }
 set unconstrained [open $work/unconstrained.sdc w]
 puts $unconstrained [join $lines "\n"]
