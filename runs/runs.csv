@@ -8,3 +8,8 @@ port-r2-1,tsu_port,global route (flow estimate SS and FF),-29.6,-48.1,10.2,,,,,t
 port-r2-2,tsu_port,global route (flow estimate SS and FF),16.6,0.0,10.0,0,,,,tsu_port_rev2.rst
 flat-1,flat,flat timing (extracted; func SS setup and FF hold),21.7,0.0,7.8,,,,,flat_rev2.rst
 port-r2-2,tsu_port,sign-off (extracted SS setup and FF hold),31.6,0.0,9.0,0,0,,,tsu_port_signoff_r2.rst
+port-final,tsu_port,sign-off (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,,signoff.csv
+top-final-1,tsu_top,global route after repair (flow estimate),7.5,0.0,10.0,0,,,,tsu_top_final.rst
+top-final-1,tsu_top,detailed route and hold ECO (extracted),5.0,0.0,11.2,0,73,,,tsu_top_final.rst
+top-final-1,tsu_top,sign-off (top registers; extracted SS setup and FF hold),22.5,0.0,11.0,0,4,,,tsu_top_final.rst
+flat-2,flat,flat timing (extracted; func SS setup and FF hold),15.7,0.0,7.1,,,,,flat_budget_check.rst
