@@ -210,6 +210,7 @@ specification or the design, so each went through the same table.
      - Flat timing showed the top's registers clocked 52 ps (SS) ahead of the partitions'
        registers, since the top balanced its tree against the partition's timing view.
      - low
-     - None in this pass. Revision 2 was taken against this tree and holds while the top's clock
-       stays within 10 ps of it; flat timing meets in both modes at both corners.
-     - run flat-1
+     - The top's tree was balanced again on the final layout: its registers now sit within 4 ps of
+       the partitions' registers. Revision 2, taken on the earlier tree, still covers every port's
+       worst instance on the final layout.
+     - runs flat-1 and flat-2 (budget check passes)

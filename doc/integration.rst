@@ -91,13 +91,16 @@ are the specification's (MAC 530 ps, RX record and parser 590 ps, descriptors an
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout and writes the views that chip
-integration takes:
+``make handoff`` writes the views that chip integration takes, after ``make signoff`` has rebuilt
+both levels from a clean checkout:
 
-* the top's GDS, with the four partitions merged in
-* the top's LEF abstract, Liberty at the slow and fast corners, netlist, SPEF and SDC by mode
-* the partition's LEF abstract and Liberty at each corner (under ``build/port/views/``), its
-  netlist, SPEF and the revision 2 constraints
-* the revision 2 budget table
+* the partition's GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF,
+  routed DEF and both modes' constraints, under ``build/port/handoff/``
+* the top's GDS with the four partitions merged in, its routed DEF, its netlist and SPEF as the
+  flat timing extracts them, and both modes' constraints, under ``build/handoff/tsu_top/``
+* the revision 2 budget table, committed as the budget table document
+
+Each folder has a SHA256SUMS file. The top has no abstract or Liberty view of its own, since the
+chip has one subsystem and integrates its GDS and netlist.
 
 Build outputs are under ``build/`` and are never committed.
