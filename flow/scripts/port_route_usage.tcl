@@ -1,6 +1,6 @@
 # Wire use per routing layer over the whole core and over the SRAM columns with a
 # margin round them, as a share of the tracks there. Run on a routed database:
-# laypnr -exit with USAGE_DB, USAGE_OUT and PORT_SCRIPTS in the environment.
+# the place-and-route tool (PNR_EXE) -exit with USAGE_DB, USAGE_OUT and PORT_SCRIPTS in the environment.
 # Fails where a signal wire on M6 enters a reserved band.
 read_db $::env(USAGE_DB)
 set block [ord::get_db_block]
