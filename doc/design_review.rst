@@ -196,8 +196,8 @@ specification or the design, so each went through the same table.
        ``rst_fabric_n`` rose was answered OKAY and had no effect, because the slave was still in
        its synchronized reset.
      - medium
-     - The specification states that the fabric side leaves reset two edges after
-       ``rst_fabric_n`` rises, and that the master starts no transfer before then, as behind any
+     - The specification states that the fabric side leaves reset a fixed number of edges after
+       ``rst_fabric_n`` rises (three since I5), and that the master starts no transfer before then, as behind any
        slave with a synchronized reset.
      - ``resets``, an access in the first cycle after that edge (pass)
    * - I3
@@ -214,3 +214,12 @@ specification or the design, so each went through the same table.
        the partitions' registers. Revision 2, taken on the earlier tree, still covers every port's
        worst instance on the final layout.
      - runs flat-1 and flat-2 (budget check passes)
+   * - I5
+     - The top's sign-off crossings check found ``rst_fabric_n`` reaching 60 AHB flops through
+       the fabric reset synchronizer's asynchronous clear, because the fabric side took its
+       synchronous reset straight from the synchronizer's output.
+     - medium
+     - One pipeline flop after the fabric synchronizer, as on the core side. The fabric side now
+       leaves reset on the third ``clk_fabric`` edge and its outputs go idle on the second edge
+       after ``rst_fabric_n`` falls, as the specification states.
+     - ``resets`` and ``resets_random`` at the new edges (pass); top sign-off crossings

@@ -188,12 +188,13 @@ its synchronizer and pipeline, so they change 2 to 3 ``clk_core`` edges after ``
 From then on, and until the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,
 ``mac{p}_rel_valid``, ``rxrec{p}_valid`` and ``psr_ready`` are 0 and frame starts are ignored.
 During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken.
-The fabric side leaves reset on the second rising edge of ``clk_fabric`` after ``rst_fabric_n``
-rises, the depth of its reset synchronizer. The AHB-Lite master starts no transfer before that edge,
+The fabric reset runs through its synchronizer and one pipeline stage, so the fabric side leaves
+reset on the third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises. The AHB-Lite master
+starts no transfer before that edge,
 as it would behind any slave with a synchronized reset; a transfer whose address phase falls earlier
 is ignored. The core reset runs through its synchronizer and then a two-stage pipeline to every partition
 and to the top's own core logic, so both leave reset on the fourth rising edge of ``clk_core``
-after ``rst_core_n`` rises. The AHB-Lite outputs go idle on the first ``clk_fabric`` edge after
+after ``rst_core_n`` rises. The AHB-Lite outputs go idle on the second ``clk_fabric`` edge after
 ``rst_fabric_n`` falls, and ``desc_ready`` rises in the second cycle after ``rst_n`` does.
 
 A reset of one domain alone:

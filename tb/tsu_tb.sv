@@ -83,11 +83,11 @@ module tsu_tb;
   always @(posedge clk_fabric) fcyc <= fcyc + 1;
 
   // RESET EXIT
-  // The fabric side leaves reset on the second clk_fabric edge after rst_fabric_n
-  // rises. The partitions' rst_n and the top's core logic behind the reset
+  // The fabric side leaves reset on the third clk_fabric edge after rst_fabric_n
+  // rises (two synchronizer stages, one pipeline stage). The partitions' rst_n and the top's core logic behind the reset
   // pipeline rise on the fourth clk_core edge after rst_core_n rises (two
   // synchronizer stages, two pipeline stages).
-  localparam int FABRIC_EXIT_EDGES = 2;
+  localparam int FABRIC_EXIT_EDGES = 3;
   localparam int CORE_EXIT_EDGES = 4;
   int     core_up_edges = 0;
   int     fabric_up_edges = 0;
@@ -936,10 +936,10 @@ module tsu_tb;
     end
   end
 
-  // The fabric side's flops take the reset on the first clk_fabric edge after
-  // rst_fabric_n falls, and hold it until the second edge after it rises.
+  // The fabric side's flops take the reset on the second clk_fabric edge after
+  // rst_fabric_n falls, and hold it until the third edge after it rises.
   always @(negedge clk_fabric) begin
-    if (((!rst_fabric_n && fabric_down_edges >= 1) || (rst_fabric_n && fabric_up_edges < FABRIC_EXIT_EDGES)) && !power_on) begin
+    if (((!rst_fabric_n && fabric_down_edges >= 2) || (rst_fabric_n && fabric_up_edges < FABRIC_EXIT_EDGES)) && !power_on) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("AHB outputs not idle OKAY during fabric reset");
     end
   end

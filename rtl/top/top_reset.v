@@ -5,7 +5,7 @@ module top_reset (
     input  rst_core_n,
     input  rst_fabric_n,
     input  test_mode,
-    output rst_fabric_sync_n,
+    output rst_fabric_pipe_n,
     output rst_port_near_n,
     output rst_port_far_n,
     output rst_timer_n,
@@ -24,12 +24,30 @@ module top_reset (
         .rst_sync_n  (rst_core_sync_n)
     );
 
+    wire rst_fabric_sync_n;
+
     tsu_reset_sync u_fabric_sync (
         .clk         (clk_fabric),
         .rst_async_n (rst_fabric_n),
         .test_mode   (test_mode),
         .rst_sync_n  (rst_fabric_sync_n)
     );
+
+    // FABRIC RESET PIPELINE
+    // One stage after the synchronizer, so that the fabric side's flops take
+    // their synchronous reset from a flop clocked by clk_fabric and never from
+    // the synchronizer's asynchronously cleared output.
+    reg fabric_n;
+
+    always @(posedge clk_fabric) begin
+        if (!rst_fabric_sync_n) begin
+            fabric_n <= 1'b0;
+        end else begin
+            fabric_n <= 1'b1;
+        end
+    end
+
+    assign rst_fabric_pipe_n = fabric_n;
 
     // CORE RESET PIPELINE
     // Two stages after the synchronizer to every destination. The hub stage

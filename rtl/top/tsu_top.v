@@ -84,7 +84,7 @@ module tsu_top (
 );
 
     // RESETS
-    wire rst_fabric_sync_n;
+    wire rst_fabric_pipe_n;
     wire rst_port_near_n;
     wire rst_port_far_n;
     wire rst_timer_n;
@@ -98,7 +98,7 @@ module tsu_top (
         .rst_core_n        (rst_core_n),
         .rst_fabric_n      (rst_fabric_n),
         .test_mode         (test_mode),
-        .rst_fabric_sync_n (rst_fabric_sync_n),
+        .rst_fabric_pipe_n (rst_fabric_pipe_n),
         .rst_port_near_n   (rst_port_near_n),
         .rst_port_far_n    (rst_port_far_n),
         .rst_timer_n       (rst_timer_n),
@@ -117,7 +117,7 @@ module tsu_top (
 
     top_ahb u_ahb (
         .clk_fabric    (clk_fabric),
-        .rst_fabric_n  (rst_fabric_sync_n),
+        .rst_fabric_n  (rst_fabric_pipe_n),
         .clk_core      (clk_core),
         .rst_core_n    (rst_ahb_n),
         .ahb_hsel      (ahb_hsel),
