@@ -44,6 +44,7 @@ signoff-port:
 
 signoff-top:
 	$(MAKE) gds-top image-top check-floorplan-top
+	$(MAKE) scan-shift-top scan-shift-bad-top
 	$(MAKE) power-sources-check
 	signoff run signoff/tsu_top.toml --out build/signoff/tsu_top -j $(JOBS)
 

@@ -225,3 +225,33 @@ $(TOP_CI_NETLIST): $(TOP_CI_STAMPS)/synth-top
 
 early-top-ci: $(TOP_CI_NETLIST)
 	signoff run signoff/tsu_top.toml --early $(TOP_CI_NETLIST) --out $(TOP_CI_BUILD)/early-top -j $(TOP_THREADS)
+
+# SCAN SHIFT SIMULATION OF THE ROUTED TOP
+# All 40 chains are flushed: the top's own (32 to 39) and, through the four
+# instances with the partition's routed netlist, the partition's. Each chain's
+# length, clock and end flops must be those of the stitch log of its level.
+TOP_SCAN_NETLIST = $(TOP_BUILD)/6_eco.v
+TOP_SCAN_LOG = $(TOP_BUILD)/3_place.log
+TOP_PORT_BUILD ?= build/port
+TOP_PORT_SCAN_LOG = $(TOP_PORT_BUILD)/flow/logs/asap7/tsu_port/base/3_3_place_gp.log
+top_scan_shift = python3 scripts/scan_shift_sim.py --netlist $(TOP_SCAN_NETLIST) --chains 40 \
+  --clock clk_core --clock clk_fabric --reset rst_core_n --reset rst_fabric_n \
+  --block $(TOP_PORT_BUILD)/tsu_port.v --block-stitch-log $(TOP_PORT_SCAN_LOG) $(addprefix --model ,$(PORT_CELL_MODELS)) \
+  --simulator '$(call SCAN_SHIFT_SIMULATE_THREADS,$(TOP_THREADS))' --work $(1) --stitch-log $(2)
+
+.PHONY: scan-shift-top scan-shift-bad-top
+scan-shift-top: $(TOP_FINAL_DEF) $(TOP_PORT_BUILD)/tsu_port.def
+	$(call top_scan_shift,$(TOP_BUILD)/scan_shift,$(TOP_SCAN_LOG))
+
+# Passes only if the check fails on both bad inputs, each on its own chain:
+# one link of chain 35 cut in a copy of the netlist, and a copy of the stitch
+# log that gives chain 39 no flops.
+TOP_SCAN_BAD = $(TOP_BUILD)/scan_shift_bad
+scan-shift-bad-top: $(TOP_FINAL_DEF) $(TOP_PORT_BUILD)/tsu_port.def
+	mkdir -p $(TOP_SCAN_BAD)
+	$(call top_scan_shift,$(TOP_SCAN_BAD)/cut,$(TOP_SCAN_LOG)) --break-chain 35 > $(TOP_SCAN_BAD)/cut.log 2>&1; test $$? = 1
+	grep "^chain 35: FAIL" $(TOP_SCAN_BAD)/cut.log
+	grep -x "39 passed, 1 failed" $(TOP_SCAN_BAD)/cut.log
+	sed -E 's/^(Scan chain 39 [^:]*:) [0-9]+ flops/\1 0 flops/' $(TOP_SCAN_LOG) > $(TOP_SCAN_BAD)/stitch.log
+	$(call top_scan_shift,$(TOP_SCAN_BAD)/log,$(TOP_SCAN_BAD)/stitch.log) > $(TOP_SCAN_BAD)/log.log 2>&1; test $$? = 1
+	grep -x "FAULT tsu_top chain 39: [0-9]* flops traced, 0 in the stitch log" $(TOP_SCAN_BAD)/log.log
