@@ -11,8 +11,17 @@ source flow/scripts/top_pins.tcl
 # SCAN CHAINS
 source flow/scripts/top_scan_stitch.tcl
 
-# GLOBAL PLACEMENT
+# PORT BUFFERS
+# The functional constraints hold test_mode at 0, and buffering and repair
+# leave a constant net alone, so the case is lifted until the design repair
+# below has buffered test_mode's net across the die. The input buffers are
+# kept from the setup repair, which otherwise removes some of them.
+unset_case_analysis [get_ports test_mode]
 buffer_ports
+set_dont_touch [get_cells input*]
+puts "Input buffers kept: [llength [get_cells input*]]"
+
+# GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
 # REPAIR AND DETAILED PLACEMENT
@@ -25,6 +34,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 puts "Spine repeater islands opened: $islands"
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 repair_timing -setup
 detailed_placement
