@@ -39,7 +39,7 @@ signoff: signoff-port signoff-top
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port
-	$(MAKE) check-floorplan-port scan-shift-port scan-shift-bad-port
+	$(MAKE) check-floorplan-port bad-abstract-port scan-shift-port scan-shift-bad-port
 	signoff run signoff/tsu_port.toml --out build/signoff/tsu_port -j $(JOBS)
 
 signoff-top:

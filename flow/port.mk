@@ -94,7 +94,7 @@ endef
 PORT_FLOW_SETTINGS = $(PNR_EXE) $(PORT_THREADS) $(PORT_DONT_USE) $(FLOW_HOME)
 
 .PHONY: synth-port floorplan-port place-port cts-port grt-port route-port final-port gds-port \
-        abstract-port views-port handoff-port image-port usage-port \
+        abstract-port bad-abstract-port views-port handoff-port image-port usage-port \
         check-floorplan-port equiv-port early-port bad-inputs-port
 
 # SYNTHESIS
@@ -209,8 +209,9 @@ PORT_M6_BANDS = $(call port_config_value,PORT_M6_BANDS)
 PORT_M6_BAND_SHARE = $(call port_config_value,PORT_M6_BAND_SHARE)
 abstract-port: $(PORT_LEF)
 
-$(PORT_STAMPS)/abstract: port-stamp-force $(PORT_FINAL_DEF) flow/scripts/port_abstract.tcl
-	$(call port_stamp,$(PORT_RESULTS)/6_final.odb flow/scripts/port_abstract.tcl,$(PORT_FLOW_SETTINGS),true)
+PORT_ABSTRACT_SCRIPTS = $(addprefix flow/scripts/,port_abstract.tcl port_abstract_check.tcl port_bands.tcl)
+$(PORT_STAMPS)/abstract: port-stamp-force $(PORT_FINAL_DEF) $(PORT_ABSTRACT_SCRIPTS)
+	$(call port_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_ABSTRACT_SCRIPTS),$(PORT_FLOW_SETTINGS),true)
 
 $(PORT_LEF): $(PORT_STAMPS)/abstract
 	mkdir -p $(PORT_VIEWS)
@@ -219,6 +220,14 @@ $(PORT_LEF): $(PORT_STAMPS)/abstract
 	  $(PNR_EXE) -exit -threads $(PORT_THREADS) flow/scripts/port_abstract.tcl > $(PORT_VIEWS)/abstract.log 2>&1 \
 	  || { tail -20 $(PORT_VIEWS)/abstract.log; exit 1; }
 	grep "^ABSTRACT" $(PORT_VIEWS)/abstract.log
+
+# The abstract's check must fail on a copy with its first M5 obstruction left out.
+bad-abstract-port: $(PORT_LEF)
+	awk '/^  OBS/{o=1} o && /LAYER M5 ;/{m=1} m && /RECT/ && !done {done=1; next} {print}' $< > $(PORT_BUILD)/abstract_bad.lef
+	PORT_DB=$(PORT_RESULTS)/6_final.odb PORT_ABSTRACT_CHECK_LEF=$(PORT_BUILD)/abstract_bad.lef PORT_SCRIPTS=flow/scripts \
+	  PORT_M6_BANDS=$(PORT_M6_BANDS) PORT_M6_BAND_SHARE=$(PORT_M6_BAND_SHARE) \
+	  $(PNR_EXE) -exit flow/scripts/port_abstract_check.tcl > $(PORT_BUILD)/abstract_bad.log 2>&1; test $$? != 0
+	grep -E "[0-9]+ faults in the abstract" $(PORT_BUILD)/abstract_bad.log
 
 # TIMING VIEWS: one session a corner, from the routed database and its
 # extracted parasitics, and from the SDC less its driving cells
