@@ -3,49 +3,60 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A bump stands where an M9 strap of a rail crosses an M8 strap of the same
-# rail, one a bump. The sign-off's drop analysis is fed at points along the
-# M9 strap under each bump's pad, since one point a bump overstates the drop
-# in the thin M9.
+# The floorplan wrote each bump's rail and centre. The sign-off's drop
+# analysis is fed at points along the rail's M9 strap under each bump's pad,
+# since one point a bump overstates the drop in the thin M9.
+set pad_half [expr {$::env(TOP_BUMP_PAD) / 2.0}]
 set pad_points {}
 for {set i 0} {$i < $::env(TOP_BUMP_PAD_POINTS)} {incr i} {
   lappend pad_points [expr {$::env(TOP_BUMP_PAD) * ($i / double($::env(TOP_BUMP_PAD_POINTS) - 1) - 0.5)}]
 }
+set bumps [dict create VDD {} VSS {}]
+set file [open $::env(TOP_BUILD)/bumps.txt]
+while {[gets $file line] >= 0} {
+  lassign $line net x y
+  dict lappend bumps $net [list $x $y]
+}
+close $file
+
 set table [open $::env(TOP_BUILD)/power_sources.toml w]
 puts $table "\[power\]"
 foreach net {VDD VSS} {
-  # M9 straps by their centre line, with the span that each covers
-  set m8 {}
-  set m9 [dict create]
+  set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia]} {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
         continue
       }
-      set layer [[$wire getTechLayer] getName]
-      if {$layer eq "M8"} {
-        lappend m8 [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
-      } elseif {$layer eq "M9"} {
-        dict set m9 [format %.3f [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]] \
-          [list [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
-      }
+      lappend straps [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}] \
+        [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
     }
   }
   set points {}
-  foreach x [lsort -real [dict keys $m9]] {
-    lassign [dict get $m9 $x] strap_bottom strap_top
-    foreach y [lsort -real -unique $m8] {
+  foreach bump [dict get $bumps $net] {
+    lassign $bump bump_x bump_y
+    set fed 0
+    foreach strap $straps {
+      lassign $strap left right bottom top
+      if {$left > $bump_x || $right < $bump_x} {
+        continue
+      }
+      set x [expr {($left + $right) / 2.0}]
       foreach offset $pad_points {
-        set point_y [expr {$y + $offset}]
-        if {$point_y > $strap_bottom + 0.1 && $point_y < $strap_top - 0.1} {
-          lappend points [format {["M9", %s, %.3f]} $x $point_y]
+        set y [expr {$bump_y + $offset}]
+        if {$y > $bottom + 0.1 && $y < $top - 0.1} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+          incr fed
         }
       }
+    }
+    if {$fed == 0} {
+      error "no M9 strap of $net under the bump at ($bump_x, $bump_y)"
     }
   }
   puts $table "sources.$net = \["
   puts $table "  [join $points ",\n  "]"
   puts $table "\]"
-  puts "Bumps of $net: [dict size $m9] x [llength [lsort -unique $m8]], [llength $points] feed points"
+  puts "Bumps of $net: [llength [dict get $bumps $net]] bumps, [llength $points] feed points"
 }
 close $table

@@ -65,8 +65,12 @@ export TOP_SPINE_ISLAND_HEIGHT = 2.16
 # POWER GRID
 export TOP_M7_STRAP_WIDTH = 0.544
 export TOP_M7_STRAP_PITCH = 21.6
-export TOP_BUMP_STRAP_WIDTH = 1.6
+# Each rail's bumps stand on this pitch. Its M8 and M9 straps repeat five
+# times within it at the layers' largest width, since a partition's whole
+# current crosses M8 from the bump columns to the M7 straps over its pins.
 export TOP_BUMP_PITCH = 50.0
+export TOP_BUMP_STRAP_WIDTH = 2.0
+export TOP_BUMP_STRAP_PITCH = 10.0
 # Bump pad size and the feed points along the M9 strap under it
 export TOP_BUMP_PAD = 16.0
 export TOP_BUMP_PAD_POINTS = 5
