@@ -68,7 +68,9 @@ Layers and reserved bands
 
 * The partition routes M1 to M6. Its supply pins are its M6 straps, which the top joins from M7
   straps. The top routes signals up to M7, and M8 and M9 carry only power from bumps on M9, each
-  rail on a 50 um grid.
+  rail on a 50 um grid, with 2.0 um M8 and M9 straps every 10 um a rail. The top places one M7
+  strap a rail over the middle that most of the partition's M6 supply pins of that rail share, so
+  a change of the partition's supply pins moves these straps.
 * Spine-edge M6 pins reach 8 um into the partition. The top drops onto them from M7 over an 8 um
   strip along each spine edge, which its M7 straps keep clear of.
 * Over every partition and across the spine the top keeps a third of the M6 tracks free for the
