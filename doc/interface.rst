@@ -582,6 +582,9 @@ the queue's flops, written into the ring, or held while a refill read takes its 
 is 0 while both places are taken, and while a sweep access that has waited 8 cycles for its bank
 claims it (see held entries); it is 1 otherwise outside reset. The port sustains one descriptor every
 two cycles under release load on other banks, and one a cycle while no release needs the same bank.
+A descriptor for a queue whose ring is empty and whose flops have a free place goes into the flops
+without a bank access, so the port takes such descriptors one a cycle whatever the bank load (for
+example two for each empty queue, back to back).
 
 Scheduling and release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -603,14 +606,19 @@ many.
 Latency. If a deadline is first reached in cycle ``k`` (``T(k)`` is the first timer value that
 reaches it), its entry is at the head of an enabled queue, and no other entry is eligible, then
 ``mac_rel_valid`` rises in cycle ``k+4`` or ``k+5``, within the specification's 6.
+A descriptor transferred in cycle ``k`` while the port holds no other descriptor, into a queue that
+holds no entry, is at the head of that queue from cycle ``k+2`` and takes part, with its reached and
+overdue bits, in every round that selects from then on. If it is eligible and first in the
+selection order, and ``mac_rel_ready`` is high, ``mac_rel_valid`` rises for it in cycle ``k+5`` or
+``k+6``.
 
 Held entries. Entries kept in the deadline SRAMs are visited by a background sweep that marks them
 reached and overdue: every ring entry is visited at least once every 16,384 cycles. The sweep uses
 bank cycles that no refill read or enqueue write needs. Once a sweep access has waited 8 cycles,
 ``desc_ready`` is held at 0 until the sweep has had its bank cycle, so the bound holds under full
 release and enqueue load. A SET or ADJUST must not move the time forward by more
-than 256 s while entries are held: such a jump can carry a held entry past both windows, and it then
-reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
+than 256 s while entries are held, and not again until 16,384 cycles have passed: such a jump can
+carry a held entry past both windows, and it then reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
 order.
 
 Where requests meet

@@ -1416,6 +1416,7 @@ module tsu_tb;
       if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases missing", p, rel_expect[p].size()));
       if (stream_gap[p] > 2) fail($sformatf("port %0d: %0d cycles between releases of eligible entries", p, stream_gap[p]));
     end
+    overdue_bypass_first_round();
 
     $display("latency over %0d releases: %0d to %0d cycles", latency_samples, latency_min, latency_max);
     if (latency_samples == 0) fail("no latency measured");
@@ -1552,12 +1553,52 @@ module tsu_tb;
   endtask
 
   // QUEUES
+  // Empty queues take one descriptor a cycle while no release is due: two for each queue,
+  // offered back to back, with the queues of one bank in consecutive cycles.
+  task automatic enqueue_one_a_cycle();
+    localparam int BURST = 2 * QUEUES;
+    int base [PORTS];
+    longint first [PORTS];
+    int n;
+    bit busy;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = desc_accepted[p];
+      first[p] = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < BURST; i++) send_desc(p, (i + 6 * p) % QUEUES, 3'(i), 16'(16'h0E00 + i), now40(cyc + 400));
+    end
+    // transfers are counted at the falling edge, so the rising edge sees each one once
+    n = 0;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (first[p] < 0 && desc_accepted[p] > base[p]) first[p] = desc_last_cyc[p];
+        if (desc_out[p].size() > 0 || desc_valid[p]) busy = 1;
+      end
+      n++;
+    end while (busy && n < 400);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (desc_accepted[p] - base[p] != BURST)
+        fail($sformatf("port %0d took %0d of %0d descriptors for empty queues", p, desc_accepted[p] - base[p], BURST));
+      else if (desc_last_cyc[p] - first[p] != BURST - 1)
+        fail($sformatf("port %0d took %0d descriptors for empty queues in %0d cycles, not one a cycle",
+                       p, BURST, desc_last_cyc[p] - first[p] + 1));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
+  endtask
+
   task automatic test_queues();
     wide_t t;
     logic [15:0] h;
     reset_all();
     calibrate('0);
     order_check = 1;
+    enqueue_one_a_cycle();
 
     // FIFO order inside a queue and earliest-deadline order with the tie rule across queues
     /*verilator unroll_disable*/
@@ -2323,6 +2364,7 @@ module tsu_tb;
     end
 
     held_under_load();
+    sweep_upper_rows();
   endtask
 
   // Held entries under full release and enqueue load. Every queue but one per port keeps
@@ -2396,6 +2438,173 @@ module tsu_tb;
       rel_mode[p] = 0;
       if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of held entries missing", p, rel_expect[p].size()));
     end
+  endtask
+
+  // Upper rows of every bank. Queue 6b+4 keeps one entry in its ring (row 128 or above) with
+  // a deadline 500 s ahead, which the sweep visits and finds nothing to mark. Once every row
+  // has been visited, queue 6b+5, whose rows lie above those of 6b+4, takes an entry 300 s
+  // late into its ring. One sweep interval later the time moves 250 s forward, so that entry
+  // is more than 512 s late and only the bits that the sweep wrote let it be released.
+  task automatic sweep_upper_rows();
+    wide_t t;
+    logic [31:0] ahead;
+    logic [31:0] late;
+    ahead = '0;
+    late = '0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+      ahead[6 * b + 4] = 1'b1;
+      late[6 * b + 5] = 1'b1;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~(ahead | late));
+
+    // three entries a queue, so the third goes into the ring
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++)
+          send_desc(p, 6 * b + 4, 3'(i), 16'(16'h6400 + 16 * b + i), units_deadline(t + (wide_t'(500) * wide_t'(NS_PER_SEC) << 32)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(SWEEP_CYCLES + 200);
+
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < 4; b++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++)
+          send_desc(p, 6 * b + 5, 3'(i), 16'(16'h6500 + 16 * b + i), units_deadline(t - (wide_t'(300) * wide_t'(NS_PER_SEC) << 32)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(SWEEP_CYCLES + 200);
+    jump_seconds(250);
+
+    // all late entries are overdue and leave by queue number
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      observe_entries(p);
+      expect_drain(p, late);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~ahead);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      wait_released(p, 400);
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of entries over 512 s late missing", p, rel_expect[p].size()));
+    end
+
+    // the entries ahead are reached after another 250 s
+    jump_seconds(250);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+  endtask
+
+  // OVERDUE BYPASS
+  // The highest queue releases an overdue backlog in every round while each lower queue in
+  // turn takes one overdue descriptor into its empty flops. Both are overdue, so the lower
+  // queue wins the first round that can see its entry: mac_rel_valid rises 5 or 6 cycles
+  // after the transfer. Each queue is tried once in each cycle parity, because the round
+  // phase is not visible at the ports.
+  task automatic overdue_bypass_first_round();
+    localparam int BACKLOG = QUEUES - 1;
+    wide_t late;
+    logic [15:0] handle;
+    longint taken [PORTS];
+    bit seen [PORTS];
+    int base [PORTS];
+    int trial;
+    int fewest;
+    int waited;
+    int released;
+    int latency;
+    int latency_low;
+    int latency_high;
+    bit parity [2];
+    late = wide_t'(300) * wide_t'(NS_PER_SEC) << 32;
+    handle = 16'h7000;
+    latency_low = 100;
+    latency_high = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    // no entry is held, so the time may move far enough for deadlines 300 s back
+    jump_seconds(400);
+
+    trial = 0;
+    while (trial < 2 * BACKLOG) begin
+      // a fresh backlog, taken while the MAC holds mac_rel_ready low on every port, so that
+      // all ports start releasing in one cycle
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) rel_mode[p] = 2;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        while (queue_count(p, BACKLOG) < QUEUE_DEPTH) begin
+          send_desc(p, BACKLOG, 3'b000, handle, units_deadline(time_at(cyc) - late));
+          handle++;
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) rel_mode[p] = 0;
+      wait_cycles(8);
+
+      forever begin
+        fewest = QUEUE_DEPTH;
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) if (sb[p][BACKLOG].size() < fewest) fewest = sb[p][BACKLOG].size();
+        if (fewest < 10 || trial >= 2 * BACKLOG) break;
+        while (cyc % 2 != trial % 2) wait_cycles(1);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) begin
+          base[p] = desc_accepted[p];
+          taken[p] = -1;
+          seen[p] = 0;
+          send_desc(p, trial / 2, 3'b010, 16'(16'h7800 + trial), units_deadline(time_at(cyc) - late));
+        end
+        waited = 0;
+        released = 0;
+        while (waited < 40 && released < PORTS) begin
+          @(negedge clk_core);
+          waited++;
+          /*verilator unroll_disable*/
+          for (int p = 0; p < PORTS; p++) begin
+            if (taken[p] < 0 && desc_accepted[p] > base[p]) taken[p] = desc_last_cyc[p];
+            if (taken[p] >= 0 && !seen[p] && sb[p][trial / 2].size() == 0) begin
+              seen[p] = 1;
+              released++;
+              latency = int'(rel_first[p] - taken[p]);
+              if (latency < latency_low) latency_low = latency;
+              if (latency > latency_high) latency_high = latency;
+              if (latency < 5 || latency > 6)
+                fail($sformatf("port %0d: overdue descriptor bypassed into queue %0d in cycle %0d released in cycle %0d, behind the overdue queue %0d",
+                               p, trial / 2, taken[p], rel_first[p], BACKLOG));
+            end
+          end
+        end
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++)
+          if (!seen[p]) fail($sformatf("port %0d: overdue descriptor for queue %0d not released within 40 cycles", p, trial / 2));
+        parity[trial % 2] = taken[0][0];
+        if (trial % 2 == 1 && parity[0] == parity[1])
+          fail($sformatf("queue %0d: both transfers fell in the same cycle parity", trial / 2));
+        trial++;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+    $display("overdue bypass: %0d transfers, released %0d to %0d cycles after the transfer", 2 * BACKLOG, latency_low, latency_high);
   endtask
 
   // REGISTERS
