@@ -33,6 +33,8 @@ ci:
 # follow: scan shift through every chain, the unknown-output simulation, the
 # long servo loop, the floorplan checks, and flat timing with the frozen
 # budgets checked against every instance.
+# Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
+SIGNOFF_RECORD ?= --record
 signoff: signoff-port signoff-top
 	$(MAKE) budget-check
 	$(MAKE) xcheck sim-servo-long
@@ -40,13 +42,13 @@ signoff: signoff-port signoff-top
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port
 	$(MAKE) check-floorplan-port bad-abstract-port scan-shift-port scan-shift-bad-port
-	signoff run signoff/tsu_port.toml --out build/signoff/tsu_port -j $(JOBS)
+	signoff run signoff/tsu_port.toml --out build/signoff/tsu_port -j $(JOBS) $(SIGNOFF_RECORD)
 
 signoff-top:
 	$(MAKE) gds-top image-top check-floorplan-top
 	$(MAKE) scan-shift-top scan-shift-bad-top
 	$(MAKE) power-sources-check
-	signoff run signoff/tsu_top.toml --out build/signoff/tsu_top -j $(JOBS)
+	signoff run signoff/tsu_top.toml --out build/signoff/tsu_top -j $(JOBS) $(SIGNOFF_RECORD)
 
 # The committed bump feed points must be those of the layout just built.
 power-sources-check:
