@@ -496,8 +496,10 @@ Ports
      - outer
      - RX record
 
-Every port is registered inside the partition. While ``rst_n`` is low all outputs are 0 and all
-inputs are ignored.
+Every port is registered inside the partition. From the first ``clk_core`` edge at which ``rst_n``
+is low until the first edge at which it is high, all outputs are 0 and all inputs are ignored.
+``smp_data`` holds the last sample while ``smp_valid`` is 0, and 0 after a reset until the next
+sample.
 
 Registers
 ~~~~~~~~~

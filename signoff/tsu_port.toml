@@ -25,6 +25,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset or clock bypass; test_mode stands in the scan interface so that both levels share one scan port list"
 
+[[extra_bench]]
+top = "tsu_port_reset_tb"
+files = ["tb/tsu_port_reset_tb.sv"]
+plusargs = ["+test=port_reset"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
