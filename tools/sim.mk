@@ -11,10 +11,10 @@ define sim_check
 	@tail -n 1 $(1) | grep -qx 'BENCH PASS' || { echo "$(1): no BENCH PASS"; tail -n 20 $(1); exit 1; }
 endef
 
-.PHONY: sim xcheck sim-servo-long $(addprefix sim-,$(SIM_RUNS)) sim-resets-random
+.PHONY: sim xcheck sim-servo-long $(addprefix sim-,$(SIM_RUNS)) sim-resets-random sim-port-reset
 
 # every bench run, four-state
-sim: $(addprefix sim-,$(SIM_RUNS)) sim-resets-random sim-servo-long
+sim: $(addprefix sim-,$(SIM_RUNS)) sim-resets-random sim-servo-long sim-port-reset
 
 $(addprefix sim-,$(SIM_RUNS)): sim-%:
 	@mkdir -p $(SIM_DIR)
@@ -43,3 +43,12 @@ xcheck:
 	@mkdir -p $(SIM_DIR)
 	$(SIM_POPPY) +test=xcheck +seed=1 +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/xcheck.log 2>&1
 	$(call sim_check,$(SIM_DIR)/xcheck.log)
+
+# the partition's own reset bench
+SIM_PORT_SOURCES := $(wildcard rtl/common/*.v rtl/port/*.v tb/models/*.v) tb/tsu_port_reset_tb.sv
+
+sim-port-reset:
+	@mkdir -p $(SIM_DIR)
+	poppy sim $(SIM_PORT_SOURCES) --top tsu_port_reset_tb --threads 1 --build-threads $(SIM_BUILD_THREADS) \
+		--cache $(SIM_DIR)/cache-port +test=port_reset +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/port_reset.log 2>&1
+	$(call sim_check,$(SIM_DIR)/port_reset.log)
