@@ -314,7 +314,9 @@ Reset. Both resets are asserted asynchronously and released synchronously behind
 ``tsu_reset_sync`` in their own domains, in the hub. The synchronized core reset then runs through
 two pipeline stages to every partition (the first in the hub, the second in the hub for the near
 pair and in the spine at the channel for the far pair) and through two stages to the top's own core
-logic, so the whole core domain leaves reset in the same cycle. The partition registers ``rst_n``
+logic, so the whole core domain leaves reset in the same cycle. The synchronized fabric reset runs
+through one pipeline stage before it reaches the fabric side's flops, so no flop takes its
+synchronous reset from a synchronizer's asynchronously cleared output. The partition registers ``rst_n``
 at its boundary like every other input. Every flop outside the synchronizers has a synchronous
 reset. In test mode the synchronizer output follows the reset input, so scan controls it. The
 minimum reset lengths in the specification cover the two synchronizer stages, this pipeline, the
@@ -485,9 +487,12 @@ spine's pin access therefore uses M4 throughout and M6 only outside the bands.
 Power
 -----
 
-The top is fed from bumps on M9, each rail on a 50 um grid. M9 and M8 straps (1.6 um) run under the
-bumps, one a rail every 50 um in each direction, and M7 straps (0.544 um, a pair every 21.6 um)
-join them to the cell rails of the top and to the partitions' M6 supply pins. The SRAMs are taken
+The top is fed from bumps on M9, each rail on a 50 um grid, and a bump whose pad would reach past
+the die is left out. M9 and M8 straps (2.0 um, the layers' widest) run every 10 um a rail in each
+direction, so a strap of each rail lies under every bump centre. M7 straps (0.544 um, a pair every
+21.6 um) join them to the cell rails of the top and to the partitions' M6 supply pins, and each
+partition has one more M7 strap a rail over the middle that most of that rail's M6 pins share,
+because the drop analysis draws a partition's current at its supply pins' middles. The SRAMs are taken
 at 1.5 mW per 256x64 and 2.5 mW per 256x128, 8.5 mW a partition and 34 mW in all.
 
 First estimate of power. We took the average power of a flop and of a gate from the synthesized S1
@@ -554,9 +559,12 @@ loaded between its feed points, which drops i R L^2 / 8.
      - 11.7
      - 1.1 (0.16%)
 
-The top's estimate leaves 3 mV of its 14 mV. If the workload's power comes out more than a quarter
-above this estimate, halving the M7 strap pitch to 10.8 um brings the top to 7.6 mV (1.09%). Via
-drops (M7 to M8 and M8 to M9 arrays) are below 0.1 mV each.
+The top's estimate leaves 3 mV of its 14 mV. Via drops (M7 to M8 and M8 to M9 arrays) are below
+0.1 mV each. The estimate was too low: at the measured 24.3 mW a partition, with the 1.6 um M8 and
+M9 straps only at the bumps, sign-off read 5.44% on VDD, most of it in M8 from the bump columns to
+the partition's middle and in the M6 pins short of the nearest M7 strap. The grid above, with M8 and
+M9 every 10 um and the M7 straps over the pins' middles, brought it to about 1.1% (the top's run
+records in runs/ give the figures).
 
 Budgets
 -------
@@ -628,3 +636,11 @@ check of utilization, pin sides and macro orientation (R10), the top's global ro
 in the spine (R11, S6) and the cell counts of every synthesis (R12). The Cheadle-TSU design review
 record names the run for each case (R1 to R12 from the review, S1 to S6 from its second reading)
 and whether it has been run.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit e9c8926 (the fabric reset pipeline stage, the last change
+that a report called for: the top's crossings check). From this commit on, a change to rtl/ needs a
+reason from a sign-off report, a review finding or a failing test, named in its commit message and
+in the design review record. Testbench, constraints and layout scripts are not frozen.
