@@ -58,7 +58,9 @@ They are model-checked cycle by cycle (see the ring model section below).
 
 Sweep. A held entry in the SRAM would read as a future deadline once its lateness passes 512 s,
 because reached is judged from the sign of a 40-bit difference. Each bank therefore has a sweep
-pointer that visits its 256 rows in turn. A visit reads the row in an idle slot, compares the
+pointer that visits its 256 rows in turn. A row that holds no entry of its queue's ring is stepped
+over, so an enqueue write never meets a pending write-back. A visit reads a held row in an idle
+slot, compares the
 deadline with ``now`` and, when the entry has become reached (``D[39] = 0``) or overdue
 (``D[39:38] = 01``), writes the bits back in a later idle slot. A write-back to a row that was
 released in between is cancelled. The refill read also forms both bits, from the stored bits and

@@ -2365,6 +2365,7 @@ module tsu_tb;
 
     held_under_load();
     sweep_upper_rows();
+    sweep_stale_rows();
   endtask
 
   // Held entries under full release and enqueue load. Every queue but one per port keeps
@@ -2509,6 +2510,37 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+  endtask
+
+  // Ring rows that hold no entry. After a core reset each sweep starts again at row 0, and a
+  // sweep that also read rows holding no entry would read row 1 of every bank 71 clk_core
+  // edges after rst_core_n rises. Rows 0 and 1 of bank 2 are the first ring rows of queue 12,
+  // whose head (deadline 200 ns, as the timer restarts at 0) holds the queue until the sweep
+  // has gone on. The descriptor for row 1 is taken one cycle earlier after each reset, so that
+  // in some trial its ring write follows such a read of the row's old word, which is overdue
+  // (600 s ahead) and has no marks. A write-back of that word would replace the new entry.
+  task automatic sweep_stale_rows();
+    logic [39:0] hold;
+    logic [39:0] late;
+    logic [15:0] handle;
+    hold = units_deadline(make_units(48'd0, 32'd200, 32'd0));
+    late = units_deadline(make_units(48'd600, 32'd0, 32'd0));
+    /*verilator unroll_disable*/
+    for (int offset = 5; offset >= -4; offset--) begin
+      handle = 16'(16'h5000 + 16 * (offset + 4));
+      reset_all();
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        send_desc(p, 12, 3'b000, handle, hold);
+        send_desc(p, 12, 3'b000, handle + 16'd1, late);
+        send_desc(p, 12, 3'b000, handle + 16'd2, late);
+      end
+      while (core_up_edges < 71 + offset) wait_cycles(1);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) send_desc(p, 12, 3'b000, handle + 16'd3, late);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+    end
   endtask
 
   // OVERDUE BYPASS
