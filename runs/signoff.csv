@@ -17,16 +17,16 @@ tsu_port,wire_length_um,249289
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
-tsu_top,cell_area_um2,2990.84
-tsu_top,core_area_um2,88442.4
-tsu_top,die_area_um2,88442.4
-tsu_top,excepted_endpoints,794
+tsu_top,cell_area_um2,3098.02
+tsu_top,core_area_um2,88371.1
+tsu_top,die_area_um2,88371.1
+tsu_top,excepted_endpoints,568
 tsu_top,exceptions,17
-tsu_top,hold_slack_ns,0.011003
+tsu_top,hold_slack_ns,0.007769
 tsu_top,max_delays_ns,7.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,4.18901
-tsu_top,setup_slack_ns,0.022522
-tsu_top,synth_cells,12465
-tsu_top,timed_endpoints,21558
-tsu_top,wire_length_um,406265
+tsu_top,power_mw,101.43
+tsu_top,setup_slack_ns,0.033259
+tsu_top,synth_cells,12425
+tsu_top,timed_endpoints,21563
+tsu_top,wire_length_um,393041
