@@ -223,3 +223,18 @@ specification or the design, so each went through the same table.
        leaves reset on the third ``clk_fabric`` edge and its outputs go idle on the second edge
        after ``rst_fabric_n`` falls, as the specification states.
      - ``resets`` and ``resets_random`` at the new edges (pass); top sign-off crossings
+   * - I6
+     - The top's router left end-of-line markers at every MAC-edge pin and unresolved via stacks at
+       the spine edges, because the partition's abstract showed each pin's own wire as an
+       obstruction and buried the spine-edge pins under merged obstructions.
+     - high
+     - Each abstract pin takes the metal of its own net that touches it, with exact obstructions
+       within 0.2 um of the pins, and a check holds the abstract to the routed partition.
+     - ``make bad-abstract-port``; runs top-final-2 and signoff-3 (routing, LVS and DRC pass)
+   * - I7
+     - The top's static drop was 5.44% against 2.0%, because a partition's current enters at its
+       M6 supply pins' middles, 3.8 um from the nearest M7 strap, and crossed 1.6 um M8 straps
+       from bump columns 50 um apart.
+     - high
+     - One M7 strap a rail over the pins' middles, and 2.0 um M8 and M9 straps every 10 um.
+     - runs top-final-2 and signoff-3 (1.09% VDD, 1.17% VSS)

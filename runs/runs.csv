@@ -13,3 +13,10 @@ top-final-1,tsu_top,global route after repair (flow estimate),7.5,0.0,10.0,0,,,,
 top-final-1,tsu_top,detailed route and hold ECO (extracted),5.0,0.0,11.2,0,73,,,tsu_top_final.rst
 top-final-1,tsu_top,sign-off (top registers; extracted SS setup and FF hold),22.5,0.0,11.0,0,4,,,tsu_top_final.rst
 flat-2,flat,flat timing (extracted; func SS setup and FF hold),15.7,0.0,7.1,,,,,flat_budget_check.rst
+top-final-2,tsu_top,global route after repair (flow estimate SS and FF),-14.8,-28.0,10.1,0,,,,signoff_final.rst
+top-final-2,tsu_top,detailed route and hold ECO (extracted),32.3,0.0,10.5,0,0,,22414,signoff_final.rst
+flat-3,flat,flat timing (extracted; func SS setup and FF hold),33.2,0.0,7.1,,,,,flat_budget_check.rst
+signoff-3,tsu_port,sign-off (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,,signoff_final.rst
+signoff-3,tsu_top,sign-off (top registers; extracted SS setup and FF hold),33.3,0.0,7.8,0,0,3098,,signoff_final.rst
+signoff-4,tsu_port,sign-off (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,,signoff_final.rst
+signoff-4,tsu_top,sign-off (top registers; extracted SS setup and FF hold),33.3,0.0,7.8,0,0,3098,,signoff_final.rst

@@ -1,5 +1,5 @@
-Both levels signed off from make signoff (runs top-final-2 and signoff-3)
-=========================================================================
+Both levels signed off from make signoff (runs top-final-2, signoff-3 and signoff-4)
+====================================================================================
 
 This pass closed the top's open items from run top-final-1: the fabric reset's crossing, the
 electrical misses on ``test_mode`` and the input ports, the routing, LVS and DRC markers at the
@@ -121,3 +121,48 @@ bad-input check (1 fault found, as it must), the scan shift simulation of the pa
 link fails chain 35 and a stitch log without chain 39's flops is refused), the top's floorplan
 check, the bump feed points against the layout, flat timing with the budget check, the
 unknown-output simulation and the long servo loop, all passing.
+
+make signoff again (run signoff-4)
+----------------------------------
+
+The bench gained the stale-row sweep case after signoff-3 (commit f00937b), so ``make signoff
+JOBS=8`` ran again from commit dff981e on the same layouts. Both levels gave SIGNOFF PASS again
+(partition 28 checks, top 29) with the same figures, so runs/signoff.csv did not change. The
+partition's mutants check caught survivor 32 this time; its survivors were 20 and 21, the top's 19.
+
+Rebuild from a clean checkout
+-----------------------------
+
+The partition was rebuilt from a clean clone of commit ec0649c into an empty build folder
+(``make final-port views-port gds-port``, 8 threads as pinned), about 10 minutes. Its netlists,
+DEF and Liberty views were byte-identical to those of the working build, and its GDS had the same
+geometry (klayout's layout comparison); the GDS files differ only in their header time stamps.
+The top was not rebuilt from a clean clone in this pass.
+
+Mutant survivors
+----------------
+
+New bench cases caught the top's survivor 98 (the enqueue bypass; empty queues must take one
+descriptor a cycle) and the partition's 14 (partition-level reset bench), 32 (sweep write-back
+into a row that holds no entry), 108 (sweep pointer) and 110 (overdue bit of a bypassed entry).
+Each was seen to fail with the mutant applied by hand. Three survivors are argued equivalent at
+the ports and have no test:
+
+* Top 19 (``top_timer.v``, a threshold bit of ``adj_total_reg >= NS_PER_SEC``). Within the
+  specification's ADJ_NS range the sum is at most 10^9 + 254, and the mutant differs only when
+  the time lies within that excess of the second's end. The timer register then reads one second
+  low with nanoseconds of 10^9 or more for one cycle; the next step's rollover corrects it. The
+  time bus adds three steps with its own rollover, which gives exactly the correct time, and
+  CAPTURE cannot sample that cycle because register writes reach the core side at least three
+  cycles apart. A simulation with the mutant applied showed identical time bus values and release
+  cycles.
+* Partition 21 (``port_sched_queue.v``, the entry clock gate always enabled). When the original
+  gate is off, every next-state value equals the held value except the reached and overdue bits
+  of a queue place whose valid bit is 0. A place becomes valid only by a fill, which writes those
+  bits, and every use of them (eligibility, the sticky update, the selection tree) is gated by
+  valid, so no output can differ. A k-induction miter of the queue against the mutant passed in a
+  scratch run outside the project; it is not part of the repository.
+* Partition 20 (``port_sched_queue.v``, the head's overdue term left out of the sticky update's
+  gate enable). The extra enable fires only with no release, no fill and a valid head, and on those
+  edges the head's registers and a valid next entry reload their own values. Only the reached and
+  overdue bits of an empty next place change, which is the case of survivor 21.
