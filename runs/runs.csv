@@ -20,3 +20,5 @@ signoff-3,tsu_port,sign-off (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,51
 signoff-3,tsu_top,sign-off (top registers; extracted SS setup and FF hold),33.3,0.0,7.8,0,0,3098,,signoff_final.rst
 signoff-4,tsu_port,sign-off (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,,signoff_final.rst
 signoff-4,tsu_top,sign-off (top registers; extracted SS setup and FF hold),33.3,0.0,7.8,0,0,3098,,signoff_final.rst
+signoff-5,tsu_port,sign-off from a clean clone (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,,signoff_final.rst
+signoff-5,tsu_top,sign-off from a clean clone (top registers; extracted SS setup and FF hold),33.3,0.0,7.8,0,0,3098,,signoff_final.rst

@@ -1,5 +1,5 @@
-Both levels signed off from make signoff (runs top-final-2, signoff-3 and signoff-4)
-====================================================================================
+Both levels signed off from make signoff (runs top-final-2 and signoff-3 to signoff-5)
+======================================================================================
 
 This pass closed the top's open items from run top-final-1: the fabric reset's crossing, the
 electrical misses on ``test_mode`` and the input ports, the routing, LVS and DRC markers at the
@@ -130,14 +130,20 @@ JOBS=8`` ran again from commit dff981e on the same layouts. Both levels gave SIG
 (partition 28 checks, top 29) with the same figures, so runs/signoff.csv did not change. The
 partition's mutants check caught survivor 32 this time; its survivors were 20 and 21, the top's 19.
 
-Rebuild from a clean checkout
------------------------------
+Rebuild from a clean checkout (run signoff-5)
+---------------------------------------------
 
-The partition was rebuilt from a clean clone of commit ec0649c into an empty build folder
-(``make final-port views-port gds-port``, 8 threads as pinned), about 10 minutes. Its netlists,
-DEF and Liberty views were byte-identical to those of the working build, and its GDS had the same
-geometry (klayout's layout comparison); the GDS files differ only in their header time stamps.
-The top was not rebuilt from a clean clone in this pass.
+``make signoff JOBS=8`` ran in a clean clone of commit 1f69367 with an empty build folder, in 41
+minutes: synthesis and layout of both levels to GDS, both sign-off runs, the project's own checks,
+flat timing with the budget check, the unknown-output simulation and the long servo loop. Both
+levels gave SIGNOFF PASS (the lock check reads N/A there, since the clone has no locked limits
+beside it to compare), and the figures written to the clone's runs/signoff.csv equal the committed
+ones. The partition's DEF and abstract and the top's synthesis netlist, routed DEF, final netlist
+and bump feed points were byte-identical to those of the working build.
+
+An earlier clean rebuild of the partition alone, from commit ec0649c, gave the same partition
+netlists, DEF and views, and a GDS of the same geometry (klayout's layout comparison); the GDS files
+differ only in their header time stamps.
 
 Mutant survivors
 ----------------
