@@ -239,7 +239,8 @@ Revision 2
 Revision 2 replaces the estimates of revision 1 with the first flat timing of both levels with
 extracted parasitics. It is taken once, and the set is then frozen. The budget of every port
 against its worst flat figure over the four instances is tabled in the revision 2 port budgets
-document, which ``make budget-table`` writes.
+document, which ``make budget-table`` wrote from that run. Every later flat timing is checked
+against the frozen set, as the last section describes.
 
 Flat timing
 -----------
@@ -362,7 +363,9 @@ Sign-off entries
 The revision 2 entries for the partition's sign-off configuration take the place of the functional
 budget entries of revision 1, in this order, ahead of the driver and shift entries, which stay as
 they are. The matching changes to the partition's functional constraints split each interface's
-delay lines by port. ``make budget-table`` writes both beside the table under ``build/flat/``.
+delay lines by port. ``make budget-table`` wrote both beside the table. Run again, it reads the
+budgets in force as its revision 1 and proposes from the same flat figures, so it can never find a
+budget short. Its table and proposal now stay under ``build/flat/proposal/`` and are not a budget.
 
 .. code-block:: toml
 
@@ -521,3 +524,55 @@ delay lines by port. ``make budget-table`` writes both beside the table under ``
    modes = ["func"]
    output_ns = [0.000, 0.490]
    against = "mean"
+
+Check of the frozen budgets
+---------------------------
+
+``make budget-check`` runs the flat timing and holds every revision 2 entry of the partition's
+sign-off configuration against it, latest and least delay, in both modes and at both corners. The
+entries, not a new proposal, are the reference. In the shift mode they are a share of the period
+of the partition's own session. The constraints that the partition's own session read must carry
+each entry (the same latest delay, a least delay no larger), or the check stops.
+
+Each mode and corner is compared on its own, and a bus that is short at either corner fails.
+With :math:`B_{max}` and :math:`B_{min}` the revision 2 delays of a bus, :math:`L` and :math:`E`
+the latest and earliest flat figures of one of its pins at one instance, and :math:`s` the slack on
+the pin's paths, the partition's own timing reproduces the flat slack at the budgets
+
+* :math:`L_s = B_{max} + s^{late}_{own} - s^{late}_{flat}` for setup;
+* :math:`E_s = B_{min} + s^{early}_{flat} - s^{early}_{own}` for hold.
+
+The bus is covered when, over every bit and all four instances,
+
+* :math:`\max(L, L_s) \le B_{max}`;
+* :math:`\min(E, E_s) \ge B_{min}`.
+
+The clock credit is :math:`\max(L, L_s) - L` and the hold credit :math:`E - \min(E, E_s)`. In
+words, the latest flat figure plus its clock credit must not exceed the latest delay, and the
+earliest flat figure less its hold credit must not fall below the least delay. Figures are kept to
+0.1 ps, and any shortfall fails.
+
+The check exits non-zero and prints one ``UNCOVERED`` line for each bus, mode, corner and side
+that is short, with the revision 2 delay, the flat figure, its credit, their sum and the instance
+where it is worst. It also fails on a negative worst setup or hold slack in any flat session, on a
+missing session, summary or port report, on a partition port missing from the flat report, and on
+a budget entry of which no port is timed at some instance. A bus without any timed path (for
+example ``test_mode``, or a port that the shift mode holds by case analysis) is listed as not
+timed and does not fail. The report, ``build/flat/check/budget_table.rst``, heads the frozen set
+as revision 2 and lists the short buses ahead of the full tables.
+
+The targets are:
+
+* ``make budget-check``: flat timing of the final top database, then the check;
+* ``make budget-compare``: the check alone, on the flat results already in ``build/flat``;
+* ``make budget-check-db FLAT_TOP_DB=DB``: flat timing of any other top database and the check,
+  with every result, the partition's own sessions included, under ``build/flat_check/`` in a
+  folder named after the database (``FLAT_CHECK_BUILD`` sets another). ``FLAT_ESTIMATE=STAGE``
+  takes the database of an earlier stage with estimated parasitics, and the report then says that
+  every figure is an estimate;
+* ``make budget-check-bad``: the check on a case in which three budgets each miss one instance
+  (one by its flat figure, one by its clock credit, one least delay by its hold credit), and on a
+  flat report that lacks a budget group. It passes only if both fail as expected.
+
+Flat timing of any database other than the final one refuses to write into ``build/flat``,
+because the hand-off copies the top's netlist and parasitics from there.

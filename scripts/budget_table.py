@@ -182,6 +182,28 @@ def port_figures(flat, alone, delays, instances):
     return figures, untimed, missing
 
 
+def check_seen(groups, entries, instances, untimed, missing, where):
+    """Every budget group must be seen in the flat timing of every instance,
+    unless every port of it is reported there with no timed path (a port that
+    the partition leaves unread, or that the top holds by case analysis)."""
+    for (index, kind), group in groups.items():
+        for instance in instances:
+            absent = {(instance, port) for port in group["ports"]}
+            seen = absent - untimed - missing
+            if not seen and absent <= untimed:
+                continue
+            if not seen:
+                raise TableError(f"no port of group {entry_label(entries[index])} ({kind}s) is timed at {instance} "
+                                 f"in {where}")
+
+
+def worst_of(figures, ports, key, larger):
+    values = [figures[port][key] for port in ports if key in figures.get(port, {})]
+    if not values:
+        return None
+    return (max if larger else min)(values, key=lambda item: item[0])
+
+
 def alone_slack(alone):
     """The partition's own worst late and early slack per port, over its pins."""
     slack = {}
@@ -309,19 +331,12 @@ def toml_value(value):
     return str(value)
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Revision 2 port budgets of the partition from the flat timing.")
-    parser.add_argument("--entries", required=True, type=Path, help="partition sign-off configuration")
-    parser.add_argument("--sdc", required=True, type=Path, help="partition functional constraints")
-    parser.add_argument("--flat", required=True, type=Path, help="folder of the flat sessions")
-    parser.add_argument("--alone", required=True, type=Path, help="folder of the partition's own sessions")
-    parser.add_argument("--instances", required=True)
-    parser.add_argument("--margin", required=True, type=float, help="ps added to the worst flat figure")
-    parser.add_argument("--round", required=True, type=float, help="ps to which budgets are rounded")
-    parser.add_argument("--table", required=True, type=Path)
-    parser.add_argument("--proposal", required=True, type=Path, help="prefix of the proposed entries and SDC")
-    args = parser.parse_args()
+def propose(args):
+    """The one-time rebudget that revision 2 was taken with.
 
+    It reads the budgets in force as revision 1 and proposes revision 2 from
+    the same flat figures, so it can never find a budget short. Since the
+    freeze, only check() judges the budgets."""
     instances = args.instances.split()
     config = tomllib.loads(args.entries.read_text())
     entries = config.get("timing", {}).get("port", [])
@@ -380,18 +395,7 @@ def main():
             total["late"] = worse(total["late"], slack["late"], False)
             total["early"] = worse(total["early"], slack["early"], False)
 
-    # Every budget group must be seen in the flat timing of every instance,
-    # unless every port of it is reported there with no timed path (a port that
-    # the partition leaves unread, or that the top holds by case analysis).
-    for (index, kind), group in groups.items():
-        for instance in instances:
-            absent = {(instance, port) for port in group["ports"]}
-            seen = absent - untimed - {item[1:] for item in missing}
-            if not seen and absent <= untimed:
-                continue
-            if not seen:
-                raise TableError(f"no port of group {entry_label(entries[index])} ({kind}s) is timed at {instance} "
-                                 f"in {args.flat}")
+    check_seen(groups, entries, instances, untimed, {item[1:] for item in missing}, args.flat)
     if missing:
         session, instance, port = sorted(missing)[0]
         raise TableError(f"{args.flat / session}: {instance}/{port} is missing ({len(missing)} ports in all)")
@@ -401,12 +405,6 @@ def main():
     # gives its worst flat slack where that is larger, plus the margin. The
     # second counts the clock paths that launch and capture share, where the
     # partition's own timing counts those of its reference register.
-    def worst_of(ports, key, larger):
-        values = [figures[port][key] for port in ports if key in figures.get(port, {})]
-        if not values:
-            return None
-        return (max if larger else min)(values, key=lambda item: item[0])
-
     bus_budgets = []
     notes = []
     uncovered = []
@@ -426,7 +424,7 @@ def main():
             item = {"entry": index, "kind": kind, "bus": bus, "bits": bits, "pattern": pattern,
                     "label": bus_label(bus, bits), "old_max": group["max"], "old_min": group["min"]}
             for key in ("late", "late_slack", "early", "early_slack", "flat_slack", "flat_hold"):
-                item[key] = worst_of(bits, key, key in ("late", "late_slack"))
+                item[key] = worst_of(figures, bits, key, key in ("late", "late_slack"))
             own_late = min((own_slack[port]["late"] for port in bits
                             if own_slack.get(port, {}).get("late") is not None), default=None)
             own_early = min((own_slack[port]["early"] for port in bits
@@ -612,6 +610,246 @@ def main():
     print(f"TABLE {args.table}{' (estimate)' if estimate else ''}; entries and SDC in {args.proposal}.*")
     if uncovered:
         raise TableError(f"{len(uncovered)} ports not covered by their revision 2 budget; see {args.table}")
+
+
+def read_period(path):
+    periods = re.findall(r"^create_clock\s.*-period\s+([\d.]+)", path.read_text(), re.MULTILINE)
+    if len(periods) > 1:
+        raise TableError(f"{path}: {len(periods)} clocks, expected one")
+    return float(periods[0]) if periods else None
+
+
+def frozen_budgets(entries, delays, mode, period):
+    """Budgets of one mode from the sign-off entries, by entry and direction.
+
+    The first entry that names a port and sets its direction binds, in ns or
+    in percent of the period. The constraints that the partition's own session
+    read must carry that budget: the same latest delay and a least delay no
+    larger."""
+    groups = {}
+    for port in sorted(delays):
+        for kind in ("input", "output"):
+            found = []
+            for key, scale in ((f"{kind}_ns", 1000.0), (f"{kind}_pct", period and period / 100.0)):
+                index = entry_for(entries, port, key, mode)
+                if index is not None:
+                    found.append((index, key, scale))
+            applied_max = delays[port].get((kind, "max"))
+            applied_min = delays[port].get((kind, "min"))
+            if not found or applied_max is None or applied_min is None:
+                continue
+            index, key, scale = min(found)
+            if scale is None:
+                raise TableError(f"{port}: a budget in percent of the period, but the {mode} constraints have no clock")
+            low, high = (value * scale for value in entries[index][key])
+            if abs(applied_max - high) > 0.01 or applied_min > low + 0.01:
+                raise TableError(f"{port}: the {mode} constraints give {kind} delays {applied_min:g} and "
+                                 f"{applied_max:g} ps, the sign-off entry {low:g} and {high:g} ps")
+            groups.setdefault((index, kind), {"min": low, "max": high, "ports": set()})["ports"].add(port)
+    if not groups:
+        raise TableError(f"no port has a budget in the {mode} mode")
+    return groups
+
+
+def flat_need(figures, bits, late):
+    """Worst flat figure of a bus over the instances, with its clock credit.
+
+    Late: the largest of the flat figure and the figure that gives the flat
+    slack. Early: the smallest of the two. The credit is their distance from
+    the flat figure alone, and the instance is where the result is worst."""
+    flat_key, slack_key = ("late", "late_slack") if late else ("early", "early_slack")
+    flat = worst_of(figures, bits, flat_key, late)
+    slack = worst_of(figures, bits, slack_key, late)
+    found = [item for item in (flat, slack) if item]
+    if not found:
+        return None
+    value, instance = (max if late else min)(found, key=lambda item: item[0])
+    return {"flat": flat[0] if flat else None, "credit": abs(value - flat[0]) if flat else None,
+            "need": value, "instance": instance}
+
+
+def simple_table(title, header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [f".. rubric:: {title}", "", rule]
+    lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip())
+    lines.append(rule)
+    for row in rows:
+        cells = [str(cell) for cell in row]
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip())
+    lines += [rule, ""]
+    return lines
+
+
+def format_tenth(value):
+    return "" if value is None else f"{value:.1f}"
+
+
+def check(args):
+    """Each frozen budget against the worst instance, by mode, corner and side."""
+    instances = args.instances.split()
+    config = tomllib.loads(args.entries.read_text())
+    entries = config.get("timing", {}).get("port", [])
+    if not entries:
+        raise TableError(f"{args.entries}: no [[timing.port]] entries")
+
+    rows = []
+    failures = []
+    violations = []
+    estimate = []
+    slack_rows = []
+    for mode in (MODE, SHIFT):
+        for corner in CORNERS:
+            session = f"{mode}_{corner}"
+            flat_dir, alone_dir = args.flat / session, args.alone / session
+
+            # SESSION
+            summary = read_summary(flat_dir / "summary.txt")
+            read_summary(alone_dir / "summary.txt")
+            if re.search(r"^estimate ", summary, re.MULTILINE):
+                estimate.append(session)
+            for line in summary.splitlines():
+                match = re.match(r"^worst (\S+) setup (\S+) hold (\S+)", line)
+                if match:
+                    slack_rows.append([mode, corner] + list(match.groups()))
+            match = re.search(r"^worst all setup (-?[\d.]+) hold (-?[\d.]+)", summary, re.MULTILINE)
+            if not match:
+                raise TableError(f"{flat_dir / 'summary.txt'}: no worst slack of all endpoints")
+            for check_name, slack in zip(("setup", "hold"), match.groups()):
+                if float(slack) < 0:
+                    violations.append(f"{mode} {corner}: flat {check_name} slack {slack} ps")
+            constraints = alone_dir / "constraints.sdc"
+            delays = read_delays(constraints)
+            groups = frozen_budgets(entries, delays, mode, read_period(constraints))
+            figures, untimed, missing = port_figures(read_ports(flat_dir / "ports.tsv"),
+                                                     read_ports(alone_dir / "ports.tsv"), delays, instances)
+            check_seen(groups, entries, instances, untimed, missing, flat_dir)
+            if missing:
+                instance, port = sorted(missing)[0]
+                raise TableError(f"{flat_dir}: {instance}/{port} is missing ({len(missing)} ports in all)")
+
+            # BUSES
+            for (index, kind), group in sorted(groups.items()):
+                by_bus = {}
+                for port in group["ports"]:
+                    by_bus.setdefault(bus_name(port), []).append(port)
+                for bus, bits in sorted(by_bus.items()):
+                    for side, budget in (("late", group["max"]), ("early", group["min"])):
+                        need = flat_need(figures, bits, side == "late")
+                        row = {"port": bus_label(bus, bits), "kind": kind, "mode": mode, "corner": corner,
+                               "side": side, "budget": budget, "need": need, "room": None}
+                        if need is not None:
+                            room = budget - need["need"] if side == "late" else need["need"] - budget
+                            row["room"] = round(room, 1)
+                        rows.append(row)
+                        if row["room"] is not None and row["room"] < 0:
+                            failures.append(row)
+
+    # REPORT
+    def cells(row, with_place):
+        need = row["need"] or {}
+        place = [row["mode"], row["corner"]] if with_place else [row["corner"]]
+        return ([f"``{row['port']}``", row["kind"]] + place + [f"{row['budget']:.0f}",
+                format_tenth(need.get("flat")) if need else "not timed", format_tenth(need.get("credit")),
+                format_tenth(need.get("need")), need.get("instance", ""), format_tenth(row["room"])])
+
+    title = "Revision 2 port budgets against the flat timing"
+    if estimate:
+        title += " (estimate)"
+    lines = [title, "=" * len(title), ""]
+    lines += [
+        "Generated by ``scripts/budget_table.py check`` from the flat timing of ``flow/flat.mk`` "
+        "(``make budget-check``). Do not edit by hand.",
+        "",
+    ]
+    if estimate:
+        lines += [
+            f"The top's parasitics in {', '.join(estimate)} are estimated from placement, not extracted, so "
+            "every figure here is an estimate.",
+            "",
+        ]
+    hashes = []
+    for path in (args.flat / f"{MODE}_slow" / "inputs.sha256", args.alone / f"{MODE}_slow" / "inputs.sha256"):
+        if path.is_file():
+            for line in path.read_text().splitlines():
+                digest, name = line.split(maxsplit=1)
+                if not name.endswith((".tcl", ".sdc")) and (digest[:12], name) not in hashes:
+                    hashes.append((digest[:12], name))
+    if hashes:
+        lines += ["The flat timing read these files (first 12 digits of SHA-256):", ""]
+        lines += [f"* ``{name}`` {digest}" for digest, name in hashes]
+        lines += [""]
+    lines += [
+        f"The revision 2 budgets are the frozen entries of ``{args.entries}``, which the partition's constraints "
+        "carry. A flat figure is the budget under which the partition's own timing sees the flat arrival "
+        "(inputs) or required time (outputs) at its first or last cell. Clock credit is what the partition's "
+        "own timing gains from the clock path that a port's register shares with its reference register: the "
+        "latest figure is raised, and the earliest lowered, to the figure that gives the flat slack where that "
+        "is worse. Over the four instances, the latest figure plus its credit must not exceed the revision 2 "
+        "latest delay, and the earliest figure less its credit must not fall below the revision 2 least delay. "
+        "Room is the distance to the budget, negative where it is not covered. The instance is where the "
+        "figure with its credit is worst.",
+        "",
+    ]
+    header = ["port", "direction", "corner", "revision 2", "flat", "credit", "flat with credit", "instance", "room"]
+    if violations:
+        lines += ["The flat timing does not meet:", ""]
+        lines += [f"* {item}" for item in violations]
+        lines += [""]
+    if failures:
+        lines += ["Budgets that do not cover their worst instance:", ""]
+        lines += simple_table("Uncovered (ps)", header[:2] + ["mode"] + header[2:],
+                              [cells(row, True) for row in failures])
+    else:
+        lines += ["Every revision 2 budget covers its worst instance in both modes at both corners.", ""]
+    for mode in (MODE, SHIFT):
+        for side, name in (("late", "Latest delay"), ("early", "Least delay")):
+            selected = [cells(row, False) for row in rows if row["mode"] == mode and row["side"] == side]
+            lines += simple_table(f"{name}, {'functional' if mode == MODE else 'shift'} mode (ps)", header, selected)
+    lines += simple_table("Flat slack by session (ps)", ["mode", "corner", "endpoints", "setup", "hold"], slack_rows)
+    args.table.parent.mkdir(parents=True, exist_ok=True)
+    args.table.write_text("\n".join(lines))
+
+    for row in failures:
+        need = row["need"]
+        sign = "+" if row["side"] == "late" else "-"
+        credit = "" if need["credit"] is None else f" {sign} credit {need['credit']:.1f}"
+        flat = "" if need["flat"] is None else f"flat {need['flat']:.1f}{credit} = "
+        what = "latest delay" if row["side"] == "late" else "least delay"
+        print(f"UNCOVERED {row['port']} ({row['kind']}) {row['mode']} {row['corner']} {need['instance']}: "
+              f"revision 2 {what} {row['budget']:.0f} ps, {flat}{need['need']:.1f} ps")
+    for item in violations:
+        print(f"VIOLATED {item}")
+    print(f"CHECK {args.table}{' (estimate)' if estimate else ''}: {len(rows)} rows, {len(failures)} uncovered, "
+          f"{len(violations)} flat slacks negative")
+    if failures or violations:
+        raise TableError(f"{len(failures)} rows not covered by their revision 2 budget, {len(violations)} negative "
+                         f"flat slacks; see {args.table}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Port budgets of the partition against the flat timing.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    proposal = commands.add_parser("propose", help="revision 2 from the first flat timing (history)")
+    proposal.add_argument("--sdc", required=True, type=Path, help="partition functional constraints")
+    proposal.add_argument("--margin", required=True, type=float, help="ps added to the worst flat figure")
+    proposal.add_argument("--round", required=True, type=float, help="ps to which budgets are rounded")
+    proposal.add_argument("--proposal", required=True, type=Path, help="prefix of the proposed entries and SDC")
+    frozen = commands.add_parser("check", help="the frozen budgets against the flat timing")
+
+    for command in (proposal, frozen):
+        command.add_argument("--entries", required=True, type=Path, help="partition sign-off configuration")
+        command.add_argument("--flat", required=True, type=Path, help="folder of the flat sessions")
+        command.add_argument("--alone", required=True, type=Path, help="folder of the partition's own sessions")
+        command.add_argument("--instances", required=True)
+        command.add_argument("--table", required=True, type=Path)
+    args = parser.parse_args()
+
+    if args.command == "propose":
+        propose(args)
+    else:
+        check(args)
 
 
 if __name__ == "__main__":

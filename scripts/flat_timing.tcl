@@ -77,6 +77,25 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register untimed in the shift mode. The
+# scan enable's case moves from the port to the scan flops' own enables, which
+# selects the same shift paths.
+if {$::env(FLAT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend enables $pin
+    }
+  }
+  if {![llength $enables]} {
+    fail "shift: no scan flop enable found"
+  }
+  set_case_analysis 1 $enables
+  puts "FLAT shift: scan enable held at [llength $enables] scan flops"
+}
+
 # The partitions' SRAMs have a typical view only. The top's constraints have
 # no macro of their own, so the 10% that the partition's constraints give them
 # is added here.
@@ -133,8 +152,11 @@ foreach line [split $annotation "\n"] {
   } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
     set section partial
   } elseif {[regexp {^ (\S+)} $line -> name] && $section ne ""} {
-    if {$section eq "partial"} {
+    if {$section eq "partial" && [has_load $name]} {
+      puts $annotation_file "partly unannotated with a load: $name"
       incr partial
+    } elseif {$section eq "partial"} {
+      incr dangling
     } elseif {[has_load $name]} {
       puts $annotation_file "unannotated with a load: $name"
       incr unannotated
@@ -152,6 +174,17 @@ if {$unannotated > 0} {
 }
 if {$partial > 0} {
   fail "parasitics: $partial drivers have loads without parasitics"
+}
+
+# UNCONSTRAINED ENDPOINTS
+with_output_to_variable setup_check { check_setup -verbose -unconstrained_endpoints }
+set unconstrained 0
+regexp {(\d+) unconstrained endpoints?} $setup_check -> unconstrained
+if {$unconstrained > 0} {
+  set file [open $out/unconstrained.rpt w]
+  puts $file $setup_check
+  close $file
+  fail "constraints: $unconstrained unconstrained endpoints"
 }
 
 # SLACK
