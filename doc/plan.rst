@@ -577,6 +577,24 @@ pair's route along the spine. Revision 2 is taken once, from the first flat timi
 parasitics, with a table of each port's budget against its worst flat arrival over the four
 instances, and the set is then frozen.
 
+Holding the top to its share. From placement on, the top's repairs and timing see each partition
+through a copy of its timing views in which every port check stands at the frozen revision 2
+budget (``scripts/budget_view.py``). At the slow corner an input's setup check asks for the data by
+the budget's latest arrival, and an output's late delay is the latest that the budget allows the
+partition. At the fast corner an input's hold check asks for the data no earlier than the least
+budget. The outputs keep their own early delays, because the least budgets would ask for hold delay
+on every MAC and RX record port, where the latest budgets leave the top 70 ps in all. A margin of
+10 ps (5 ps for hold) is taken from the top's share to cover the clock credit that the budget check
+adds. The ports that serve one partition count their delays from that partition's registers in the
+top's flow, as flat timing does, rather than from the reference register that the top picks alone,
+which stood up to 47 ps from the partitions' registers.
+
+We chose this over a check on the finished top alone because the repairs then work on the budgets
+directly. With the partition's own views the top saw hundreds of picoseconds of slack on every port
+path, so it placed hold buffers and weak repeaters there freely, and the routed top of run flat-3
+exceeded twelve budgets. Global routing stops the flow when the slack through these views is below
+its floor, and ``make signoff`` ends with the flat budget check, which judges the result.
+
 Ring model check
 ----------------
 

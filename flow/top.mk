@@ -30,7 +30,8 @@ TOP_FINAL_DEF = $(TOP_BUILD)/tsu_top_final.def
 TOP_GDS = $(TOP_BUILD)/tsu_top.gds
 TOP_CI_NETLIST = $(TOP_CI_BUILD)/synth-top/tsu_top.v
 
-TOP_READ_SCRIPTS = flow/scripts/top_read.tcl
+TOP_READ_SCRIPTS = flow/scripts/top_read.tcl flow/scripts/top_budget_ports.tcl $(TOP_PORT_BUDGET_SLOW) \
+  $(TOP_PORT_BUDGET_FAST) $(TOP_PORT_BUDGET_PORTS)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitions.tcl top_pins.tcl \
   top_pdn.tcl top_scan_swap.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)
@@ -102,6 +103,22 @@ $(TOP_STAMPS)/floorplan: top-stamp-force $(TOP_NETLIST) $(TOP_PORT_LEF) $(TOP_PO
 $(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
 	$(call top_run,top_floorplan,2_floorplan)
 	grep -E "^(Top cells|Spine|u_port|Scan swap|Spine region)" $(TOP_BUILD)/2_floorplan.log
+
+# PARTITION VIEWS AT THE PORT BUDGETS
+$(TOP_STAMPS)/budget_views: top-stamp-force $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST) signoff/tsu_port.toml \
+    signoff/tsu_port.limits.toml signoff/tsu_top.limits.toml scripts/budget_view.py
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN))
+
+$(TOP_PORT_BUDGET_SLOW) $(TOP_PORT_BUDGET_PORTS) &: $(TOP_STAMPS)/budget_views
+	mkdir -p $(dir $@)
+	python3 scripts/budget_view.py --corner slow --view $(TOP_PORT_LIB_SLOW) --budgets signoff/tsu_port.toml \
+	  --margin $(TOP_BUDGET_MARGIN) --output $(TOP_PORT_BUDGET_SLOW) \
+	  --top-limits signoff/tsu_top.limits.toml --hold-view $(TOP_PORT_LIB_FAST) --ports $(TOP_PORT_BUDGET_PORTS)
+
+$(TOP_PORT_BUDGET_FAST): $(TOP_STAMPS)/budget_views
+	mkdir -p $(dir $@)
+	python3 scripts/budget_view.py --corner fast --view $(TOP_PORT_LIB_FAST) --budgets signoff/tsu_port.toml \
+	  --margin $(TOP_BUDGET_HOLD_MARGIN) --output $@
 
 # PLACEMENT WITH SCAN STITCHING
 place-top: $(TOP_PLACED)
@@ -255,3 +272,27 @@ scan-shift-bad-top: $(TOP_FINAL_DEF) $(TOP_PORT_BUILD)/tsu_port.def
 	sed -E 's/^(Scan chain 39 [^:]*:) [0-9]+ flops/\1 0 flops/' $(TOP_SCAN_LOG) > $(TOP_SCAN_BAD)/stitch.log
 	$(call top_scan_shift,$(TOP_SCAN_BAD)/log,$(TOP_SCAN_BAD)/stitch.log) > $(TOP_SCAN_BAD)/log.log 2>&1; test $$? = 1
 	grep -x "FAULT tsu_top chain 39: [0-9]* flops traced, 0 in the stitch log" $(TOP_SCAN_BAD)/log.log
+
+# PIN LANDING
+# Every top wire and via of a net on a partition pin that lies inside a
+# partition's outline on the partition's layers must lie on a drawn pin of that
+# partition on the same net. The partition's DEF gives the pins as drawn.
+TOP_PORT_DEF = $(TOP_PORT_BUILD)/tsu_port.def
+.PHONY: landing-top bad-landing-top
+landing-top: $(TOP_FINAL_DEF) $(TOP_PORT_DEF)
+	LANDING_DB=$(TOP_BUILD)/6_eco.odb LANDING_PORT_DEF=$(TOP_PORT_DEF) \
+	  $(PNR_EXE) -exit -threads $(TOP_THREADS) flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing.log 2>&1 \
+	  || { grep -m 20 "^LANDING FAULT" $(TOP_BUILD)/pin_landing.log; tail -1 $(TOP_BUILD)/pin_landing.log; exit 1; }
+	grep "^LANDING:" $(TOP_BUILD)/pin_landing.log
+
+# Passes only if the check fails on the kept excerpt of a routed top, at
+# desc_ready and evt_desc_drop of u_port1 alone; mac_rel_ready there lands on
+# its pin.
+bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
+	mkdir -p $(TOP_BUILD)
+	LANDING_LEFS='$(TOP_TECH_LEF) $(TOP_PORT_LEF)' LANDING_DEF=tests/cases/top_landing_deep.def \
+	  LANDING_PORT_DEF=$(TOP_PORT_DEF) \
+	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_bad.log 2>&1; test $$? != 0
+	grep "^LANDING FAULT: u_port1/desc_ready " $(TOP_BUILD)/pin_landing_bad.log
+	grep "^LANDING FAULT: u_port1/evt_desc_drop " $(TOP_BUILD)/pin_landing_bad.log
+	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_bad.log) = 2

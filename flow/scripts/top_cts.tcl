@@ -16,6 +16,7 @@ clock_tree_synthesis -buf_list $::env(TOP_CLOCK_BUFFERS) -max_slew $::env(TOP_CL
 set ::clock_tree_built 1
 read_sdc constraints/tsu_top.sdc
 set_propagated_clock [all_clocks]
+top_budget_constraints
 set_max_transition -clock_path $::env(TOP_CLOCK_SLEW) [all_clocks]
 estimate_parasitics -placement
 top_report_clock slow $::env(TOP_PORT_LIB_SLOW)
@@ -34,7 +35,7 @@ report_clock_skew
 # REPAIR AFTER THE TREE
 # Setup first, then hold at both corners with a margin in hand.
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -35,7 +35,7 @@ set before [top_net_pins]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 set after [top_net_pins]
 set changed 0

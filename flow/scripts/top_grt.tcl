@@ -26,7 +26,7 @@ top_report_congestion $out/5_1_route.guide $out/5_1_spine_use.rpt $::env(TOP_DRO
 estimate_parasitics -global_routing
 top_report_timing $out/5_1_grt_before_repair.rpt
 top_balance_partitions 1 global_routing
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
 global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
@@ -34,7 +34,7 @@ global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
 # A second round on the new routes, which move the clock latencies.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 detailed_placement
 # The router keeps the congestion markers of the earlier full route and writes

@@ -1,5 +1,6 @@
-# Reads the kit's and the partition's views at both corners and a stage's
-# database. The caller sets stage_in to the stage that it starts from.
+# Reads the kit's views and the partition's views at its port budgets, at both
+# corners, and a stage's database. The caller sets stage_in to the stage that
+# it starts from.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(TOP_BUILD)
 set_thread_count $::env(TOP_THREADS)
@@ -11,10 +12,10 @@ foreach lef $::env(TOP_CELL_LEFS) {
 }
 read_lef $::env(TOP_PORT_LEF)
 define_corners slow fast
-foreach lib [concat $::env(TOP_LIBS_SLOW) $::env(TOP_PORT_LIB_SLOW)] {
+foreach lib [concat $::env(TOP_LIBS_SLOW) $::env(TOP_PORT_BUDGET_SLOW)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(TOP_LIBS_FAST) $::env(TOP_PORT_LIB_FAST)] {
+foreach lib [concat $::env(TOP_LIBS_FAST) $::env(TOP_PORT_BUDGET_FAST)] {
   read_liberty -corner fast $lib
 }
 
@@ -28,5 +29,7 @@ read_sdc constraints/tsu_top.sdc
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+source flow/scripts/top_budget_ports.tcl
+top_budget_constraints
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)

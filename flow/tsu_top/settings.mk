@@ -9,6 +9,22 @@ export TOP_PORT_LIB_SLOW = $(TOP_PORT_VIEWS)/tsu_port_slow.lib
 export TOP_PORT_LIB_FAST = $(TOP_PORT_VIEWS)/tsu_port_fast.lib
 export TOP_PORT_GDS ?= build/port/tsu_port.gds
 
+# PARTITION VIEWS AT THE PORT BUDGETS
+# From placement on, the top's repair and timing see each partition through a
+# copy of its views with the port checks at the frozen revision 2 budgets, so
+# that the top keeps to its share of every port path. The slow view moves the
+# inputs' setup and the outputs' latest delay to the latest budgets, the fast
+# view moves the inputs' hold to the least budgets. The outputs' earliest delay
+# stays as built: at the least budgets it would ask for hold delay on every MAC
+# and RX record port, where the latest budgets leave the top 70 ps in all. Each
+# margin is taken from the top's share and covers the clock credit that the
+# budget check adds.
+export TOP_BUDGET_MARGIN = 10
+export TOP_BUDGET_HOLD_MARGIN = 5
+export TOP_PORT_BUDGET_SLOW = $(TOP_BUILD)/budget_views/tsu_port_budget_slow.lib
+export TOP_PORT_BUDGET_FAST = $(TOP_BUILD)/budget_views/tsu_port_budget_fast.lib
+export TOP_PORT_BUDGET_PORTS = $(TOP_BUILD)/budget_views/port_delays.tcl
+
 # SYNTHESIS
 # Timing libraries at the slow corner. RVT serves only the port driver named in
 # the constraints and the clock gate that the wrapper instantiates, so RVT cells
@@ -53,14 +69,17 @@ export TOP_HUB_UTILIZATION = 0.25
 PORT_CONFIG_FILE = flow/tsu_port/config.mk
 export TOP_M6_BAND_COUNT = $(shell sed -n 's/^export PORT_M6_BANDS *= *//p' $(PORT_CONFIG_FILE))
 export TOP_M6_BAND_SHARE = $(shell sed -n 's/^export PORT_M6_BAND_SHARE *= *//p' $(PORT_CONFIG_FILE))
-# Cells that stand in the spine at the channel: the far pair's time bus
-# stage P and reset stage, as patterns on instance names
-export TOP_SPINE_CELLS = u_timebus.p_far_reg* u_reset.port_far_n*
+# Cells that stand in the spine at the channel, as patterns on instance names:
+# the far pair's time bus stage P and reset stage, and the register file's
+# write port to the partitions, whose pins all stand 106 um up the spine edge
+# of their partition (43 um from the channel for the near pair, 112 um for the
+# far pair)
+export TOP_SPINE_CELLS = u_timebus.p_far_reg* u_reset.port_far_n* u_regs.wr_*
 export TOP_SPINE_REGION_HEIGHT = 30.0
 # Height of the rows that the spine keeps round each partition's clock pin
 export TOP_SPINE_CLOCK_ROWS = 4.32
 # Height of each repeater island in the spine, midway between two bands
-export TOP_SPINE_ISLAND_HEIGHT = 2.16
+export TOP_SPINE_ISLAND_HEIGHT = 4.32
 
 # POWER GRID
 export TOP_M7_STRAP_WIDTH = 0.544
@@ -117,8 +136,10 @@ export TOP_DROP_STRIP_WIDTH = 8.0
 # quarter held back the channel overflowed by 8,500 cells.
 export TOP_GRT_ADJUSTMENT = 0.0
 # Worst setup or hold slack at global route below which detailed routing is
-# not started
-export TOP_GRT_SLACK_FLOOR = -25
+# not started. Port paths are judged here against the budget views, which keep
+# 10 ps of margin and count the global route's wires. In run t9b desc_valid
+# stood at -40.6 ps here and its budget was covered on the routed top.
+export TOP_GRT_SLACK_FLOOR = -40
 # Detailed routing is stopped after this many minutes.
 export TOP_ROUTE_MINUTES = 90
 
