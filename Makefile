@@ -10,6 +10,7 @@ help:
 	@echo "bench        sign-off's lock, design and bench checks at both levels"
 	@echo "ci           what CI runs"
 	@echo "handoff      the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "handoff-readback  the hand-off views read back as integration reads them"
 	@echo "signoff      every level from a clean checkout to GDS, then sign-off"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 
@@ -31,13 +32,16 @@ ci:
 # The partition is built and signed off first, since the top's check of its
 # levels reads the partition's run on the same GDS. The project's own checks
 # follow: scan shift through every chain, the unknown-output simulation, the
-# long servo loop, the floorplan checks, and flat timing with the frozen
-# budgets checked against every instance.
+# long servo loop, the floorplan checks, flat timing with the frozen budgets
+# checked against every instance, the landing of the top's wires on the
+# partition pins, and the hand-off views with their read-back. The last of
+# these run on past a failure, so that one run reports all of them.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff: signoff-port signoff-top
-	$(MAKE) budget-check
 	$(MAKE) xcheck sim-servo-long
+	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
+	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port
@@ -55,9 +59,150 @@ power-sources-check:
 	tail -n +2 signoff/tsu_top.power.toml | cmp - build/top/power_sources.toml
 
 # HAND-OFF VIEWS
-handoff: handoff-port
-	rm -rf build/handoff/tsu_top
-	mkdir -p build/handoff/tsu_top
-	cp build/top/tsu_top.gds build/top/tsu_top_final.def build/flat/tsu_top.v build/flat/tsu_top.spef build/handoff/tsu_top/
-	cp constraints/tsu_top.sdc constraints/tsu_top_shift.sdc build/handoff/tsu_top/
-	cd build/handoff/tsu_top && sha256sum * > SHA256SUMS
+# Both levels' views as released, the partition's revision 2 constraints and
+# port entries, and the report of the budget check against the frozen
+# revision 2, with a manifest of SHA-256 sums. Nothing is rebuilt: a missing
+# or empty file fails.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_PORT = $(HANDOFF_DIR)/tsu_port
+HANDOFF_TOP = $(HANDOFF_DIR)/tsu_top
+HANDOFF_BUDGET_REPORT ?= $(FLAT_CHECK_TABLE)
+HANDOFF_TOP_FILES = $(TOP_GDS) $(TOP_FINAL_DEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TOP_SDC) $(TOP_SHIFT_SDC)
+HANDOFF_FILES = budget_table.rst \
+  $(addprefix tsu_port/,tsu_port.sdc tsu_port_shift.sdc tsu_port_budgets.toml tsu_port.lef tsu_port_slow.lib \
+    tsu_port_fast.lib tsu_port.v tsu_port.spef tsu_port.def tsu_port.gds) \
+  $(addprefix tsu_top/,tsu_top.v tsu_top.spef tsu_top.sdc tsu_top_shift.sdc tsu_top.gds tsu_top_final.def)
+
+handoff_copy = test -n "$(strip $(1))" || { echo "hand-off: no file named for $(2)"; exit 1; }; \
+  for file in $(1); do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done; \
+  cp $(1) $(2)
+
+.PHONY: handoff-bad handoff-readback handoff-readback-timing handoff-readback-gds handoff-readback-lef \
+        handoff-readback-bad
+
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_TOP)
+	$(call handoff_copy,$(HANDOFF_BUDGET_REPORT),$(HANDOFF_DIR)/budget_table.rst)
+	$(MAKE) --no-print-directory handoff-port PORT_HANDOFF=$(HANDOFF_PORT)
+	$(call handoff_copy,$(HANDOFF_TOP_FILES),$(HANDOFF_TOP)/)
+	for file in $(HANDOFF_FILES); do test -s $(HANDOFF_DIR)/$$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF_DIR)/SHA256SUMS
+
+# The same with an empty budget report: passes only if the hand-off fails there.
+handoff-bad:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_DIR)_bad \
+	  HANDOFF_BUDGET_REPORT=tests/cases/handoff_empty_report.rst > $(HANDOFF_DIR)_bad.log 2>&1; test $$? != 0
+	grep -x 'hand-off: tests/cases/handoff_empty_report.rst is missing or empty' $(HANDOFF_DIR)_bad.log
+	rm -rf $(HANDOFF_DIR)_bad
+
+# READ-BACK OF THE HAND-OFF VIEWS
+# The views are read as chip integration reads them, from the hand-off folder
+# after its manifest is checked: a top timing run on the abstract, the
+# partition's Liberty and the top's netlist, SPEF and SDC, one corner a
+# session; the merged GDS; and the abstract.
+HANDOFF_READBACK = $(HANDOFF_DIR)/readback
+HANDOFF_THREADS = 2
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_func = $(HANDOFF_TOP)/tsu_top.sdc
+HANDOFF_SDC_shift = $(HANDOFF_TOP)/tsu_top_shift.sdc
+HANDOFF_KIT_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PORT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+HANDOFF_KIT_LIBS_slow = $(call port_corner_libs,SS)
+HANDOFF_KIT_LIBS_fast = $(call port_corner_libs,FF)
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+
+# The read-back slack is set against the top flow's final report and the top's
+# sign-off figures.
+HANDOFF_FLOW_LOG ?= $(TOP_BUILD)/6_eco.log
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/tsu_top/report.json
+
+PYTHON_EXE ?= python3
+
+# $(call handoff_session,folder,corner,liberty,spef,sdc): one timing session
+# on the handed-off abstract and top netlist
+define handoff_session
+@mkdir -p $(1)
+@READBACK_OUT=$(1) READBACK_LEFS='$(HANDOFF_KIT_LEFS)' READBACK_PORT_LEF=$(HANDOFF_PORT)/tsu_port.lef \
+READBACK_LIBS='$(HANDOFF_KIT_LIBS_$(strip $(2)))' READBACK_PORT_LIB=$(strip $(3)) \
+READBACK_NETLIST=$(HANDOFF_TOP)/tsu_top.v READBACK_SPEF=$(strip $(4)) READBACK_SDC=$(strip $(5)) \
+  openroad -no_splash -exit -threads 1 scripts/handoff_readback_timing.tcl > $(1)/session.log 2>&1
+endef
+
+handoff_gds_check = $(PYTHON_EXE) scripts/handoff_check_gds.py --gds $(1) --top tsu_top \
+  --top-def $(HANDOFF_TOP)/tsu_top_final.def --partition tsu_port \
+  --partition-def $(HANDOFF_PORT)/tsu_port.def --instances 4 --no-layout 'fakeram_*'
+
+handoff_lef_check = python3 scripts/handoff_check_lef.py --lef $(1) --def $(HANDOFF_PORT)/tsu_port.def \
+  --macro tsu_port --outer 'mac_*' --outer 'rxrec_*' --spine-m6-depth $(call port_config_value,PORT_M6_PIN_DEPTH)
+
+handoff-readback:
+	cd $(HANDOFF_DIR) && sha256sum --quiet -c SHA256SUMS
+	rm -rf $(HANDOFF_READBACK)
+	$(MAKE) --no-print-directory handoff-readback-lef handoff-readback-gds handoff-readback-timing
+
+handoff-readback-timing:
+	rm -rf $(HANDOFF_READBACK)/timing
+	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) \
+	  $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_READBACK)/timing/$(session)/summary.txt)
+	python3 scripts/handoff_slack_table.py --readback $(HANDOFF_READBACK)/timing --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --flow-log $(HANDOFF_FLOW_LOG) --signoff $(HANDOFF_SIGNOFF_REPORT) \
+	  > $(HANDOFF_READBACK)/timing/slack.txt || { cat $(HANDOFF_READBACK)/timing/slack.txt; exit 1; }
+	cat $(HANDOFF_READBACK)/timing/slack.txt
+
+# A session that finds a fault still writes its summary, so that every session
+# is run and the table lists them all; one without a summary fails here.
+$(HANDOFF_READBACK)/timing/%/summary.txt:
+	$(call handoff_session,$(@D),$(call handoff_corner,$*),$(HANDOFF_PORT)/tsu_port_$(call handoff_corner,$*).lib,\
+	  $(HANDOFF_TOP)/tsu_top.spef,$(HANDOFF_SDC_$(call handoff_mode,$*))); sed -n 's/^READBACK/$* &/p' $(@D)/session.log
+	@test -s $@ || { echo "$(@D)/session.log: no summary"; tail -5 $(@D)/session.log; exit 1; }
+
+handoff-readback-gds:
+	mkdir -p $(HANDOFF_READBACK)
+	$(call handoff_gds_check,$(HANDOFF_TOP)/tsu_top.gds) > $(HANDOFF_READBACK)/gds.txt 2>&1 \
+	  || { cat $(HANDOFF_READBACK)/gds.txt; exit 1; }
+	cat $(HANDOFF_READBACK)/gds.txt
+
+handoff-readback-lef:
+	mkdir -p $(HANDOFF_READBACK)
+	$(call handoff_lef_check,$(HANDOFF_PORT)/tsu_port.lef) > $(HANDOFF_READBACK)/lef.txt 2>&1 \
+	  || { cat $(HANDOFF_READBACK)/lef.txt; exit 1; }
+	cat $(HANDOFF_READBACK)/lef.txt
+
+# EACH READ-BACK CHECK ON CORRUPTED COPIES: passes only if every check fails
+# there, on the faults that the copy was given
+HANDOFF_BAD = $(HANDOFF_READBACK)/bad
+handoff_corrupt = $(PYTHON_EXE) tests/cases/handoff_corrupt.py
+
+handoff-readback-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+
+	$(handoff_corrupt) lef $(HANDOFF_PORT)/tsu_port.lef $(HANDOFF_BAD)/tsu_port.lef
+	$(call handoff_lef_check,$(HANDOFF_BAD)/tsu_port.lef) > $(HANDOFF_BAD)/lef.txt 2>&1; test $$? = 1
+	grep '^FAULT SIZE ' $(HANDOFF_BAD)/lef.txt
+	grep -x 'FAULT pin desc_data\[5\] has no shape on the spine edge' $(HANDOFF_BAD)/lef.txt
+
+	$(handoff_corrupt) gds $(HANDOFF_TOP)/tsu_top.gds $(HANDOFF_BAD)/tsu_top.gds
+	$(call handoff_gds_check,$(HANDOFF_BAD)/tsu_top.gds) > $(HANDOFF_BAD)/gds.txt 2>&1; test $$? = 1
+	grep -x 'FAULT cell SDFHx1_ASAP7_75t_L has no shapes' $(HANDOFF_BAD)/gds.txt
+	grep -x 'FAULT cell BUFx2_ASAP7_75t_L is referenced but not defined' $(HANDOFF_BAD)/gds.txt
+	grep -E '^FAULT u_port1: no tsu_port instance at [0-9.]+ [0-9.]+ R0 ' $(HANDOFF_BAD)/gds.txt
+
+	$(handoff_corrupt) liberty $(HANDOFF_PORT)/tsu_port_slow.lib $(HANDOFF_BAD)/tsu_port_slow.lib
+	$(call handoff_session,$(HANDOFF_BAD)/unlinked,slow,$(HANDOFF_BAD)/tsu_port_slow.lib,\
+	  $(HANDOFF_TOP)/tsu_top.spef,$(HANDOFF_SDC_func)); test $$? = 1
+	grep -x 'READBACK FAULT: unlinked: 4 instances without a timing view' $(HANDOFF_BAD)/unlinked/session.log
+
+	$(handoff_corrupt) spef $(HANDOFF_TOP)/tsu_top.spef $(HANDOFF_BAD)/tsu_top.spef
+	$(call handoff_session,$(HANDOFF_BAD)/unannotated,slow,$(HANDOFF_PORT)/tsu_port_slow.lib,\
+	  $(HANDOFF_BAD)/tsu_top.spef,$(HANDOFF_SDC_func)); test $$? = 1
+	grep -x 'READBACK FAULT: unannotated: 1 drivers with a load have no parasitics' $(HANDOFF_BAD)/unannotated/session.log
+
+	$(handoff_corrupt) sdc $(HANDOFF_SDC_func) $(HANDOFF_BAD)/tsu_top.sdc
+	$(call handoff_session,$(HANDOFF_BAD)/unconstrained,slow,$(HANDOFF_PORT)/tsu_port_slow.lib,\
+	  $(HANDOFF_TOP)/tsu_top.spef,$(HANDOFF_BAD)/tsu_top.sdc); test $$? = 1
+	grep -x 'READBACK FAULT: unconstrained: 388 endpoints' $(HANDOFF_BAD)/unconstrained/session.log

@@ -251,12 +251,21 @@ $(PORT_VIEWS)/$(PORT_TOP)_%.lib: $(PORT_STAMPS)/views
 	  || { tail -20 $(PORT_VIEWS)/$*.log; exit 1; }
 	grep "^VIEW" $(PORT_VIEWS)/$*.log
 
-# HAND-OFF: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff-port: $(PORT_GDS) $(PORT_LEF) $(PORT_LIBERTY) $(PORT_FINAL_DEF)
+# HAND-OFF: GDS, LEF, Liberty, netlist, SPEF, DEF and SDC as released, and the
+# revision 2 port entries of the sign-off configuration
+# Nothing is rebuilt here, so a missing or empty view fails.
+PORT_HANDOFF_FILES = $(PORT_GDS) $(PORT_LEF) $(PORT_LIBERTY) $(PORT_FINAL_NETLIST) $(PORT_FINAL_SPEF) \
+  $(PORT_FINAL_DEF) $(PORT_SDC) $(PORT_SHIFT_SDC)
+PORT_HANDOFF_BUDGETS = $(PORT_HANDOFF)/$(PORT_TOP)_budgets.toml
+
+handoff-port:
 	rm -rf $(PORT_HANDOFF)
 	mkdir -p $(PORT_HANDOFF)
-	cp $(PORT_GDS) $(PORT_LEF) $(PORT_LIBERTY) $(PORT_FINAL_NETLIST) $(PORT_FINAL_SPEF) $(PORT_FINAL_DEF) $(PORT_HANDOFF)/
-	cp $(PORT_SDC) $(PORT_SHIFT_SDC) $(PORT_HANDOFF)/
+	for file in $(PORT_HANDOFF_FILES); do test -s $$file || { echo "hand-off: $$file is missing or empty"; exit 1; }; done
+	cp $(PORT_HANDOFF_FILES) $(PORT_HANDOFF)/
+	sed -n '/^# Revision 2 /,$$p' signoff/$(PORT_TOP).toml > $(PORT_HANDOFF_BUDGETS)
+	grep -q '^\[\[timing\.port\]\]' $(PORT_HANDOFF_BUDGETS) \
+	  || { echo "hand-off: signoff/$(PORT_TOP).toml has no revision 2 port entries"; exit 1; }
 	cd $(PORT_HANDOFF) && sha256sum * > SHA256SUMS
 	ls -l $(PORT_HANDOFF)
 
