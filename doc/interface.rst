@@ -637,6 +637,10 @@ Where requests meet
    * - sweep and any other bank access
      - the sweep waits; after 8 cycles ``desc_ready`` is held at 0 until it has its bank cycle; a
        sweep write-back to a row that a refill read took meanwhile is cancelled
+   * - enqueue write and sweep on one ring row
+     - the sweep reads and writes back only rows that hold an entry, and an enqueue write goes to
+       a row that holds none, so no write-back lands on an enqueued entry, whatever the sweep's
+       position
    * - release and enqueue on one queue in one cycle
      - both take effect; the queue's count is taken after the release, so the enqueue is accepted
        if the release freed the 34th place; order is kept

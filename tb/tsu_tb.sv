@@ -2512,34 +2512,49 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) wait_released(p, 400);
   endtask
 
-  // Ring rows that hold no entry. After a core reset each sweep starts again at row 0, and a
-  // sweep that also read rows holding no entry would read row 1 of every bank 71 clk_core
-  // edges after rst_core_n rises. Rows 0 and 1 of bank 2 are the first ring rows of queue 12,
-  // whose head (deadline 200 ns, as the timer restarts at 0) holds the queue until the sweep
-  // has gone on. The descriptor for row 1 is taken one cycle earlier after each reset, so that
-  // in some trial its ring write follows such a read of the row's old word, which is overdue
-  // (600 s ahead) and has no marks. A write-back of that word would replace the new entry.
+  // Ring rows that hold no entry. Queue 6b is the first queue of bank b. After each core reset
+  // its head (deadline 200 ns, as the timer restarts at 0) holds it, a late entry goes into ring
+  // row 0, and a late descriptor for row 1 is taken at the trial's offset. Row 1 still holds the
+  // previous trial's late word without marks. A sweep that also read rows holding no entry would
+  // write that word back, and replace the new entry if its write fell between read and write-back.
+  // The offsets step down by 2 over 72 cycles, more than two sweep visit intervals, so one trial
+  // meets that window wherever the sweep stands in its interval after the reset. Stepping down
+  // keeps the old word unmarked, because each earlier trial wrote row 1 after the sweep's visit.
   task automatic sweep_stale_rows();
     logic [39:0] hold;
     logic [39:0] late;
     logic [15:0] handle;
     hold = units_deadline(make_units(48'd0, 32'd200, 32'd0));
     late = units_deadline(make_units(48'd600, 32'd0, 32'd0));
+    handle = 16'h5000;
     /*verilator unroll_disable*/
-    for (int offset = 5; offset >= -4; offset--) begin
-      handle = 16'(16'h5000 + 16 * (offset + 4));
-      reset_all();
+    for (int offset = 36; offset >= -36; offset -= 2) begin
+      // first descriptors as soon as the partitions leave reset
+      fork
+        reset_all();
+        begin
+          while (rst_core_n) @(negedge clk_core);
+          while (!core_up()) @(negedge clk_core);
+          /*verilator unroll_disable*/
+          for (int p = 0; p < PORTS; p++) begin
+            /*verilator unroll_disable*/
+            for (int b = 0; b < 4; b++) begin
+              send_desc(p, 6 * b, 3'b000, handle + 16'(b), hold);
+              send_desc(p, 6 * b, 3'b000, handle + 16'(4 + b), late);
+              send_desc(p, 6 * b, 3'b000, handle + 16'(8 + b), late);
+            end
+          end
+        end
+      join
+      while (core_up_edges < 70 + offset) wait_cycles(1);
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) begin
-        send_desc(p, 12, 3'b000, handle, hold);
-        send_desc(p, 12, 3'b000, handle + 16'd1, late);
-        send_desc(p, 12, 3'b000, handle + 16'd2, late);
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 4; b++) send_desc(p, 6 * b, 3'b000, handle + 16'(12 + b), late);
       end
-      while (core_up_edges < 71 + offset) wait_cycles(1);
-      /*verilator unroll_disable*/
-      for (int p = 0; p < PORTS; p++) send_desc(p, 12, 3'b000, handle + 16'd3, late);
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) wait_released(p, 400);
+      handle = handle + 16'd16;
     end
   endtask
 
