@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 JOBS ?= 8
 
-include $(wildcard tools/*.mk flow/*.mk model/murphi/model.mk)
+include $(wildcard tools/*.mk flow/*.mk model/murphi/model.mk formal/formal.mk)
 
 .PHONY: help bench bench-port bench-top early ci signoff signoff-port signoff-top handoff power-sources-check lock
 
@@ -13,6 +13,7 @@ help:
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
 	@echo "signoff      every level from a clean checkout to GDS, then sign-off"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
+	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
 lock:
 	signoff lock
@@ -32,7 +33,8 @@ ci:
 # The partition is built and signed off first, since the top's check of its
 # levels reads the partition's run on the same GDS. The project's own checks
 # follow: scan shift through every chain, the unknown-output simulation, the
-# long servo loop, the floorplan checks, flat timing with the frozen budgets
+# long servo loop, the proofs of the mutants that no bench case can catch, the
+# floorplan checks, flat timing with the frozen budgets
 # checked against every instance, the landing of the top's wires on the
 # partition pins, and the hand-off views with their read-back. The last of
 # these run on past a failure, so that one run reports all of them.
@@ -40,6 +42,7 @@ ci:
 SIGNOFF_RECORD ?= --record
 signoff: signoff-port signoff-top
 	$(MAKE) xcheck sim-servo-long
+	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
 	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad
 

@@ -1,0 +1,113 @@
+FORMAL_OUT ?= build/formal
+FORMAL_WORK := $(FORMAL_OUT)/sched
+FORMAL_TIMEOUT := 3900
+
+FORMAL_SOURCES := \
+	formal/port_sched_equiv.sby \
+	formal/port_sched_files.f \
+	formal/port_sched_compare.sv \
+	formal/port_queue_select.sv \
+	formal/port_formal_clock.v \
+	formal/port_sched_equiv.v \
+	rtl/port/port_sched.v \
+	rtl/port/port_sched_queue.v \
+	rtl/port/port_sched_late.v \
+	rtl/port/port_sched_node.v \
+	rtl/port/port_sched_pick.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+# MUTANTS
+# Each is one row of the partition's sign-off mutant list: the queue instance
+# under u_sched and the edit of rtl/port/port_sched_queue.v.
+FORMAL_QUEUE_20 := 8
+FORMAL_EDIT_20 := 70s/(head_overdue_new \& ~head_overdue)/(head_overdue_new \& ~1'b0)/
+FORMAL_QUEUE_21 := 16
+FORMAL_EDIT_21 := 125s/(~rst_n | release_head/(1'b1 | release_head/
+FORMAL_QUEUE_97 := 21
+FORMAL_EDIT_97 := 125s/(~rst_n | release_head/(1'b0 | release_head/
+
+.PHONY: formal-mutants formal-mutants-bad formal-tool
+
+formal-tool:
+	@for tool in sby yosys yosys-abc yosys-smtbmc z3; do \
+	  command -v $$tool >/dev/null || { echo "formal: $$tool is not installed"; exit 1; }; \
+	done
+
+# write the mutated queue and a scheduler that uses it at one index only
+# $(1) mutant number
+define formal_prepare
+	@mkdir -p $(FORMAL_WORK)
+	@cp $(FORMAL_SOURCES) $(FORMAL_WORK)/
+	@sed -e '2s/^module port_sched_queue (/module port_sched_queue_mutant (/' -e "$(FORMAL_EDIT_$(1))" \
+	  rtl/port/port_sched_queue.v > $(FORMAL_WORK)/port_sched_queue_mutant_$(1).v
+	@sed -e '2s/^module port_sched #(/module port_sched_mutant #(/' \
+	  -e '106s/port_sched_queue u_queue (/port_queue_select #(.MUTATED (q == $(FORMAL_QUEUE_$(1)))) u_queue (/' \
+	  rtl/port/port_sched.v > $(FORMAL_WORK)/port_sched_mutant_$(1).v
+	@if [ $$(diff rtl/port/port_sched_queue.v $(FORMAL_WORK)/port_sched_queue_mutant_$(1).v | grep -c '^>') -ne 2 ] \
+	  || [ $$(diff rtl/port/port_sched.v $(FORMAL_WORK)/port_sched_mutant_$(1).v | grep -c '^>') -ne 2 ]; then \
+	  echo "mutant $(1): FAIL, the line to mutate was not found"; exit 1; fi
+endef
+
+# run one task of the proof file; $(1) task, $(2) PASS or FAIL expected
+define formal_run
+	@start=$$(date +%s); \
+	(cd $(FORMAL_WORK) && timeout $(FORMAL_TIMEOUT) sby -f port_sched_equiv.sby $(1)) \
+	  > $(FORMAL_OUT)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(FORMAL_WORK)/port_sched_equiv_$(1)/logfile.txt; \
+	if [ $$status -eq 124 ]; then echo "$(1): FAIL, time-out after $(FORMAL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE ($(2), rc=' $$log; then \
+	  grep -E 'summary|DONE' $$log | tail -n 6; \
+	  echo "$(1): FAIL, the task did not end in $(2) (exit $$status), see $$log"; exit 1; fi; \
+	engine=$$(grep -o 'engine_0 (.*) returned [A-Za-z]*' $$log | head -n 1); \
+	failed=$$(grep -o 'failed assertion .* step [0-9]*' $$log | head -n 1); \
+	covers=$$(grep -c 'reached cover statement' $$log); \
+	echo "$(1): PASS, ended in $(2) as expected, $$engine, $$covers covers reached $$failed (wall $$seconds s)"
+endef
+
+formal-mutants: formal-tool
+	$(call formal_prepare,20)
+	$(call formal_prepare,21)
+	$(call formal_run,mutant_20,PASS)
+	$(call formal_run,mutant_21,PASS)
+	$(call formal_run,reach_20,PASS)
+	$(call formal_run,reach_21,PASS)
+
+# a mutant that the testbench kills must make the same proof fail
+formal-mutants-bad: formal-tool
+	$(call formal_prepare,97)
+	$(call formal_run,mutant_97,FAIL)
+
+# TOP MUTANT 19
+# The timer and time bus with bit 16 of the ADJUST compare's constant inverted,
+# against the design, and the spacing of the time commands that the first
+# proof assumes. The proof without that spacing must fail.
+.PHONY: formal-top-adjust formal-top-adjust-bad formal formal-bad
+
+# $(1) task, $(2) PASS or FAIL expected
+define formal_top_run
+	@mkdir -p $(FORMAL_OUT)
+	@start=$$(date +%s); \
+	(cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(FORMAL_OUT))/top_adjust_$(1) top_adjust.sby $(1)) \
+	  > $(FORMAL_OUT)/top_adjust_$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(FORMAL_OUT)/top_adjust_$(1)/logfile.txt; \
+	if [ $$status -eq 124 ]; then echo "top_adjust $(1): FAIL, time-out after $(FORMAL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE ($(2), rc=' $$log; then \
+	  grep -E 'summary|DONE' $$log | tail -n 6; \
+	  echo "top_adjust $(1): FAIL, the task did not end in $(2) (exit $$status), see $$log"; exit 1; fi; \
+	echo "top_adjust $(1): PASS, ended in $(2) as expected (wall $$seconds s)"
+endef
+
+formal-top-adjust: formal-tool
+	$(call formal_top_run,miter,PASS)
+	$(call formal_top_run,commands,PASS)
+	$(call formal_top_run,reach,PASS)
+
+formal-top-adjust-bad: formal-tool
+	$(call formal_top_run,unspaced,FAIL)
+
+# ALL PROOFS
+formal: formal-mutants formal-top-adjust
+formal-bad: formal-mutants-bad formal-top-adjust-bad
