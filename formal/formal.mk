@@ -74,7 +74,10 @@ formal-mutants: formal-tool
 	$(call formal_run,reach_20,PASS)
 	$(call formal_run,reach_21,PASS)
 
-# a mutant that the testbench kills must make the same proof fail
+# a mutant that the testbench kills must make the same proof fail. It works in
+# a folder of its own, because the prover keeps one status file for a proof
+# file's folder and two of its tasks at once there corrupt it.
+formal-mutants-bad: FORMAL_WORK = $(FORMAL_OUT)/sched_bad
 formal-mutants-bad: formal-tool
 	$(call formal_prepare,97)
 	$(call formal_run,mutant_97,FAIL)
