@@ -333,7 +333,8 @@ delay is lowered only where the earliest flat figure comes within 25 ps of it.
 
 No budget is set where the partition cannot meet it: its own slack on the port's paths at the new
 budget must stay positive, or the budget is held at what it meets. Five budgets were held this way,
-all still above the flat figure, so every port's budget covers its worst instance. The table lists
+all still above the flat figure, so every port's budget covered its worst instance in that run
+(flat-1) in the functional mode. The table lists
 them with the partition's slack that is left.
 
 Findings of the first flat run

@@ -126,8 +126,9 @@ testbench. Each entry says what was run and its result; "planned" marks what has
      - medium
      - Reached and overdue bits in spare bits of the ring word, set by a background sweep that
        visits every ring entry at least once every 16,384 cycles.
-     - ``queues`` with five entries, three in the ring, held while they become due (pass), and
-       the sweep in the ring model (no error)
+     - ``queues`` with five entries, three in the ring, held while they become due (pass), the
+       sweep in the ring model (no error), and ``ring``'s stale-row case in every deadline bank at
+       any sweep phase (pass)
    * - S2
      - A reset of one clock domain cleared the held AHB address and data while the other domain
        was still about to use them, giving a write of 0 to address 0 or a mixture of old and
@@ -213,7 +214,8 @@ specification or the design, so each went through the same table.
      - The top's tree was balanced again on the final layout: its registers now sit within 4 ps of
        the partitions' registers. Revision 2, taken on the earlier tree, still covers every port's
        worst instance on the final layout.
-     - runs flat-1 and flat-2 (budget check passes)
+     - runs flat-1 and flat-2; the budget check of that time compared each port with a budget
+       proposed from the same flat figures and could not fail (see I8)
    * - I5
      - The top's sign-off crossings check found ``rst_fabric_n`` reaching 60 AHB flops through
        the fabric reset synchronizer's asynchronous clear, because the fabric side took its
@@ -238,3 +240,38 @@ specification or the design, so each went through the same table.
      - high
      - One M7 strap a rail over the pins' middles, and 2.0 um M8 and M9 straps every 10 um.
      - runs top-final-2 and signoff-3 (1.09% VDD, 1.17% VSS)
+   * - I8
+     - On the signed-off top (run flat-3) eleven functional budgets and five least delays did not
+       cover their worst instance (``reg_wr_valid`` at ``u_port1`` 332 ps against 230), because
+       the top timed each partition through its own views, saw hundreds of picoseconds of slack on
+       every port path, and spent it on hold buffers and weak repeaters.
+     - high
+     - The budget check compares with the frozen revision 2 set. The top's flow reads the
+       partition through views at the budgets, times the partition-facing ports against the
+       partitions' registers, and stops at global route below -40 ps.
+     - ``make budget-check-bad``; runs flat-3 (54 rows short) and release-1 (every functional
+       budget covered)
+   * - I9
+     - Revision 2 gives the partition ports behind the top's die pins 40% of the shift period,
+       and the specification gives the top's ports 40% too, so the top's wire has no time (36
+       rows short by 4 to 287 ps in run release-1).
+     - medium
+     - None within revision 2, which the specification freezes. A second rebudget would give
+       these ports their flat figure plus a margin, as revision 2 did for ``scan_in``.
+     - run release-1 (open, listed in signoff/pending)
+   * - I10
+     - The top's wires on partition pin nets ran inside the partitions off the drawn pins (1,181
+       pins in run release-1), since the abstract leaves gaps in the partition's metal. Flat
+       timing joins the levels at the pin, and an ECO inside the partition can move that metal.
+     - medium
+     - A landing check on the routed top. A closed abstract overflowed the top's global route, so
+       the rule needs reserved top lanes along the spine edge or other host pin sides.
+     - ``make bad-landing-top``; run release-1 (open, listed in signoff/pending)
+   * - I11
+     - Flat timing and the hand-off read-back left every register behind a clock gate untimed in
+       the shift mode (1,742 endpoints in the top), because the timer passes no clock through a
+       gate whose test enable is held at 1.
+     - medium
+     - Both hold the scan flops' own enables at 1 in place of the port, and fail on any
+       unconstrained endpoint.
+     - runs handoff-1 and release-1 (no unconstrained endpoint)

@@ -17,16 +17,16 @@ tsu_port,wire_length_um,249289
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
-tsu_top,cell_area_um2,3098.02
+tsu_top,cell_area_um2,3317.62
 tsu_top,core_area_um2,88371.1
 tsu_top,die_area_um2,88371.1
 tsu_top,excepted_endpoints,568
 tsu_top,exceptions,17
-tsu_top,hold_slack_ns,0.007769
+tsu_top,hold_slack_ns,0.009674
 tsu_top,max_delays_ns,7.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,101.43
-tsu_top,setup_slack_ns,0.033259
+tsu_top,power_mw,101.721
+tsu_top,setup_slack_ns,0.033206
 tsu_top,synth_cells,12425
 tsu_top,timed_endpoints,21563
-tsu_top,wire_length_um,393041
+tsu_top,wire_length_um,414926

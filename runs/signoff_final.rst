@@ -151,8 +151,13 @@ Mutant survivors
 New bench cases caught the top's survivor 98 (the enqueue bypass; empty queues must take one
 descriptor a cycle) and the partition's 14 (partition-level reset bench), 32 (sweep write-back
 into a row that holds no entry), 108 (sweep pointer) and 110 (overdue bit of a bypassed entry).
-Each was seen to fail with the mutant applied by hand. Three survivors are argued equivalent at
-the ports and have no test:
+Each was seen to fail with the mutant applied by hand. Three survivors were argued equivalent at
+the ports and had no test. The arguments below are kept as they were written; the release proves
+the three instead (``make formal``, run release-1): the top's 19 by k-induction on the timer and
+time bus against a mutated copy (``formal/top_adjust.sby``), and the partition's 20 and 21 by
+pdr on two copies of the scheduler (``formal/port_mutants.rst``). The argument for 21 below is
+wrong at the queue module's boundary, where the mutant does show an empty place's overdue bit;
+only the selection tree hides it, which the scheduler-level proof covers.
 
 * Top 19 (``top_timer.v``, a threshold bit of ``adj_total_reg >= NS_PER_SEC``). Within the
   specification's ADJ_NS range the sum is at most 10^9 + 254, and the mutant differs only when

@@ -1,5 +1,5 @@
 Top closure under the frozen budgets (trials t1 to t10b)
-=======================================================
+========================================================
 
 The budget check against the frozen revision 2 set (run flat-3, see the record of that check)
 found eleven functional buses whose worst instance exceeded its budget on the signed-off top, and

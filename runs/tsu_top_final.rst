@@ -107,5 +107,7 @@ Causes, as far as read (each stands in signoff/pending):
   with each partition at its own run's 24.3 mW the drop is 5.4%, at the far pair's top edge,
   farthest from the bumps over the hub.
 
-Flat timing on this layout (run flat-2) met in both modes at both corners, and every revision 2
-budget covered its worst instance (runs/flat_budget_check.rst).
+Flat timing on this layout (run flat-2) met in both modes at both corners. The budget check of
+that time reported every revision 2 budget covered, but it compared each port with a budget
+proposed from the same flat figures and could not fail; the corrected check is recorded in
+runs/budget_check_flat3.rst.
