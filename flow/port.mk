@@ -221,13 +221,27 @@ $(PORT_LEF): $(PORT_STAMPS)/abstract
 	  || { tail -20 $(PORT_VIEWS)/abstract.log; exit 1; }
 	grep "^ABSTRACT" $(PORT_VIEWS)/abstract.log
 
-# The abstract's check must fail on a copy with its first M5 obstruction left out.
+# The abstract's check must fail on three bad inputs: a copy with its first M5
+# obstruction left out; a copy whose cmpl_valid pin (M6) runs 7.4 um on past
+# its drawn depth along its own wire; and the open abstract of the same database,
+# as the flow's abstract writer gives it, which leaves the gaps between the
+# partition's shapes open to the top (the abstract of release 1.0 was built on
+# it).
+port_abstract_bad = PORT_DB=$(PORT_RESULTS)/6_final.odb PORT_ABSTRACT_CHECK_LEF=$(PORT_BUILD)/$(1).lef PORT_SCRIPTS=flow/scripts \
+  PORT_M6_BANDS=$(PORT_M6_BANDS) PORT_M6_BAND_SHARE=$(PORT_M6_BAND_SHARE) \
+  $(PNR_EXE) -exit flow/scripts/port_abstract_check.tcl > $(PORT_BUILD)/$(1).log 2>&1; test $$? != 0
+
 bad-abstract-port: $(PORT_LEF)
-	awk '/^  OBS/{o=1} o && /LAYER M5 ;/{m=1} m && /RECT/ && !done {done=1; next} {print}' $< > $(PORT_BUILD)/abstract_bad.lef
-	PORT_DB=$(PORT_RESULTS)/6_final.odb PORT_ABSTRACT_CHECK_LEF=$(PORT_BUILD)/abstract_bad.lef PORT_SCRIPTS=flow/scripts \
-	  PORT_M6_BANDS=$(PORT_M6_BANDS) PORT_M6_BAND_SHARE=$(PORT_M6_BAND_SHARE) \
-	  $(PNR_EXE) -exit flow/scripts/port_abstract_check.tcl > $(PORT_BUILD)/abstract_bad.log 2>&1; test $$? != 0
+	awk '/^  OBS/{o=1} o && /LAYER M5 /{m=1} m && /^ *RECT / && !done {done=1; next} {print}' $< > $(PORT_BUILD)/abstract_bad.lef
+	$(call port_abstract_bad,abstract_bad)
 	grep -E "[0-9]+ faults in the abstract" $(PORT_BUILD)/abstract_bad.log
+	grep -m 1 "M5 metal at .* is neither obstruction nor pin" $(PORT_BUILD)/abstract_bad.log
+	awk '/^  PIN cmpl_valid$$/{p=1} p && /^ *RECT / && !done {$$4 = $$4 + 7.4; done=1} {print}' $< > $(PORT_BUILD)/abstract_long_pin.lef
+	$(call port_abstract_bad,abstract_long_pin)
+	grep "M6 pin cmpl_valid differs from its drawn shape" $(PORT_BUILD)/abstract_long_pin.log
+	cp $(PORT_VIEWS)/$(PORT_TOP).lef.open $(PORT_BUILD)/abstract_open.lef
+	$(call port_abstract_bad,abstract_open)
+	grep -m 1 "inside the partition is open to the top" $(PORT_BUILD)/abstract_open.log
 
 # TIMING VIEWS: one session a corner, from the routed database and its
 # extracted parasitics, and from the SDC less its driving cells

@@ -22,100 +22,59 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# MERGED AND EXACT ABSTRACTS
-# The merged abstract closes the gaps between nearby shapes, which keeps it
-# small but buries every edge pin in an obstruction. The exact one gives each
-# shape as drawn, and is used round the pins.
-set merged_lef $::env(PORT_LEF_OUT).merged
-set exact_lef $::env(PORT_LEF_OUT).exact
-write_abstract_lef $merged_lef
-write_abstract_lef -bloat_factor 0 $exact_lef
-set merged [abstract_read_lef $merged_lef]
-set exact [abstract_read_lef $exact_lef]
+# STOCK ABSTRACT
+# Its header, pins and obstructions on the other layers are kept. It is kept
+# beside the abstract as an open abstract, which leaves the gaps between the
+# partition's shapes open to the top: the abstract check must fail on it.
+set stock_lef $::env(PORT_LEF_OUT).open
+write_abstract_lef $stock_lef
 
-# PINS WITH THEIR OWN WIRE
-# The partition's wire on a pin runs on along the pin's track. Written as an
-# obstruction, it lies under the pin or ends at the pin's inner end, and the
-# top's wire on the pin then breaks the end-of-line keep-out against it. Each
-# pin therefore takes all metal of its own net on its layer that touches it.
-proc touches {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  expr {($ax1 < $bx2 && $ax2 > $bx1 && $ay1 <= $by2 && $ay2 >= $by1)
-    || ($ax1 <= $bx2 && $ax2 >= $bx1 && $ay1 < $by2 && $ay2 > $by1)}
-}
+# PINS AS DRAWN
+# Each signal pin is the shape that the pin placement drew at the edge, so
+# that the top lands within the drawn depth. The wire of the pin's own net
+# that runs on into the partition becomes obstruction: the partition may
+# move it, and flat timing joins the levels at the pin.
+set pin_shapes [abstract_drawn_pins]
 
-set pin_shapes {}
-foreach layer_name $abstract_layers {
-  set metal [abstract_metal $layer_name]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $layer_name} continue
-        set joined [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-        set rest [dict get $metal [[$bterm getNet] getName]]
-        set grown 1
-        while {$grown} {
-          set grown 0
-          set left {}
-          foreach rect $rest {
-            set hit 0
-            foreach part $joined {
-              if {[touches $rect $part]} {
-                set hit 1
-                break
-              }
-            }
-            if {$hit} {
-              lappend joined $rect
-              set grown 1
-            } else {
-              lappend left $rect
-            }
-          }
-          set rest $left
-        }
-        if {[dict exists $pin_shapes $name $layer_name]} {
-          set joined [concat [dict get $pin_shapes $name $layer_name] $joined]
-        }
-        dict set pin_shapes $name $layer_name $joined
-      }
-    }
-  }
-}
-
-# OBSTRUCTIONS ON THE PIN LAYERS
-# Exact shapes out to 0.2 um round each pin, more than twice the widest
-# spacing rule of these layers (72 nm), and the merged shapes elsewhere. The
-# pins' own metal is left to the pins.
-set margin [expr {round(0.2 * $dbu)}]
+# OBSTRUCTIONS ON THE ROUTING LAYERS
+# Each routing layer is closed over the whole outline, less the reserved M6
+# bands and the pins. Within the margin round the signal pins the
+# partition's metal is given as drawn. The supply straps are reached from M7
+# only.
+# Every obstruction counts as wire of the layer's least width, as the
+# partition's own metal round the pins is, so that the spacing rules of wide
+# metal do not keep the top's wires away from the pins and the outline.
+set layers [abstract_routing_layers]
+set metal [abstract_metal $layers]
 set obstructions {}
-foreach layer_name $abstract_layers {
-  set own {}
-  dict for {pin layers} $pin_shapes {
-    if {[dict exists $layers $layer_name]} { lappend own {*}[dict get $layers $layer_name] }
+foreach layer_name $layers {
+  set pins_here {}
+  set signal_pins {}
+  dict for {pin layers_of_pin} $pin_shapes {
+    if {![dict exists $layers_of_pin $layer_name]} continue
+    lappend pins_here {*}[dict get $layers_of_pin $layer_name]
+    if {$pin ni {VDD VSS}} { lappend signal_pins {*}[dict get $layers_of_pin $layer_name] }
   }
-  set own_set [abstract_set $own]
-  set exact_region [odb::bloatSet $own_set $margin]
-  set merged_set [abstract_set [abstract_layer_rects [dict get $merged obs] $layer_name]]
-  set exact_set [abstract_set [abstract_layer_rects [dict get $exact obs] $layer_name]]
-  set shown [odb::orSet [odb::subtractSet $merged_set $exact_region] [odb::andSet $exact_set $exact_region]]
-  dict set obstructions $layer_name [abstract_rects [odb::subtractSet $shown $own_set]]
+  set pin_set [abstract_set $pins_here]
+  set metal_set [abstract_set [expr {[dict exists $metal $layer_name] ? [join [dict values [dict get $metal $layer_name]]] : {}}]]
+  set closed [odb::subtractSet [abstract_open_outline $layer_name] [abstract_pin_margin $layer_name $signal_pins]]
+  set shown [odb::subtractSet [odb::orSet $closed $metal_set] $pin_set]
+  set nets [expr {[dict exists $metal $layer_name] ? [dict get $metal $layer_name] : {}}]
+  dict set obstructions $layer_name [abstract_rects [odb::subtractSet $shown [abstract_pin_ends $layer_name $pin_shapes $nets]]]
 }
 
 # WRITE THE ABSTRACT
-# The merged abstract, with the pins' shapes and the pin layers' obstructions
-# replaced, and SYMMETRY X Y so that one abstract serves R0 and MY.
+# The stock abstract, with the pins' shapes and the routing layers'
+# obstructions replaced, and SYMMETRY X Y so that one abstract serves R0 and MY.
 proc rect_line {rect} {
   return "        RECT  [join [lmap value $rect { abstract_um $value }]] ;"
 }
 
-set file [open $merged_lef]
+set file [open $stock_lef]
 set lines [split [string trimright [read $file] "\n"] "\n"]
 close $file
 set text {}
+set written {}
 set section ""
 set pin ""
 set layer ""
@@ -127,7 +86,8 @@ foreach line $lines {
       set section obs
       lappend text $line
       dict for {layer_name rects} $obstructions {
-        lappend text "      LAYER $layer_name ;"
+        set width [abstract_um [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
+        lappend text "      LAYER $layer_name DESIGNRULEWIDTH $width ;"
         foreach rect $rects { lappend text [rect_line $rect] }
       }
       continue
@@ -148,10 +108,12 @@ foreach line $lines {
     RECT {
       if {$section eq "obs" && [dict exists $obstructions $layer]} continue
       if {$section eq "pin" && [dict exists $pin_shapes $pin $layer]} {
-        foreach rect [abstract_rects [abstract_set [dict get $pin_shapes $pin $layer]]] {
-          lappend text [rect_line $rect]
+        if {![dict exists $written $pin $layer]} {
+          foreach rect [abstract_rects [abstract_set [dict get $pin_shapes $pin $layer]]] {
+            lappend text [rect_line $rect]
+          }
+          dict set written $pin $layer 1
         }
-        dict unset pin_shapes $pin $layer
         continue
       }
     }
@@ -161,11 +123,10 @@ foreach line $lines {
 set file [open $::env(PORT_LEF_OUT) w]
 puts $file [join $text "\n"]
 close $file
-file delete $merged_lef $exact_lef
 
 # CHECKS ON THE WRITTEN ABSTRACT
 set faults [abstract_faults $::env(PORT_LEF_OUT)]
 foreach fault [lrange $faults 0 29] { puts "ABSTRACT FAULT: $fault" }
 if {[llength $faults]} { error "[llength $faults] faults in the abstract" }
-set counts [lmap layer_name $abstract_layers { llength [dict get $obstructions $layer_name] }]
-puts "ABSTRACT: $::env(PORT_LEF_OUT), exact within [abstract_um $margin] um of the pins, $abstract_layers obstructions $counts, signal pins clear of obstructions, bands free of obstructions"
+set counts [lmap layer_name $layers { llength [dict get $obstructions $layer_name] }]
+puts "ABSTRACT: $::env(PORT_LEF_OUT), pins as drawn, $layers closed but for the bands and the margins round the signal pins ($::abstract_pin_clearance um along and beside), obstructions $counts"

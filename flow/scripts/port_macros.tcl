@@ -25,7 +25,7 @@ set ::row_height 270
 proc snap {value step} { expr {int(round(double($value) / $step)) * $step} }
 
 # Port logic strip between the spine edge and the west column.
-set strip [expr {14 * $dbu}]
+set strip [expr {round($::env(PORT_LOGIC_STRIP) * $dbu)}]
 set halo [expr {int($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set stack_gap $row_height
 

@@ -1,21 +1,29 @@
-# Pins by interface: spine edge west, MAC edge east (R0). Horizontal pins on M4
-# and M6, alternating, and never on M6 inside a reserved band. Spine-edge M6 pins
-# reach PORT_M6_PIN_DEPTH into the partition for the top's drops from M7.
+# Pins by interface: spine edge west, MAC edge east (R0). Spine-edge pins all
+# stand on M6 between the reserved bands and reach PORT_M6_PIN_DEPTH into the
+# partition, so that the top can drop onto them from M7 over the strip along
+# the edge or run along them on M6 from the spine. An M4 pin there could be
+# reached only from the spine, where the router's via onto it would stand over
+# the partition. MAC-edge pins alternate between M4 and M6, and none of them
+# stands on M6 inside a band.
 source $::env(PORT_SCRIPTS)/port_bands.tcl
 
 set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::die [$block getDieArea]
 
+# Along the spine edge, from the bottom: the ports with the shortest budgets,
+# then the register writes, then the completions and descriptors at the top.
+# The far pair's descriptor and completion wires come down from the top edge
+# and the rest of its wires up from the channel, so the two sets do not meet.
 set spine_groups {
-  {desc_valid desc_ready desc_data[*]}
-  {cmpl_valid cmpl_ready cmpl_data[*]}
-  {scan_en test_mode scan_in[*] scan_out[*]}
   {clk_core rst_n}
   {tb_time[*]}
-  {reg_wr_valid reg_wr_addr[*] reg_wr_data[*]}
   {smp_valid smp_data[*]}
   {evt_desc_drop evt_cmpl_drop}
+  {scan_en test_mode scan_in[*] scan_out[*]}
+  {reg_wr_valid reg_wr_addr[*] reg_wr_data[*]}
+  {cmpl_valid cmpl_ready cmpl_data[*]}
+  {desc_valid desc_ready desc_data[*]}
 }
 set mac_groups {
   {mac_rx_sof mac_rx_event}
@@ -66,19 +74,45 @@ proc in_band {y half_width} {
   return 0
 }
 
-# Place the ports evenly along one edge, alternating M4 and M6.
-proc place_edge {names edge m6_depth} {
+# Stretches of the edge, as {low high} in database units, that keep 1 um
+# clear of every reserved band
+proc free_stretches {low high} {
+  set stretches {}
+  foreach band [lsort -integer -index 0 [port_m6_bands]] {
+    lassign $band band_low band_high
+    set stop [expr {$band_low - $::dbu}]
+    if {$stop > $low} { lappend stretches [list $low $stop] }
+    set low [expr {max($low, $band_high + $::dbu)}]
+  }
+  if {$high > $low} { lappend stretches [list $low $high] }
+  return $stretches
+}
+
+# Place the ports in order along one edge. On the spine edge every port stands
+# on M6, spread evenly over the stretches clear of the bands. On the MAC edge
+# the ports alternate between M4 and M6, spread evenly over the whole edge,
+# with M4 where an M6 pin would fall within 1 um of a band.
+proc place_edge {names edge m6_depth alternate} {
   global dbu die
   set margin [expr {2 * $dbu}]
   set low [expr {[$die yMin] + $margin}]
   set high [expr {[$die yMax] - $margin}]
-  set pitch [expr {double($high - $low) / [llength $names]}]
+  set stretches [expr {$alternate ? [list [list $low $high]] : [free_stretches $low $high]}]
+  set length 0
+  foreach stretch $stretches { incr length [expr {[lindex $stretch 1] - [lindex $stretch 0]}] }
+  set pitch [expr {double($length) / [llength $names]}]
   set used {M4 {} M6 {}}
 
   set i 0
   foreach name $names {
-    set target [expr {$low + ($i + 0.5) * $pitch}]
-    set layer [expr {$i % 2 ? "M6" : "M4"}]
+    set along [expr {($i + 0.5) * $pitch}]
+    foreach stretch $stretches {
+      lassign $stretch start stop
+      if {$along <= $stop - $start} { break }
+      set along [expr {$along - ($stop - $start)}]
+    }
+    set target [expr {$start + $along}]
+    set layer [expr {$alternate && $i % 2 == 0 ? "M4" : "M6"}]
     if {$layer eq "M6" && [in_band $target [expr {$dbu}]]} { set layer M4 }
 
     lassign [track_origin_step $layer] origin step
@@ -99,8 +133,8 @@ proc place_edge {names edge m6_depth} {
   }
 }
 
-place_edge [ordered_ports $spine_groups] west $::env(PORT_M6_PIN_DEPTH)
-place_edge [ordered_ports $mac_groups] east 0.5
+place_edge [ordered_ports $spine_groups] west $::env(PORT_M6_PIN_DEPTH) 0
+place_edge [ordered_ports $mac_groups] east 0.5 1
 
 # Every port must have been placed by the lists above.
 foreach bterm [$block getBTerms] {

@@ -39,8 +39,15 @@ export POST_PDN_TCL = $(PORT_SCRIPTS)/port_pdn_bands.tcl
 export PORT_M6_BANDS = 4
 export PORT_M6_BAND_SHARE = 0.3333
 
-# Spine-edge M6 pins reach this deep into the partition, so the top can drop onto them from M7.
-export PORT_M6_PIN_DEPTH = 8.0
+# Spine-edge M6 pins reach this deep into the partition, so the top can drop
+# onto them from M7.
+export PORT_M6_PIN_DEPTH = 14.0
+# Width of the port logic between the spine edge and the west SRAM column. The
+# M6 straps start beyond the pins, so the rows under the pins are fed only
+# through M5 straps that cross an M6 strap, and the rows must reach one of each
+# rail (VSS at 17.58 um). With a 14 um strip the static drop there reached 6.2%
+# on VSS at sign-off, and with 17.5 um still 7.8%.
+export PORT_LOGIC_STRIP = 18.5
 
 # Keep-out round each SRAM, and the depth in front of its pin edge that global
 # placement leaves free for the SRAM's hold buffers.
