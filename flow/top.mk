@@ -36,24 +36,24 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitio
   top_pdn.tcl top_scan_swap.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)
 TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_clock.tcl top_reports.tcl)
-TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_congestion.tcl top_reports.tcl)
-TOP_ROUTE_SCRIPTS = $(addprefix flow/scripts/,top_route.tcl top_reports.tcl)
+TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_grt_layers.tcl top_congestion.tcl top_reports.tcl)
+TOP_ROUTE_SCRIPTS = $(addprefix flow/scripts/,top_route.tcl top_grt_layers.tcl top_reports.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix flow/scripts/,top_final.tcl top_clock.tcl top_reports.tcl top_power_sources.tcl)
-TOP_ECO_SCRIPTS = $(addprefix flow/scripts/,top_eco.tcl top_clock.tcl top_reports.tcl)
+TOP_ECO_SCRIPTS = $(addprefix flow/scripts/,top_eco.tcl top_grt_layers.tcl top_clock.tcl top_reports.tcl)
 
 # Settings that each stage reads, by name; their values go into the stage's hash.
 TOP_SYNTH_VARS = TOP_LIBS_SLOW TOP_TECH_LEF TOP_CELL_LEFS TOP_DONT_USE TOP_SLVT_MAX_PCT
-TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WIDTH TOP_SIDE_MARGIN \
+TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WIDTH TOP_SIDE_MARGIN TOP_HUB_PIN_SPAN \
   TOP_FAR_MARGIN TOP_PARTITION_HALO TOP_HOST_PIN_SPAN TOP_HUB_UTILIZATION TOP_M6_BAND_COUNT \
-  TOP_M6_BAND_SHARE TOP_SPINE_CELLS TOP_SPINE_REGION_HEIGHT TOP_SPINE_CLOCK_ROWS TOP_SPINE_ISLAND_HEIGHT TOP_M7_STRAP_WIDTH TOP_M7_STRAP_PITCH \
+  TOP_M6_BAND_SHARE TOP_SPINE_CELLS TOP_SPINE_REGION_WIDTH TOP_SPINE_CLOCK_ROWS TOP_SPINE_ISLAND_HEIGHT TOP_SPINE_ISLAND_PAIRS TOP_M7_STRAP_WIDTH TOP_M7_STRAP_PITCH \
   TOP_BUMP_STRAP_WIDTH TOP_BUMP_STRAP_PITCH TOP_BUMP_PITCH
 TOP_PLACE_VARS = TOP_SCAN_CHAINS TOP_SCAN_NO_END TOP_PLACE_DENSITY TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 TOP_CTS_VARS = TOP_LIBS_FAST TOP_CLOCK_SLEW TOP_CLOCK_BUFFERS TOP_CLOCK_DELAY_CELL \
   TOP_CLOCK_BALANCE_TOLERANCE TOP_HOLD_MARGIN
-TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT
-TOP_ROUTE_VARS = TOP_ROUTE_MINUTES
+TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT TOP_STRIP_ADJUSTMENT
+TOP_ROUTE_VARS = TOP_ROUTE_MINUTES TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
 TOP_FINAL_VARS = TOP_FILL_CELLS TOP_BUMP_PAD TOP_BUMP_PAD_POINTS
-TOP_ECO_VARS = TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_GRT_ADJUSTMENT
+TOP_ECO_VARS = TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
 top_settings = $(foreach name,$(1),$(name)=$($(name))) $(PNR_EXE) $(FLOW_HOME)
 
 # Stages run on the router's executable; results and reports go to build/top.
@@ -107,7 +107,7 @@ $(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
 # PARTITION VIEWS AT THE PORT BUDGETS
 $(TOP_STAMPS)/budget_views: top-stamp-force $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST) signoff/tsu_port.toml \
     signoff/tsu_port.limits.toml signoff/tsu_top.limits.toml scripts/budget_view.py
-	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN))
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN TOP_BUDGET_HOLD_LEAST TOP_BUDGET_HOLD_LEAST_PORTS))
 
 $(TOP_PORT_BUDGET_SLOW) $(TOP_PORT_BUDGET_PORTS) &: $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
@@ -118,7 +118,7 @@ $(TOP_PORT_BUDGET_SLOW) $(TOP_PORT_BUDGET_PORTS) &: $(TOP_STAMPS)/budget_views
 $(TOP_PORT_BUDGET_FAST): $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
 	python3 scripts/budget_view.py --corner fast --view $(TOP_PORT_LIB_FAST) --budgets signoff/tsu_port.toml \
-	  --margin $(TOP_BUDGET_HOLD_MARGIN) --output $@
+	  --hold-least $(TOP_BUDGET_HOLD_LEAST) --hold-least-ports $(TOP_BUDGET_HOLD_LEAST_PORTS) --margin $(TOP_BUDGET_HOLD_MARGIN) --output $@
 
 # PLACEMENT WITH SCAN STITCHING
 place-top: $(TOP_PLACED)
@@ -286,8 +286,8 @@ landing-top: $(TOP_FINAL_DEF) $(TOP_PORT_DEF)
 	grep "^LANDING:" $(TOP_BUILD)/pin_landing.log
 
 # Passes only if the check fails on the kept excerpt of a routed top, at
-# desc_ready and evt_desc_drop of u_port1 alone; mac_rel_ready there lands on
-# its pin.
+# desc_ready and evt_desc_drop of u_port1 alone (mac_rel_ready there lands on
+# its pin), and on a copy with a top net added that crosses u_port1 on M3.
 bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	mkdir -p $(TOP_BUILD)
 	LANDING_LEFS='$(TOP_TECH_LEF) $(TOP_PORT_LEF)' LANDING_DEF=tests/cases/top_landing_deep.def \
@@ -296,3 +296,8 @@ bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	grep "^LANDING FAULT: u_port1/desc_ready " $(TOP_BUILD)/pin_landing_bad.log
 	grep "^LANDING FAULT: u_port1/evt_desc_drop " $(TOP_BUILD)/pin_landing_bad.log
 	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_bad.log) = 2
+	LANDING_LEFS='$(TOP_TECH_LEF) $(TOP_PORT_LEF)' LANDING_DEF=tests/cases/top_landing_cross.def \
+	  LANDING_PORT_DEF=$(TOP_PORT_DEF) \
+	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_cross.log 2>&1; test $$? != 0
+	grep "^LANDING FAULT: u_port1 crossed by net net_cross, " $(TOP_BUILD)/pin_landing_cross.log
+	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_cross.log) = 3

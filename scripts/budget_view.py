@@ -137,7 +137,10 @@ def shift_tables(group, templates, target, first, second):
 
 # VIEW AT THE BUDGETS
 def budget_view(text, budgets, corner, period, setup_uncertainty, hold_uncertainty, margin,
-                clock_slew, data_slew, load):
+                clock_slew, data_slew, load, hold_budgets=None, hold_margin=None):
+    """hold_budgets, where given, is a list of (budgets, hold uncertainty) of
+    every mode whose least delays the fast view takes: an input's hold is then
+    set at the strictest of them."""
     templates = read_templates(text)
     insertion = clock_insertion(text, templates, clock_slew)
     out = []
@@ -175,8 +178,13 @@ def budget_view(text, budgets, corner, period, setup_uncertainty, hold_uncertain
             elif corner == "slow" and kind == "rising_edge" and not is_early:
                 target = insertion + period - setup_uncertainty - late + margin
                 first, second = clock_slew, total_load
-            elif corner == "fast" and kind == "hold_rising":
-                target = insertion + early - hold_uncertainty + margin
+            elif kind == "hold_rising" and (corner == "fast" or hold_margin is not None):
+                least = early - hold_uncertainty
+                for mode_budgets, mode_hold in hold_budgets or []:
+                    mode_budget = budget_of(mode_budgets, name, direction.group(1))
+                    if mode_budget is not None:
+                        least = max(least, mode_budget[0] - mode_hold)
+                target = insertion + least + (margin if corner == "fast" else hold_margin)
                 first, second = clock_slew, data_slew
             if target is not None:
                 pieces.append(body[last:group.start()])
@@ -216,7 +224,14 @@ def main():
     parser.add_argument("--budgets", required=True, help="sign-off configuration with the port budgets")
     parser.add_argument("--top-limits", help="the top's limits, with its port delays")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--hold-least", nargs="+", default=[], metavar="MODE=NS",
+                        help="least input delay of every input in a further mode (as its constraints give it), "
+                             "which the fast view also keeps")
+    parser.add_argument("--hold-least-ports", nargs="+", default=["*"],
+                        help="inputs, as patterns, that --hold-least applies to")
     parser.add_argument("--margin", type=float, required=True, help="ps taken from the top's share")
+    parser.add_argument("--hold-margin", type=float,
+                        help="at the slow corner, also set the inputs' hold at their least delays with this margin (ps)")
     parser.add_argument("--clock-slew", type=float, default=20.0)
     parser.add_argument("--data-slew", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=5.0, help="fF outside the pin, as in the partition's own timing")
@@ -230,9 +245,15 @@ def main():
         text = Path(args.view).read_text()
         budgets = read_budgets(args.budgets, args.mode)
         period, setup_uncertainty, hold_uncertainty = read_clock(args.budgets, args.mode, "clk_core")
+        hold_budgets = []
+        for mode_least in args.hold_least:
+            mode, least_ns = mode_least.split("=")
+            least_budgets = [(pattern, "input", 1000.0 * float(least_ns), None)
+                             for pattern in args.hold_least_ports]
+            hold_budgets.append((least_budgets, read_clock(args.budgets, mode, "clk_core")[2]))
         view, insertion, moved, unbudgeted = budget_view(
             text, budgets, args.corner, period, setup_uncertainty, hold_uncertainty, args.margin,
-            args.clock_slew, args.data_slew, args.load)
+            args.clock_slew, args.data_slew, args.load, hold_budgets, args.hold_margin)
         delays = top_port_delays(args.top_limits, args.mode) if args.ports else []
         if args.ports:
             hold_text = Path(args.hold_view).read_text()

@@ -249,11 +249,18 @@ def main():
             continue
         x, y = location
         outer = re.match(r"(?:mac|rxrec)(\d+)_", pin)
+        host = re.match(r"(?:desc|cmpl)(\d+)_", pin)
+        scan = re.match(r"scan_(?:in|out)\[(\d+)\]", pin)
+        if scan and int(scan.group(1)) < 32:
+            host = re.match(r"(\d+)", str(int(scan.group(1)) // 8))
         if outer:
             column, low, high = sided[outer.group(1)]
             edge_x = die_x0 if column == "left" else die_x1
             good = abs(x - edge_x) < 0.5 and low <= y <= high
             where = f"the {column} edge beside its partition"
+        elif host and slot_of["u_port" + host.group(1)][1] == "far":
+            good = abs(y - die_y1) < 0.5
+            where = "the top edge"
         else:
             good = abs(y - die_y0) < 0.5
             where = "the bottom edge"
@@ -267,16 +274,19 @@ def main():
           f"off their side: {wrong}")
 
     # SPINE CELLS AT THE CHANNEL
-    region_height = float(make_value(settings, "TOP_SPINE_REGION_HEIGHT"))
+    region_half = float(make_value(settings, "TOP_SPINE_REGION_WIDTH")) / 2
+    spine_middle = (spine_x0 + spine_x1) / 2
+    channel_low = by_slot[("left", "near")][1] + height
+    channel_high = by_slot[("left", "far")][1]
     for pattern in make_value(settings, "TOP_SPINE_CELLS").split():
         cells = [(name, loc) for name, (master, loc) in design["components"].items() if fnmatch.fnmatchcase(name, pattern)]
         if not cells:
             fail(f"spine: no cell matches {pattern}")
         outside = [name for name, loc in cells if loc is None or not (
-            spine_x0 <= loc[0] <= spine_x1 and abs(loc[1] - channel_middle) <= region_height / 2)]
-        print(f"spine cells {pattern}: {len(cells)}, outside the spine at the channel: {len(outside)}")
+            abs(loc[0] - spine_middle) <= region_half and channel_low <= loc[1] <= channel_high)]
+        print(f"spine cells {pattern}: {len(cells)}, outside the fence where the spine crosses the channel: {len(outside)}")
         if outside:
-            fail(f"spine: {len(outside)} cells of {pattern} outside the spine at the channel, such as {outside[0]}")
+            fail(f"spine: {len(outside)} cells of {pattern} outside the fence at the channel, such as {outside[0]}")
 
     # ROUTING LAYERS
     top_layer = make_value(settings, "TOP_MAX_ROUTING_LAYER")

@@ -3,9 +3,7 @@ set stage_in 6_final
 source flow/scripts/top_read.tcl
 source flow/scripts/top_reports.tcl
 source flow/scripts/top_clock.tcl
-set_routing_layers -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-  $::env(TOP_GRT_ADJUSTMENT)
+source flow/scripts/top_grt_layers.tcl
 set block [ord::get_db_block]
 
 # Each net's pins and their places, to find the nets that the repair changes.
@@ -35,7 +33,7 @@ set before [top_net_pins]
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 detailed_placement
 set after [top_net_pins]
 set changed 0

@@ -102,15 +102,20 @@ foreach row_y [list $near_y $far_y] {
 }
 
 # SPINE CELLS AT THE CHANNEL
-# The far pair's time bus stage and reset stage are fenced into the spine where
-# it crosses the channel, found by their instance names.
+# The far pair's time bus stage and reset stage and the register file's write
+# port are fenced where the spine crosses the channel, found by their
+# instance names. The fence keeps to the channel's height and reaches into the
+# channel either side of the spine, so that its cells leave the spine's tracks
+# beside the partitions to the wires on the partitions' pins.
 set halo $::env(TOP_PARTITION_HALO)
 set channel_middle [expr {($near_y + $port_height + $far_y) / 2.0}]
-set region_bottom [expr {$channel_middle - $::env(TOP_SPINE_REGION_HEIGHT) / 2.0}]
-set region_top [expr {$channel_middle + $::env(TOP_SPINE_REGION_HEIGHT) / 2.0}]
+set region_bottom [expr {$near_y + $port_height + $halo}]
+set region_top [expr {$far_y - $halo}]
+set region_half [expr {$::env(TOP_SPINE_REGION_WIDTH) / 2.0}]
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2.0}]
 set region [odb::dbRegion_create $block spine_channel]
-odb::dbBox_create $region [to_dbu [expr {$spine_x0 + $halo}]] [to_dbu $region_bottom] \
-  [to_dbu [expr {$spine_x1 - $halo}]] [to_dbu $region_top]
+odb::dbBox_create $region [to_dbu [expr {$spine_middle - $region_half}]] [to_dbu $region_bottom] \
+  [to_dbu [expr {$spine_middle + $region_half}]] [to_dbu $region_top]
 set group [odb::dbGroup_create $region spine_channel]
 
 set fenced 0
@@ -126,6 +131,53 @@ foreach pattern $::env(TOP_SPINE_CELLS) {
     utl::error FLW 1 "No instance matches the spine pattern $pattern"
   }
   incr fenced $found
+}
+
+# The gates behind the fenced registers (the inverters after their scan flops'
+# inverted outputs) join them: a gate whose inputs all come from the spine's
+# cells is drawn on towards its loads in the partitions.
+set spine_cells [dict create]
+foreach inst [$group getInsts] {
+  dict set spine_cells [$inst getName] 1
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set follower [$load getInst]
+        set master [$follower getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$follower getGroup] ne "NULL"} {
+          continue
+        }
+        set inside 1
+        foreach input [$follower getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+          }
+          set driven 0
+          foreach driver [[$input getNet] getITerms] {
+            if {[$driver isOutputSignal] && [dict exists $spine_cells [[$driver getInst] getName]]} {
+              set driven 1
+            }
+          }
+          if {!$driven} {
+            set inside 0
+          }
+        }
+        if {$inside} {
+          $group addInst $follower
+          dict set spine_cells [$follower getName] 1
+          incr fenced
+          set grown 1
+        }
+      }
+    }
+  }
 }
 puts "Spine region at the channel: $fenced cells"
 
@@ -150,7 +202,8 @@ foreach inst [$block getInsts] {
 }
 set island_rows {}
 set gaps [concat 0.0 $bands $port_height]
-foreach row_y [list $near_y $far_y] {
+set island_pairs [dict create near $near_y far $far_y]
+foreach row_y [lmap pair $::env(TOP_SPINE_ISLAND_PAIRS) { dict get $island_pairs $pair }] {
   foreach {gap_bottom gap_top} $gaps {
     set middle [expr {$row_y + ($gap_bottom + $gap_top) / 2.0}]
     lappend island_rows [expr {$middle - $::env(TOP_SPINE_ISLAND_HEIGHT) / 2.0}] \

@@ -10,9 +10,7 @@ set_max_transition -clock_path $::env(TOP_CLOCK_SLEW) [all_clocks]
 file delete $out/5_1_congestion.rpt
 # Clocks on M4 and up. The partitions' reserved M6 bands are routing
 # obstructions from the floorplan on.
-set_routing_layers -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-  $::env(TOP_GRT_ADJUSTMENT)
+source flow/scripts/top_grt_layers.tcl
 global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
 write_guides $out/5_1_route.guide
 top_report_congestion $out/5_1_route.guide $out/5_1_spine_use.rpt $::env(TOP_DROP_STRIP_WIDTH)

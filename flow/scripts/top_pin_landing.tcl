@@ -168,15 +168,13 @@ proc depth {edge rect ox1 oy1 ox2 oy2} {
 }
 
 # LANDINGS
-# Every top shape of a net on a partition pin that overlaps a partition's
-# outline on the partition's layers must lie on the drawn shape of a pin of
+# Every top shape that overlaps a partition's outline on the partition's
+# layers, of any net, signal or supply, must lie on the drawn shape of a pin of
 # that partition on the same net. The depth of a shape is counted from the
 # outline edge that the pin stands on.
 set nets {}
-foreach name [dict keys $partitions] {
-  foreach iterm [[lindex [dict get $partitions $name] 0] getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
-  }
+foreach net [$block getNets] {
+  dict set nets [$net getName] $net
 }
 
 set pins_checked 0
@@ -239,7 +237,7 @@ dict for {net_name net} $nets {
  reaches [um $worst] um into the partition from its $edge edge, [um [expr {max(0, $worst - $drawn_depth)}]] um\
  beyond the drawn depth of [um $drawn_depth] um"
     } else {
-      lappend faults "$name crossed by net $net_name of another partition's pin: $count top shapes, deepest $worst_shape\
+      lappend faults "$name crossed by net $net_name, which has no pin of $name: $count top shapes, deepest $worst_shape\
  reaches [um $worst] um into the partition"
     }
   }

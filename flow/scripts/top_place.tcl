@@ -21,16 +21,62 @@ source flow/scripts/top_scan_stitch.tcl
 unset_case_analysis [get_ports test_mode]
 buffer_ports
 
+# SIDE MARGINS
+# Beside the partitions, the side margins hold the MAC and RX record ports'
+# buffers and nothing else: the top's own logic, drawn there by the register
+# file's and AHB slave's pull towards the channel, crowded the right margin
+# beside the near pair (trial t12b: 120 overflowing global-route cells at x 250
+# to 265 um, y 130 to 180 um, and setup -225 ps on the register file's read
+# path), where no wire can leave through the closed partition.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set inner_left [$die xMax]
+set inner_right [$die xMin]
+set margin_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tsu_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inner_left [expr {min($inner_left, [$box xMin])}]
+  set inner_right [expr {max($inner_right, [$box xMax])}]
+  set margin_bottom [expr {min($margin_bottom, [$box yMin])}]
+}
+set margins [odb::dbRegion_create $block side_margins]
+odb::dbBox_create $margins [$die xMin] $margin_bottom $inner_left [$die yMax]
+odb::dbBox_create $margins $inner_right $margin_bottom [$die xMax] [$die yMax]
+$margins setRegionType EXCLUSIVE
+set margin_group [odb::dbGroup_create $margins side_margins]
+set margin_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(mac|rxrec)[0-9]_} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "tsu_port" && [$inst getGroup] eq "NULL"} {
+      $margin_group addInst $inst
+      incr margin_buffers
+    }
+  }
+}
+puts "Side margins: $margin_buffers MAC and RX record port buffers"
+
 # SCAN ENABLE OF THE PARTITIONS
-# The partitions' scan enables get a branch of their own from the port's
-# buffer, so that the repairs buffer it along the spine apart from the top's
-# own scan flops. On the shared net the far pair missed its budget by 50 ps.
-# The branch's buffer is kept, since the design repair takes out buffers that
-# it did not place.
-set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins u_port*/scan_en] \
-  -buffer_name scan_en_partitions -net_name scan_en_partitions]
-set_dont_touch $branch
-puts "Scan enable branch: [get_full_name $branch]"
+# Each pair's scan enables get a branch of their own from the port's buffer,
+# so that the repairs buffer them apart from the top's own scan flops and
+# apart from each other. On the shared net the far pair missed its budget by
+# 50 ps, and with one branch for all four the near pair's pins hung off
+# buffers placed for the far pair (trial t12w2: -188 ps). The branches'
+# buffers are kept, since the design repair takes out buffers that it did not
+# place.
+foreach {pair pins} {near {u_port0/scan_en u_port1/scan_en} far {u_port2/scan_en u_port3/scan_en}} {
+  set branch [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -buffer_name scan_en_$pair -net_name scan_en_$pair]
+  set_dont_touch $branch
+  puts "Scan enable branch: [get_full_name $branch]"
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)

@@ -2,9 +2,7 @@ set ::clock_tree_built 1
 set stage_in 5_1_grt
 source flow/scripts/top_read.tcl
 source flow/scripts/top_reports.tcl
-set_routing_layers -clock M4-$::env(TOP_MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
-  $::env(TOP_GRT_ADJUSTMENT)
+source flow/scripts/top_grt_layers.tcl
 
 # GUIDES
 # The global route is made again from the stage's database, as it was left.

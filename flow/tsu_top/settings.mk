@@ -18,9 +18,22 @@ export TOP_PORT_GDS ?= build/port/tsu_port.gds
 # stays as built: at the least budgets it would ask for hold delay on every MAC
 # and RX record port, where the latest budgets leave the top 70 ps in all. Each
 # margin is taken from the top's share and covers the clock credit that the
-# budget check adds.
+# budget check adds. The fast view's margin also covers the slow corner's least
+# delays: holding the slow view's hold at the least budgets as well cost the
+# MAC inputs 90 ps of setup (trial t12sh). At 18 ps it padded mac_rx_sof at
+# u_port2 0.5 ps past its functional latest delay (trial t12r18), and at 5 ps the
+# shift least delays of mac_rx_sof and mac_rx_event at u_port0 stayed 13 to
+# 27 ps short (trial t12y).
+# The fast view keeps the stricter least delay of the functional budget and
+# the shift mode's, which the partition's shift constraints give every data
+# input (0 ps). The top's ports have the same least delay in both modes, and a
+# MAC input whose functional budget lies below it (mac_rx_sof at -40 ps) would
+# otherwise get no hold delay for the shift mode. The test controls are held by
+# case analysis in the shift mode and have no least delay there.
+export TOP_BUDGET_HOLD_LEAST = shift=0
+export TOP_BUDGET_HOLD_LEAST_PORTS = mac_* rxrec_* desc_* cmpl_* smp_* reg_wr_* tb_time* rst_n scan_in*
 export TOP_BUDGET_MARGIN = 10
-export TOP_BUDGET_HOLD_MARGIN = 5
+export TOP_BUDGET_HOLD_MARGIN = 14
 export TOP_PORT_BUDGET_SLOW = $(TOP_BUILD)/budget_views/tsu_port_budget_slow.lib
 export TOP_PORT_BUDGET_FAST = $(TOP_BUILD)/budget_views/tsu_port_budget_fast.lib
 export TOP_PORT_BUDGET_PORTS = $(TOP_BUILD)/budget_views/port_delays.tcl
@@ -57,10 +70,16 @@ export TOP_SLOTS = u_port0 left near u_port1 right near u_port2 left far u_port3
 export TOP_SPINE_WIDTH = 12.0
 export TOP_CHANNEL_WIDTH = 12.0
 export TOP_SIDE_MARGIN = 6.0
-export TOP_FAR_MARGIN = 2.0
+# Above the far pair: room for its top-edge host wires to turn towards the
+# spine and the drop strips
+export TOP_FAR_MARGIN = 4.0
 export TOP_PARTITION_HALO = 0.5
-# Span of each column's descriptor and completion pins beside the spine
-export TOP_HOST_PIN_SPAN = 60.0
+# Span of each column's descriptor and completion pins: the far pair's, with
+# their scan ports, on the top edge next to the spine, the near pair's on the
+# bottom edge beyond the parser and AHB ports, which take the span next to the
+# spine
+export TOP_HOST_PIN_SPAN = 24.0
+export TOP_HUB_PIN_SPAN = 30.0
 # The hub strip holds the top's own logic at this utilization
 export TOP_HUB_UTILIZATION = 0.25
 # Reserved M6 bands: the partition's count and share of its height. Each band
@@ -69,17 +88,21 @@ export TOP_HUB_UTILIZATION = 0.25
 PORT_CONFIG_FILE = flow/tsu_port/config.mk
 export TOP_M6_BAND_COUNT = $(shell sed -n 's/^export PORT_M6_BANDS *= *//p' $(PORT_CONFIG_FILE))
 export TOP_M6_BAND_SHARE = $(shell sed -n 's/^export PORT_M6_BAND_SHARE *= *//p' $(PORT_CONFIG_FILE))
-# Cells that stand in the spine at the channel, as patterns on instance names:
-# the far pair's time bus stage P and reset stage, and the register file's
-# write port to the partitions, whose pins all stand 106 um up the spine edge
-# of their partition (43 um from the channel for the near pair, 112 um for the
-# far pair)
+# Cells that stand where the spine crosses the channel, as patterns on
+# instance names: the far pair's time bus stage P and reset stage, and the
+# register file's write port to the partitions, whose pins stand 66 to 75 um up
+# the spine edge of their partition. The fence is the channel's height and
+# this wide, centred on the spine.
 export TOP_SPINE_CELLS = u_timebus.p_far_reg* u_reset.port_far_n* u_regs.wr_*
-export TOP_SPINE_REGION_HEIGHT = 30.0
+export TOP_SPINE_REGION_WIDTH = 52.0
 # Height of the rows that the spine keeps round each partition's clock pin
 export TOP_SPINE_CLOCK_ROWS = 4.32
 # Height of each repeater island in the spine, midway between two bands
 export TOP_SPINE_ISLAND_HEIGHT = 4.32
+# Pairs beside which the spine has repeater islands. Without islands beside the
+# near pair its host and scan enable wires were buffered in the channel and
+# ran back down (trials t12t, t12w2: -138 to -202 ps).
+export TOP_SPINE_ISLAND_PAIRS = near far
 
 # POWER GRID
 export TOP_M7_STRAP_WIDTH = 0.544
@@ -121,8 +144,11 @@ export TOP_CLOCK_BALANCE_TOLERANCE = 10
 export TOP_HOLD_MARGIN = 10
 
 # ECO
-# Hold margin of the repair on extracted wires after routing
+# Hold margin of the repair on extracted wires after routing, and its setup
+# margin, which covers the top's own paths against the flat timing's
+# extraction (run t12y: servo paths met in the flow and missed flat by 2.5 ps)
 export TOP_ECO_HOLD_MARGIN = 5
+export TOP_ECO_SETUP_MARGIN = 10
 
 # ROUTING
 # Signals up to M7; M8 and M9 carry the supply alone
@@ -130,16 +156,19 @@ export TOP_MIN_ROUTING_LAYER = M2
 export TOP_MAX_ROUTING_LAYER = M7
 # Width of the strip along each partition's spine edge where the top drops
 # onto the partition's M6 pins from M7
-export TOP_DROP_STRIP_WIDTH = 8.0
+export TOP_DROP_STRIP_WIDTH = 14.0
+# Share of the drop strips' M7 tracks that global routing holds back
+export TOP_STRIP_ADJUSTMENT = 0.3
 # Share of each layer's tracks that global routing holds back. The far pair's
 # wires jog through the channel on the horizontal layers, and with the stock
 # quarter held back the channel overflowed by 8,500 cells.
 export TOP_GRT_ADJUSTMENT = 0.0
 # Worst setup or hold slack at global route below which detailed routing is
 # not started. Port paths are judged here against the budget views, which keep
-# 10 ps of margin and count the global route's wires. In run t9b desc_valid
-# stood at -40.6 ps here and its budget was covered on the routed top.
-export TOP_GRT_SLACK_FLOOR = -40
+# 10 ps of margin and count the global route's wires. In run t12y scan_en stood
+# at -49.6 ps here, the routed top at -27.4 ps through the same views, and flat
+# timing covered every functional budget.
+export TOP_GRT_SLACK_FLOOR = -60
 # Detailed routing is stopped after this many minutes.
 export TOP_ROUTE_MINUTES = 90
 
