@@ -8,12 +8,14 @@
 # on them (t12z3), left 2,000 to 40,000 router violations that did not clear.
 set ::abstract_pin_clearance {M4 {0.08 0.08} M6 {0.08 0.08}}
 
-# The margin round a set of pin rectangles on one layer, as a set
-proc abstract_pin_margin {layer_name rects} {
+# The margin round a set of pin rectangles on one layer, as a set; with
+# only_along, the margin beyond the pins' ends alone
+proc abstract_pin_margin {layer_name rects {only_along 0}} {
   lassign {0.08 0.048} along beside
   if {[dict exists $::abstract_pin_clearance $layer_name]} {
     lassign [dict get $::abstract_pin_clearance $layer_name] along beside
   }
+  if {$only_along} { set beside 0 }
   set along [expr {round($along * $::abstract_dbu)}]
   set beside [expr {round($beside * $::abstract_dbu)}]
   set grown {}
@@ -102,10 +104,12 @@ proc abstract_open_outline {layer_name} {
   return $outline
 }
 
-# The signal pins' own metal within the clearance, on one layer: the end of
-# the partition's wire at each pin, left out of the abstract. Shown as an
-# obstruction it would stand in the end-of-line keep-out of the top's wire on
-# the pin, and no other net's wire fits there.
+# The signal pins' own metal beyond each pin's ends, within the margin and on
+# the pin's own track: the end of the partition's wire at each pin, left out of
+# the abstract. Shown as an obstruction it would stand in the end-of-line
+# keep-out of the top's wire on the pin, and no other net's wire fits there.
+# The pin's own metal beside it stays an obstruction: left out, the top's
+# router ran other nets over it (run release-3a: 21 shorts at sign-off's LVS).
 proc abstract_pin_ends {layer_name pins nets} {
   set block [ord::get_db_block]
   set ends {}
@@ -114,7 +118,7 @@ proc abstract_pin_ends {layer_name pins nets} {
     set pin_set [abstract_set [dict get $shapes $layer_name]]
     set net_name [[[$block findBTerm $pin] getNet] getName]
     set own [abstract_set [abstract_layer_rects $nets $net_name]]
-    set near [odb::subtractSet [odb::andSet $own [abstract_pin_margin $layer_name [dict get $shapes $layer_name]]] $pin_set]
+    set near [odb::subtractSet [odb::andSet $own [abstract_pin_margin $layer_name [dict get $shapes $layer_name] 1]] $pin_set]
     lappend ends {*}[abstract_rects $near]
   }
   return [abstract_set $ends]
