@@ -4,7 +4,9 @@ Cheadle-TSU design review record
 Each row is a case in which the plan failed when worked through step by step, with its severity,
 the fix now in the plan and the specification (or the reason for none) and the run that covers it.
 Rows R1 to R12 come from the review of the first plan, before any design work. Rows S1 to S6 come
-from a second reading of the revised plan. Bench runs are ``+test=NAME`` of the top-level
+from a second reading of the revised plan. Rows P1 to P17 come from an independent review of the
+plan's changed floorplan for the closed abstract, worked from the specification and the changed
+plan alone, before the release build. Bench runs are ``+test=NAME`` of the top-level
 testbench. Each entry says what was run and its result; "planned" marks what has not been run.
 
 .. list-table::
@@ -264,9 +266,11 @@ specification or the design, so each went through the same table.
        pins in run release-1), since the abstract leaves gaps in the partition's metal. Flat
        timing joins the levels at the pin, and an ECO inside the partition can move that metal.
      - medium
-     - A landing check on the routed top. A closed abstract overflowed the top's global route, so
-       the rule needs reserved top lanes along the spine edge or other host pin sides.
-     - ``make bad-landing-top``; run release-1 (open, listed in signoff/pending)
+     - A landing check on the routed top, now over every net. The abstract is closed and the
+       floorplan changed so that the top routes on it (rows P1 to P17), but the router still runs
+       jogs on the tracks beside the pins, inside the partition's margin (1,004 faults in run
+       release-3), and closing those tracks left the detailed route unfinished.
+     - ``make bad-landing-top``; runs release-1 and release-3 (open, listed in signoff/pending)
    * - I11
      - Flat timing and the hand-off read-back left every register behind a clock gate untimed in
        the shift mode (1,742 endpoints in the top), because the timer passes no clock through a
@@ -275,3 +279,121 @@ specification or the design, so each went through the same table.
      - Both hold the scan flops' own enables at 1 in place of the port, and fail on any
        unconstrained endpoint.
      - runs handoff-1 and release-1 (no unconstrained endpoint)
+   * - P1
+     - The changed pin and band paragraphs were worked on the first floorplan's 117.0 x 140.4 um
+       partition, while the die sum and the track table imply 120.096 x 143.64 um: the bands would
+       stand up to 3.1 um from the figures given, and the pin pitch differ.
+     - high
+     - The plan gives the built outline (120.096 x 143.64 um), the pins on its west edge from 2 um
+       above the bottom to 2 um below the top, and the band edges snapped on it (11.952 to 23.920
+       um and so on, 748 of 2,244 M6 tracks).
+     - ``make check-floorplan-port`` (bands a third of the height, no M6 pin or strap in a band);
+       the abstract check; run release-3
+   * - P2
+     - With a 140.4 um partition and an 11.88 um channel the far pair's origin would stand 0.024 um
+       off the top's M4 and M6 grids, so every far-pair pin would be off a top track.
+     - high
+     - None needed in the flow: each partition's origin is snapped to a 0.192 um grid in y, where
+       both grids repeat, and the channel's 11.880 um is what that snap leaves. The plan now says
+       so.
+     - the routed top's pin access (no router violation, runs t12y and release-3); the landing
+       check
+   * - P3
+     - At the near pair's hub end each partition had 159 M6 pins fed from below against its
+       strip's 156 tracks (102%), hidden in the plan's share over the spine and both strips.
+     - medium
+     - Pins 14 um deep (218 tracks, about 207 clear of the next M7 strap pair); the global router
+       held to 70% of the strips' M7; every spine-edge pin on M6, so that the spine's M6 tracks
+       take the pins the strip cannot. The plan gives the strip and spine shares apart.
+     - runs t12j (strips at 130% of their tracks, 10,053 M7 shorts), t12y and release-3 (no
+       router violation)
+   * - P4
+     - The pin order had no direction, and the worst cut inside the far pair (562 to 572 wires
+       where its host wires from above meet the rest from below) was missing.
+     - medium
+     - The plan gives the order from the bottom with each interface's heights. Host ports last,
+       at the top, so that the far pair's two sets end before they meet; the plan gives the near
+       pair's overlap (about 470 wires above 74.6 um).
+     - ``make check-floorplan-port``; run release-3 (global route use at the cuts)
+   * - P5
+     - The 4 um margin above the far pair would be over full if all 196 wires of a side turned
+       across one line, and the top-edge ports' layer, pitch and buffers were not given.
+     - medium
+     - The plan gives the ports' layer (M5), span (20 um) and that their buffers stand in the
+       margin's rows; the ports are spread over the span.
+     - runs t12y and release-3 (no overflow and no router violation in the margin)
+   * - P6
+     - No room was declared for repeaters and hold cells along the spine, and the write port,
+       the far pair's stages and their drivers crowd the spine where it crosses the channel.
+     - medium
+     - Repeater islands (4.32 um) between the bands beside both pairs; the fence at the channel is
+       the channel's height and 52 um wide, so that its cells leave the spine beside the
+       partitions.
+     - runs t12p (77 overflowing cells at the old 30 um fence) and t12t (none)
+   * - P7
+     - The hub-end counts left out the far pair's clock, ``scan_en`` and ``test_mode``, the top's
+       own scan, and the write port's input width.
+     - low
+     - Listed in the plan's table (the write port's 42 inputs).
+     - global route counts of runs t12y and release-3
+   * - P8
+     - The track totals counted the M7 straps as free.
+     - low
+     - Straps subtracted in every row.
+     - plan only
+   * - P9
+     - The M6 and M4 split (252 and 169) did not follow from the stated rule.
+     - low
+     - Superseded: every spine-edge pin is on M6 (421), after run t12w showed the router's faults
+       at the M4 pins.
+     - ``make check-floorplan-port`` (421 spine-edge M6 pins at 14 um)
+   * - P10
+     - Snapping the band edges inward would leave the bands short of a third of the tracks.
+     - low
+     - None needed: each edge is snapped to half an M6 pitch off the grid, 748 of 2,244 tracks.
+     - ``make check-floorplan-port``
+   * - P11
+     - The bands are kept free over the partitions and across the spine but not across the side
+       margins, where the buses leave the subsystem.
+     - medium
+     - None: the specification reserves the tracks over every partition, and the side margins'
+       rows take their supply through M6 at the band heights. Listed in the integration notes.
+     - open
+   * - P12
+     - The partition's M6 straps could meet the MAC-edge M6 pins.
+     - low
+     - None needed: the straps end at the core's edge, short of the MAC pins in the die's margin;
+       the plan says so.
+     - the partition's LVS and DRC (run release-3)
+   * - P13
+     - The far pair's host ports on the top edge change every descriptor and completion path, and
+       the near pair's host wires now run to the top of its edge.
+     - medium
+     - The budget check compares every frozen budget, both modes, both corners.
+     - ``make budget-check`` in runs t12y and release-3
+   * - P14
+     - "Sends the AHB and parser wires up the spine" read as if 255 more wires entered the near
+       pair's spine.
+     - low
+     - Reworded: their wires end in the hub strip.
+     - plan only
+   * - P15
+     - The far pair's host ports now face away from the host engine, which adds chip-level wire
+       the 640 ps port delay may not cover.
+     - medium
+     - None in the subsystem: the integration notes give the port sides and ask the chip's
+       integration to confirm the 640 ps at the top edge.
+     - open
+   * - P16
+     - The 89,000 um2 die limit was not cited, and "the die grew by 570 um2" did not match a 2 um
+       growth.
+     - medium
+     - The limit is the specification's outline goal for ``tsu_top``; the margin grew 2.16 um
+       after the die height was snapped to the row height (263.952 x 2.16 = 570 um2).
+     - the sign-off's goals check (run release-3)
+   * - P17
+     - A global route without overflow is weak evidence for the change.
+     - medium
+     - The change is judged on detailed routing; the plan gives the run that had no global
+       overflow and failed in detailed routing.
+     - runs t12j (failed detailed routing) and t12y, release-3 (no router violation)

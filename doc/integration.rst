@@ -10,7 +10,7 @@ power behind these notes in the Cheadle-TSU design plan.
 Assembly
 --------
 
-The top's die is 263.952 x 334.800 um and the partition's 120.096 x 143.640 um. The positions
+The top's die is 263.952 x 336.960 um and the partition's 120.096 x 143.640 um. The positions
 below are the lower-left corners of the placed outlines, as the top's routed DEF gives them.
 
 .. list-table::
@@ -53,8 +53,16 @@ below are the lower-left corners of the placed outlines, as the top's routed DEF
 * Partition origins stand on a grid of 0.432 um in x and 0.192 um in y, so that the partition's
   pins fall on the top's M3 to M6 tracks in both orientations.
 * The MAC and RX record ports of port ``p`` leave the die on its left edge (``p`` even) or right
-  edge (``p`` odd), beside the partition. Descriptor, completion, parser, AHB, clock, reset and
-  scan ports leave on the bottom edge.
+  edge (``p`` odd), beside the partition. The far pair's descriptor, completion and scan ports
+  (ports 2 and 3, scan bits 31:16) leave on the top edge within 24 um of the spine, on their
+  partition's side, so that their wires never cross the near pair. On the bottom edge the parser
+  and AHB ports leave within 30 um left and right of the spine and the near pair's descriptor and
+  completion ports 30 to 54 um out, and the clock, reset, test and remaining scan ports under the
+  spine.
+* The far pair's host ports face away from the bottom edge, where the first floorplan put all of
+  them. The specification's 640 ps for the host side of a descriptor or completion port assumes
+  the host engine across the die; chip integration has to confirm that it holds at the top edge
+  (the sub-system's own budget check covers the wire inside the die only).
 
 One abstract for R0 and MY
 --------------------------
@@ -76,40 +84,49 @@ Pins
      - M6 pins
      - drawn depth
    * - spine (west)
-     - ``clk_core``, ``rst_n``, ``tb_time``, ``reg_wr_*``, ``desc_*``, ``cmpl_*``, ``smp_*``,
-       ``evt_*``, scan
-     - 296
-     - 125
-     - M6 8.0 um, M4 0.5 um
+     - ``clk_core``, ``rst_n``, ``tb_time``, ``smp_*``, ``evt_*``, scan, ``reg_wr_*``, ``cmpl_*``,
+       ``desc_*``, in that order from the bottom
+     - none
+     - 421
+     - 14.0 um
    * - outer, MAC (east)
-     - ``mac_rx_*``, ``mac_tx_*``, ``mac_rel_*``, ``rxrec_*``
+     - ``mac_rx_*``, ``rxrec_*``, ``mac_tx_*``, ``mac_rel_*``
      - 105
      - 45
      - 0.5 um
 
-Pins alternate between M4 (0.024 um wide) and M6 (0.032 um), and no M6 pin stands in a reserved
-band. The spine-edge M6 pins reach 8 um into the partition so that the top can drop onto them from
-M7 over an 8 um strip along each spine edge, which the top's M7 straps keep clear of.
+Every spine-edge pin is on M6 (0.032 um wide), 14 um deep and at least 1 um clear of the reserved
+bands, so the top can drop onto it from M7 anywhere along that depth or run along it on M6 from
+the spine. MAC-edge pins alternate between M4 (0.024 um) and M6, and none stands in a band. The
+top's M7 straps next to the spine stand 12.8 um from the spine edge, inside the drop strip's
+inner 1.2 um.
 
-Landing rule. The top must connect to a pin only on its drawn shape, within the drawn depth from
-the edge: 8.0 um for the spine-edge M6 pins and 0.5 um for every other pin. Inside a partition's
-outline the top owns M7 and above, and on M1 to M6 it may put metal only on the drawn pins of its
-own nets. We keep to this because flat timing joins the two levels at the pin, and a change inside
-the partition may move the partition's own wire, so a top wire that ties in deeper is described
-by neither level. The drawn shapes are in the PINS section of the partition's routed DEF, which is
-handed off for this reason. ``make landing-top`` reads the routed top with that DEF and fails on
-any top wire or via of a partition pin net that lies inside a partition off the drawn pins, naming
-the instance pin and its depth; ``make bad-landing-top`` shows it failing on a kept excerpt.
+Abstract. The abstract obstructs M1 to M6 over the whole outline except the drawn pin shapes, the
+reserved M6 bands and a margin of 80 nm round each signal pin, in which it shows the partition's
+own metal as drawn. The margin keeps the router's wide-metal spacing (72 nm) between a wire or via
+on the pin and the obstruction; with less the top's router could not land on the pins. It also
+leaves the track on either side of a pin open where the partition has no metal there, and the
+top's router uses those tracks (see below). The abstract check in the partition's flow fails on an
+open abstract (the flow's own abstract writer's, kept beside this one as a failing case), on a pin
+that differs from its drawn shape and on metal that is neither obstruction nor pin.
 
-The released top does not keep the rule (run release-2: 1,181 partition pins with top metal off
-their drawn pins), and it is listed as open. The abstract gives each pin the partition's own
-metal of its net on the pin layer that touches it (276 of the 571 signal pins reach past their
-drawn shape, the furthest, ``evt_desc_drop`` on M6, 53.1 um from the spine edge), and it leaves
-gaps in the partition's metal that the top's router uses on M2 to M6. A closed abstract, which
-gives each pin exactly its drawn shape and obstructs M1 to M6 over the whole outline but the
-reserved bands and the pins, overflowed the top's global route by 226 to 1,696 cells, with the
-hub end of the spine at 95 to 99% on M3, M5 and M7. Keeping the rule needs top lanes reserved
-along the partition's spine edge, or descriptor and completion pins that do not run up the spine.
+Landing rule. Over a partition the top owns M7 and above (M8 and M9 carry the supply). On M1 to
+M6 it may put metal only on the drawn pins of its own nets, within their drawn depth: 14.0 um for
+the spine-edge pins and 0.5 um for the MAC-edge pins. We keep to this because flat timing joins
+the two levels at the pin, and a change inside the partition may move the partition's own wire,
+so a top wire that ties in elsewhere is described by neither level. The drawn shapes are in the
+PINS section of the partition's routed DEF, which is handed off for this reason. ``make
+landing-top`` reads the routed top with that DEF and fails on any top wire or via, of any net,
+that lies inside a partition's outline on M1 to M6 off the drawn pins of that net, naming the
+instance pin or the crossing net and its depth; ``make bad-landing-top`` shows it failing on two
+kept excerpts.
+
+The released top does not keep the rule, and it is listed as open. Every top connection lands on
+its pin within the drawn depth, but the router runs short M6 wires on the tracks beside the pins,
+inside the partition's margin, as jogs between its M7 drops and the spine (1,004 pins and
+outlines in run release-3). Closing those tracks in the abstract, or in a repair of the routed top, left the
+detailed route with 2,000 to 40,000 violations that did not clear (see the run record "Top on the
+closed abstract").
 
 Reserved M6 bands
 -----------------
@@ -145,14 +162,17 @@ um, across both columns and the spine.
      - 308.784 to 320.752
 
 The chip's buses may use every M6 track inside the bands. They must not drop vias inside the
-partition's outline, because the partition's M5 straps cross the bands.
+partition's outline, because the partition's M5 straps cross the bands. The top does not keep the
+bands free across its 6.048 um side margins, whose rows (the MAC and RX record port buffers) take
+their supply through M6 at the band heights, so a bus that leaves the subsystem sideways needs
+those rows moved first. This is open.
 
 Supply
 ------
 
 * The partition's supply pins are its M6 straps, 17 for VDD and 17 for VSS, each 0.288 um wide,
-  in pairs every 5.4 um outside the bands. Most of them start 8.072 um from the spine edge, clear
-  of the drop strip, and all end 1.08 um short of the outer edge.
+  in pairs every 5.4 um outside the bands. They start beyond the 14 um spine-edge pins, clear of
+  the drop strip, and all end 1.08 um short of the outer edge.
 * The top joins them from M7 straps (0.544 um, a pair every 21.6 um), and each partition has one
   more M7 strap a rail over the middle that most of that rail's M6 pins share. A change of the
   partition's supply pins therefore moves these straps.
@@ -161,7 +181,7 @@ Supply
   only power, in 2.0 um straps every 10 um a rail. The feed points are listed in the top's sign-off
   power configuration, which ``make final-top`` writes from the layout.
 * The static drop is split as 1.0% of the supply inside the partition and 2.0% in the top.
-  Sign-off (run release-2) read 0.34% VDD and 0.35% VSS in the partition and 1.09% VDD and 1.17%
+  Sign-off (run release-3) read 0.48% VDD and 0.58% VSS in the partition and 1.06% VDD and 1.70%
   VSS in the top, at 101.7 mW in all. These are estimates (see below).
 
 Clocks, resets and test controls
@@ -197,10 +217,10 @@ Clocks, resets and test controls
 
 * One ``clk_core`` tree drives the four partition clock pins at equal insertion delay, and the
   top's own registers later by the partition's internal insertion delay, which is read from the
-  partition's timing view. In the top's final report (run release-2) the partition clock pins
-  are at 212.3 to 217.1 ps (SS) and 130.4 to 132.3 ps (FF), the partitions' registers at a mean of
-  432.0 ps (SS) and 260.2 ps (FF), and the top's own registers at 403.6 ps (SS) and 240.1 ps (FF).
-  The fabric registers are at 120.1 ps (SS) and 73.2 ps (FF).
+  partition's timing view. In the top's final report (run release-3) the partition clock pins
+  are at 160.5 to 179.8 ps (SS) and 94.1 to 100.9 ps (FF), the partitions' registers at a mean of
+  397.6 ps (SS) and 236.8 ps (FF), and the top's own registers at 374.1 ps (SS) and 215.3 ps (FF).
+  The fabric registers are at 60.6 ps (SS) and 33.1 ps (FF).
 * The top's input and output delays count from the mean clock arrival at its registers (the
   constraints name a reference register at that arrival). The chip's launching and capturing
   registers must see ``clk_core`` at that latency, or the budgets below move by the difference.
@@ -251,10 +271,11 @@ four placements. Revision 2 was taken once, from the first flat timing with extr
 with a table of each port's budget against its worst flat arrival over the four instances (the
 revision 2 port budgets document), and the set is then frozen. The partition is signed off under
 revision 2, and the budget check holds every revision 2 budget against the worst of the four
-instances in the latest flat timing. In run release-2 every functional budget covers its worst
-instance, latest and least, at both corners. The 36 shift-mode rows of the ports behind the top's
-die pins do not, because revision 2 and the top's own ports each take 40% of the shift period
-there, which leaves no time for the top's wire; that stays open. The top's flow holds itself to
+instances in the latest flat timing. In run release-3 every functional budget covers its worst
+instance, latest and least, at both corners. The 34 shift-mode latest delays of the ports behind
+the top's die pins do not, because revision 2 and the top's own ports each take 40% of the shift
+period there, which leaves no time for the top's wire, and the shift-mode least delay of
+``mac_rx_sof`` at ``u_port1`` is 4.4 ps (SS) and 1.0 ps (FF) short; both stay open. The top's flow holds itself to
 these budgets through views of the partition at them (plan, Budgets section), and the chip must
 keep the top's reference clock arrival for the budgets to stand.
 
@@ -275,47 +296,47 @@ runs them. ``build/handoff/SHA256SUMS`` lists every file with its SHA-256 sum.
    * - ``tsu_port/tsu_port.sdc``, ``tsu_port/tsu_port_shift.sdc``
      - partition constraints, revision 2, functional and shift modes
      - committed
-     - release-2
+     - release-3
    * - ``tsu_port/tsu_port_budgets.toml``
      - the revision 2 port entries of the partition's sign-off configuration
      - committed
-     - release-2
+     - release-3
    * - ``budget_table.rst``
      - each port's revision 2 budget against its worst flat arrival over the four instances
      - ``make budget-check``
-     - release-2
+     - release-3
    * - ``tsu_port/tsu_port.lef``
      - the partition abstract for R0 and MY
      - ``make abstract-port``
-     - release-2
+     - release-3
    * - ``tsu_port/tsu_port_slow.lib``, ``tsu_port/tsu_port_fast.lib``
      - partition timing views at SS and FF (typical also given)
      - ``make views-port``
-     - release-2
+     - release-3
    * - ``tsu_port/tsu_port.v``, ``tsu_port/tsu_port.spef``, ``tsu_port/tsu_port.def``
      - partition routed netlist, extracted parasitics and routed DEF
      - ``make final-port``
-     - release-2
+     - release-3
    * - ``tsu_port/tsu_port.gds``
      - partition GDS
      - ``make gds-port``
-     - release-2
+     - release-3
    * - ``tsu_top/tsu_top.v``, ``tsu_top/tsu_top.spef``
      - top netlist and parasitics, extracted from its last database
      - ``make flat-top-parasitics``
-     - release-2
+     - release-3
    * - ``tsu_top/tsu_top.sdc``, ``tsu_top/tsu_top_shift.sdc``
      - top constraints, functional and shift modes
      - committed
-     - release-2
+     - release-3
    * - ``tsu_top/tsu_top_final.def``
      - top routed DEF
      - ``make eco-top``
-     - release-2
+     - release-3
    * - ``tsu_top/tsu_top.gds``
      - top GDS with the four partitions merged
      - ``make gds-top``
-     - release-2
+     - release-3
 
 The top has no abstract or Liberty view of its own, since the chip has one subsystem and
 integrates its GDS and netlist. The constraints source the sign-off command's SDC procedures for
@@ -336,13 +357,13 @@ We read the hand-off folder back as an integrator would, after checking it again
   partitions with the orientation and position of the top's DEF.
 * ``make handoff-readback-lef`` checks that the abstract holds one macro ``tsu_port`` of the
   partition's die size that allows MY, and that every signal pin has a shape on its edge covering
-  its drawn pin, with the spine-edge M6 pins 8.0 um deep. It also counts the pins whose abstract
+  its drawn pin, with the spine-edge M6 pins 14.0 um deep. It also counts the pins whose abstract
   shape reaches past the drawn pin.
 * ``make handoff-readback`` runs all three, ``make handoff-readback-bad`` shows each check failing
   on corrupted copies, and ``make handoff-bad`` shows the hand-off failing on an empty budget
   report.
 
-.. list-table:: Read-back of the release (run release-2)
+.. list-table:: Read-back of the release (run release-3)
    :header-rows: 1
 
    * - mode, corner
@@ -351,30 +372,30 @@ We read the hand-off folder back as an integrator would, after checking it again
      - top's sign-off, setup / hold (ps)
      - faults
    * - functional, SS
-     - 18.0
-     - 30.1
-     - 33.2 / 30.2
+     - 20.8
+     - 30.5
+     - 30.7 / 29.6
      - 0
    * - functional, FF
-     - 238.3
-     - 10.2
-     - 232.7 / 9.7
+     - 234.1
+     - 10.1
+     - 256.5 / 10.0
      - 0
    * - shift, SS
-     - 833.3
-     - 30.1
-     - 842.6 / 30.2
+     - 816.3
+     - 30.5
+     - 823.2 / 29.6
      - 0
    * - shift, FF
-     - 995.7
-     - 10.2
-     - 997.7 / 9.7
+     - 990.8
+     - 10.1
+     - 993.9 / 10.0
      - 0
 
 The read-back times the top with the handed-off SPEF, which is the flow's own extraction, where
 sign-off extracts the top again with its cut resistances, so the two differ on the worst setup path
-at SS. The LEF read-back found every pin on its edge and counted the 276 pins whose abstract shape
-reaches past the drawn pin; the GDS read-back found the four partitions at the top DEF's positions
+at SS. The LEF read-back found every pin on its edge and no pin whose abstract shape reaches past
+the drawn pin (276 in release 1.0); the GDS read-back found the four partitions at the top DEF's positions
 and orientations and every referenced cell defined, apart from the two SRAMs.
 
 Known limits

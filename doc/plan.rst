@@ -335,7 +335,7 @@ um). At 52% starting utilization the core is 15,795 um2, which at 1.2:1 tall giv
 50.0% at the same estimate, and the outline is set again from the first synthesis's cell area.
 
 Macros. The R0 view has the spine edge on the west and the MAC edge on the east. The SRAMs stand in
-two columns west of the centre, behind a 14 um strip of port logic along the spine edge.
+two columns west of the centre, behind an 18.5 um strip of port logic along the spine edge.
 
 * The west column holds the completion SRAM and deadline bank 0 (84 + 42 um) in R0, pins facing
   west towards the enqueue, completion and register logic.
@@ -392,18 +392,82 @@ Pins. Every port bit by edge, from the partition table of the specification:
      - ``rxrec_*``
      - 97
 
-The spine edge carries 421 pins and the MAC edge 150. Pins alternate between M4 and M6 and no M6
-pin stands in a reserved band. Over 140 um the spine edge has about 2,900 M4 tracks and 1,460 M6
-tracks outside the bands, so 421 pins use about one track in ten. The spine-edge M6 pins reach 8 um
-into the partition so that the top can drop onto them from M7 (see the top floorplan). MY mirrors
-the pins with the edge and keeps their heights, so one abstract serves both columns.
+The spine edge carries 421 pins and the MAC edge 150. The top reaches a partition only through its
+pin shapes (see the top floorplan), so every spine-edge pin stands on M6, 14 um deep, where the
+top can drop onto it from M7 or run along it on M6 from the spine. An M4 pin there could be reached
+only from the spine, and the router's via onto it would stand over the partition (run t12w). The
+pins keep 1 um clear of the reserved bands and are spread evenly, in order, over the five
+stretches between them. The partition is 120.096 x 143.64 um and the pins stand on its west edge
+from 2 um above the bottom to 2 um below the top, which leaves 91.7 um clear of the bands, about
+1,430 M6 tracks: one pin in 3.4 tracks. The partition's M6 straps start beyond the pins' depth,
+so the rows under the pins are fed only through M5 straps that cross an M6 strap: the port logic
+strip is 18.5 um wide so that its rows reach one of each rail (VSS at 17.58 um). With a 14 um strip
+the rows ended at the SRAMs' keep-out short of them, and the static drop under the pins reached
+2.2% on VDD and 6.2% on VSS at sign-off (partition trial p12d), and 7.8% on VSS with 17.5 um (p12f);
+release-3 reads 0.48% and 0.58%.
+
+From the bottom, the spine edge holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - from (um)
+     - to (um)
+   * - ``clk_core``, ``rst_n``
+     - 2
+     - 2.1
+     - 2.3
+   * - ``tb_time``
+     - 96
+     - 2.5
+     - 35.4
+   * - ``smp_*``
+     - 66
+     - 35.5
+     - 62.5
+   * - ``evt_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20
+     - 62.7
+     - 66.5
+   * - ``reg_wr_*``
+     - 41
+     - 66.6
+     - 74.6
+   * - ``cmpl_*``
+     - 130
+     - 74.8
+     - 114.5
+   * - ``desc_*``
+     - 66
+     - 114.6
+     - 141.5
+
+The ports with the shortest budgets (time bus, reset) stand at the bottom, where each pair's stage
+P and reset stage drive them from below. The far pair's descriptor and completion ports come down
+from the top edge of the die, and its other ports up from the channel, so that the two sets end
+before they meet. The MAC edge alternates between M4 and M6 pins, 0.5 um deep, spread evenly over
+the whole edge, with M4 where an M6 pin would fall within 1 um of a band (105 on M4, 45 on M6).
+The partition's M6 straps end at the core's edge, short of the MAC pins in the die's margin. MY
+mirrors the pins with the edge and keeps their heights, so one abstract serves both columns.
+
+Abstract. The abstract closes M1 to M6 over the whole outline, less the reserved M6 bands and the
+pin shapes. Each pin is exactly the shape that the pin placement drew, and the partition's own
+wire beyond it is obstruction. Within 80 nm of a signal pin the abstract shows the partition's
+metal as drawn, because the router keeps the spacing of wide metal (72 nm on M4 and M6) between a
+wire or via on the pin and an obstruction: with 60 nm it could land on no M6 pin (run t12t). No
+top wire fits in that margin, since a wire and its two spacings take at least 120 nm there. The
+abstract check fails on any metal that is neither obstruction nor pin, on any open area outside
+the bands and the pins' margin, and on a pin that differs from its drawn shape.
 
 Reserved M6 bands. The top keeps a third of the M6 tracks over each partition for the
 packet-datapath buses. The partition leaves four horizontal bands free of M6 routing, straps and
-pins, each a twelfth of the height, centred at 1/8, 3/8, 5/8 and 7/8 of it. At 140.4 um they are
-11.7 um tall, at 11.7 to 23.4, 46.8 to 58.5, 81.9 to 93.6 and 117.0 to 128.7 um, snapped to the M6
-track grid. Horizontal bands keep their heights under MY, and the set is symmetric about the
-middle, so they stand at the same heights in every placement.
+pins, each a twelfth of the height, centred at 1/8, 3/8, 5/8 and 7/8 of it. On the 143.64 um
+outline each edge is snapped to half an M6 pitch off the track grid, which gives 11.968 um (187
+tracks) at 11.952 to 23.920, 47.856 to 59.824, 83.760 to 95.728 and 119.664 to 131.632 um, 748 of
+the outline's 2,244 tracks. Horizontal bands keep their heights under MY, and the set is symmetric
+about the middle, so they stand at the same heights in every placement.
 
 Power grid. M1 and M2 rails (0.018 um) follow the rows. M5 straps (0.12 um, a VDD and VSS pair every
 5.4 um) run up the whole height, across the bands. M6 straps (0.288 um, a pair every 5.4 um) run
@@ -419,72 +483,157 @@ Top floorplan
 Placement. The partitions stand in two columns either side of a 12 um spine, the left column
 mirrored (MY) so that every spine edge faces the spine. The near pair stands on the hub strip along
 the bottom edge, and the far pair above it across a 12 um channel. The hub strip holds the timer,
-servo, register file, AHB slave, stage X and the near pair's stage P and reset stage, and the
-bottom-edge I/O (descriptors, completions, parser, AHB, clocks, resets and scan). Its height
-follows the top's cell area at 45% utilization. The far pair's stage P and reset stage stand in the
-spine at the channel. MAC and RX record ports stand on the left and right edges beside their
-partition. With a 6 um side margin the die is about 254 x 304 um (an estimate from the first
-floorplan with the partition at 117.0 x 140.4 um).
+servo, register file, AHB slave, stage X and the near pair's stage P and reset stage. The far pair's
+stage P and reset stage and the register file's write port are fenced where the spine crosses the
+channel, in a fence as tall as the channel and 52 um wide, centred on the spine, so that their cells
+leave the spine beside the partitions to the wires on the partitions' pins. The gates behind those
+registers (the inverters after the scan flops' inverted outputs) join the fence. Partition origins
+stand on a 0.192 um grid in y, where the M4 and M6 tracks both repeat, so every pin of all four
+instances stands on a top track. MAC and RX record ports stand on the left and right edges, each on
+the M4 track nearest its partition pin, and the side margins hold their buffers and nothing else.
+The spine keeps rows for repeater islands, 4.32 um tall, midway between the bands beside both
+pairs, and for the last clock buffers beside each partition's clock pin. Each pair's scan enables
+have a kept branch buffer of their own. The die is 263.952 x 336.960 um (88,940 um2): 6.048 um side
+margins, an 11.664 um spine, an 11.880 um channel, a 33.6 um hub strip and a 4.2 um margin above
+the far pair.
 
-Wires per pair. Each partition's own spine-edge wires are ``reg_wr_*`` (41), ``desc_*`` (66),
-``cmpl_*`` (130), ``smp_*`` (66), ``evt_*`` (2) and ``scan_in`` and ``scan_out`` (16), 321 in all.
-The time bus (96), ``rst_n``, ``scan_en``, ``test_mode`` and the clock are shared by the two
-partitions of a pair and cross the spine once. A pair therefore needs 2 x 321 + 100 = 742 wires
-at the hub end of the near pair, and the same number at the channel for the far pair. If the top
-shares ``reg_wr_addr`` and ``reg_wr_data`` between the partitions of a pair it saves 40.
+Bottom and top edges. The far pair's descriptor, completion and scan ports stand on the top edge (on
+M5, the top's upright pin layer) within 24 um of the spine, on their partition's side, over its drop
+strip and the spine, so that their wires reach the far pair from above and never cross the near
+pair. Their buffers stand in the rows of the margin above the far pair. On the bottom edge the parser
+and AHB ports stand within 30 um left and right of the spine, and their wires end in the hub strip;
+the near pair's descriptor and completion ports stand in the next 24 um out, on their partition's
+side. The clocks, resets, the near pair's and the top's scan ports and the test ports stand under
+the spine.
 
-Spine tracks. From the ASAP7 technology LEF and the platform's track grid, a 12 um spine holds 333
-M3, 250 M5 and 187 M7 vertical tracks, 770 in all. The top's one VDD and VSS pair of M7 straps
-(0.544 um) down the middle of the spine blocks 22 M7 tracks, which leaves 748. The 742 wires would
-fill 99% of them, so each pair also drops wires onto its partitions' spine-edge M6 pins from M7 over
-a strip along each partition's spine edge. A strip gives one M7 track per 0.064 um of pin depth.
+Routing over a partition. A partition is a black box on M1 to M6: the top may use M7 over it, and
+M1 to M6 only on its pin shapes (M8 and M9 carry the supply). A spine-edge pin (M6, 14 um deep) is
+reached by a drop from M7 within 14 um of the spine edge (the drop strip), or along its own M6 track
+from the spine. A wire over a partition runs upright on M7 and can turn only outside it, in the hub
+strip, the channel, the spine or a margin.
+
+Wires. Each partition's own spine-edge wires are ``reg_wr_*`` (41), ``desc_*`` (66), ``cmpl_*``
+(130), ``smp_*`` (66), ``evt_*`` (2) and ``scan_in`` and ``scan_out`` (16), 321 in all. The time bus
+(96), ``rst_n``, ``scan_en``, ``test_mode`` and the clock are shared by the two partitions of a pair,
+100 in all, and cross the spine once at each height. The write port takes the write address, data
+and valid from the register file (42 wires) and drives four ``reg_wr_valid`` and a shared address
+and data. The wires that must cross a horizontal cut follow from where each one starts:
 
 .. list-table::
    :header-rows: 1
 
-   * - pin depth
-     - strip tracks a partition
-     - tracks for a pair
-     - use by 742 wires
-     - capacity at adjustment 0.25
-     - capacity at adjustment 0.10
-   * - 2 um
-     - 31
-     - 810
-     - 92%
-     - 607
-     - 729
-   * - 8 um
-     - 125
-     - 998
-     - 74%
-     - 748
-     - 898
-   * - 10 um
-     - 156
-     - 1,060
-     - 70%
-     - 795
-     - 954
+   * - cut
+     - from below
+     - from above
+   * - hub end of the near pair
+     - near pair 660 (``desc``, ``cmpl`` 392, ``smp`` 132, ``evt`` 4, scan 32, shared 100), and the
+       far pair's 278 (``smp`` 132, ``evt`` 4, the time bus 96 and reset 1 into the far pair's
+       stages, the write port's 42 inputs, ``scan_en``, ``test_mode`` and the clock)
+     - the near pair's ``reg_wr_*`` 82, from the write port
+   * - channel, the far pair's near end
+     - far pair 350 (``smp``, ``evt``, scan, shared, and ``reg_wr_*`` 82)
+     - none
+   * - top edge, the far pair's far end
+     - none
+     - far pair's ``desc`` and ``cmpl`` 392
 
-With 2 um pins the pair would need 92% of every track over its full length, too close to route. We
-take 8 um, which gives 250 more tracks and 74% use. The global router's stock layer adjustment of
-0.25 would still show these wires as 99% of capacity, so the top sets the adjustment to 0.10 on M3,
-M5 and M7 (898 tracks, 83% of capacity). The M7 straps keep 21.6 um apart, so the next pair of
-straps stands clear of the drop strips. With every other spine-edge pin on M6 and none in a band, a
-partition has about 135 M6 pins, only just above the 125 strip tracks. Putting more of the
-spine-edge pins on M6 outside the bands would let the router choose which wires drop from the strip.
+With the spine edge in the order of the partition's pin table, the far pair's two sets meet only at
+the boundary between ``reg_wr_*`` and ``cmpl_*`` (74.8 um up the edge), where the wires from above
+have all ended: its worst cut is the channel's. In the near pair the 82 write wires from above and
+the 392 host wires from below both pass the stretch between 74.6 um and the top, about 470 wires
+against 1,000 tracks.
 
-The far bundle. At the hub end of the near pair, the spine and the near drop strips carry the near
-pair's wires, so the far pair's 742 wires run on M7 over the near partitions outside the strips.
-There the M7 tracks number about 1,700 a partition less 120 under straps, so the far bundle uses
-about a quarter of them. At the channel the bundle jogs towards the spine on M2, M4 and M6, where a
-12 um channel has 770 horizontal tracks. The left and right halves of the bundle (about 371 wires
-each) jog in separate spans of x, so they use about half of them. At the far pair the count is the
-same as at the near pair, against the same 998 tracks.
+Tracks. From the ASAP7 technology LEF and the platform's track grid, the spine holds 324 M3, 243 M5
+and 182 M7 upright tracks; its pair of M7 straps takes about 19 of the M7, which leaves about 730.
+A drop strip 14 um wide holds 218 M7 tracks, less about 11 under the next strap pair, which stands
+12.8 um from the spine edge, so about 207. M7 outside the strips gives 3,315 tracks over a pair,
+less about 240 under the straps. Against these:
 
-The top keeps the partitions' reserved M6 bands free over the partitions and across the spine. The
-spine's pin access therefore uses M4 throughout and M6 only outside the bands.
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - wires
+     - tracks they may use
+     - share
+   * - hub end, near pair
+     - 660
+     - spine 730 and both strips 414, 1,144
+     - 58%
+   * - hub end, far pair
+     - 278
+     - M7 over the near pair, about 3,075
+     - 10%
+   * - channel, far pair
+     - 318
+     - spine and both strips, 1,144
+     - 28%
+   * - top edge, far pair
+     - 424
+     - spine and both strips, 1,144
+     - 37%
+   * - channel, the far pair's wires turning to the spine
+     - about 155 a side
+     - M2, M4 and M6 across 11.9 um, 760
+     - 20%
+   * - margin above the far pair, wires turning to the spine or strip
+     - at most 212 a side
+     - M4 and M6 across 4.2 um, about 150
+     - up to 140% where all turn across one line
+
+A near partition has 380 pins fed from below against its strip's 207 tracks, so at least 173 of
+them are reached along M6 from the spine, where each pin has its own track at its own height. The
+margin above the far pair is full only if every wire of a side turns across the same line. The
+ports are spread over 24 um, so more than half of them stand over their strip or the spine and need
+no turn.
+
+Global route. The detailed router fits fewer drops into a strip than the strip has tracks: each
+wire that ends on a pin's via keeps an end-of-line keep-out on the tracks beside it. The global
+router is held to 70% of the strips' M7 (a region adjustment of 0.3) but for 2.4 um at each end of
+a partition, where the wires turn into the strip from the hub strip, the channel or the margin
+above, and it sets no adjustment elsewhere on M2 to M7. A global route with no overflow is not
+enough on its own: the change was judged on detailed routing, where run t12j, with no global
+overflow, left 23,545 violations after five passes.
+
+What the trials showed. The closed abstract was first judged at global route and then on detailed
+routing (runs t12a to t12z, recorded in the run record "Top on the closed abstract"). With the first
+floorplan's pins (alternating M4 and M6, 8 um deep) the router overflowed by 226 to 1,696 cells.
+With every spine-edge pin outside a band on M6, the far pair's host ports still on the bottom edge,
+722 cells overflowed where the far bundle turned into the spine at the channel. With those ports on
+the top edge, 120 cells overflowed in the right side margin, where the placer had drawn the register
+file and the timer up towards the channel. Keeping the side margins for the port buffers and moving
+the AHB and parser ports beside the spine gathered the top's logic in the hub: no overflow (t12j),
+but the detailed router then failed on the drops (10,053 M7 shorts in the strips). Deeper pins, the
+strip adjustment, the write port's fence held to the channel and the pin order above brought the
+global route to no overflow with the far bundle over the partitions (t12t). The remaining detailed
+route faults were at the M4 pins in the band heights, which the router reached by a via over the
+partition (1,026 faults within 1 um of the spine edge in t12w): with every spine-edge pin on M6 the
+detailed route ends clean (t12x and t12y). Fencing the whole top into the hub strip, or holding the
+channel with placement blockages, spread the register file's, timer's and servo's wires across the
+near pair's hub end and cost up to 2 ns (t12e to t12h, t12n, t12o). Repeater islands beside the near
+pair can draw the far pair's buffers into the near pair's spine (t12g3: 285 overflowing cells), and
+without them the near pair's host and scan enable wires were buffered in the channel and ran back
+down (t12w2: -188 ps); with the host ports placed as above and a scan enable branch for each pair,
+both pairs keep their islands (t12y2, t12r14).
+
+Landing. The router keeps the rule on every pin it lands on, but it also runs short wires on the
+M6 tracks beside the pins, inside the partition's outline, where the abstract's 80 nm margin leaves
+them open, as jogs between its M7 drops and the spine. Every way of closing those tracks made the
+detailed route fail: a margin of 60 or 64 nm (t12z, t12z2), obstructions of one wire's width on
+them (t12z3, 2,032 violations after a second call of 25 minutes), and a repair on the routed top
+that closed them and routed the 979 nets that used them again (2,205 violations left). The landing
+check therefore fails on the released top, and the rule is listed as open.
+
+Budget views. The top's flow ends at -12.8 ps of setup through its own budget views (run
+release-3, ``desc_data`` of the near pair). Those views keep 10 ps of margin on every latest budget
+and count the flow's own parasitics, so a path that misses there by less than its margin can still
+cover its budget. The judge is the budget check on flat timing, which reads both levels' extracted
+parasitics and adds each port's clock credit: in release-3 every functional budget covers its
+worst instance, with 8.7 ps to spare on the tightest latest delay (``smp_valid`` at ``u_port2``)
+and 21.2 ps on the tightest least delay (``tb_time`` at ``u_port2``), and flat setup and hold meet
+in both modes at both corners (+20.8 ps and +9.4 ps).
+
+The top keeps the partitions' reserved M6 bands free over the partitions and across the spine.
 
 Power
 -----
@@ -582,10 +731,12 @@ through a copy of its timing views in which every port check stands at the froze
 budget (``scripts/budget_view.py``). At the slow corner an input's setup check asks for the data by
 the budget's latest arrival, and an output's late delay is the latest that the budget allows the
 partition. At the fast corner an input's hold check asks for the data no earlier than the least
-budget. The outputs keep their own early delays, because the least budgets would ask for hold delay
-on every MAC and RX record port, where the latest budgets leave the top 70 ps in all. A margin of
-10 ps (5 ps for hold) is taken from the top's share to cover the clock credit that the budget check
-adds. The ports that serve one partition count their delays from that partition's registers in the
+budget, or than the shift mode's least delay of 0 ps where that is later: the top's ports have the
+same least delay in both modes, and ``mac_rx_sof`` (-40 ps functional) would otherwise get no hold
+delay for the shift mode. The outputs keep their own early delays, because the least budgets would
+ask for hold delay on every MAC and RX record port, where the latest budgets leave the top 70 ps in
+all. A margin of 10 ps (14 ps for hold, which also stands for the slow corner's least delays) is
+taken from the top's share to cover the clock credit that the budget check adds. The ports that serve one partition count their delays from that partition's registers in the
 top's flow, as flat timing does, rather than from the reference register that the top picks alone,
 which stood up to 47 ps from the partitions' registers.
 
@@ -602,9 +753,8 @@ The queue ring is a memory with ordering rules, so it is model-checked before it
 follows the messages between the ring's units, and one follows the pipeline cycle by cycle at 2
 queues on one bank with 3 ring rows each (5 entries a queue with the flops), with the stalls,
 bypasses and sweep listed above. They check order, loss, duplication and deadlock, and ``make
-model`` runs them. The ring model note records what the models decided and what they leave out, and
-it is not written yet. Until it is, this section holds only the rules above, which the models are
-built to.
+model`` runs them. The note "Deadline ring model check" records what the models decided, the
+state counts of each run and what the models leave out.
 
 Verification plan
 -----------------

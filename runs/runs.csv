@@ -37,3 +37,23 @@ release-1,both,flat timing (functional) and budget check (36 shift rows short) a
 release-2,tsu_port,make signoff from a fresh clone of f8065f2 (extracted SS setup and FF hold),21.7,0.0,6.3,0,0,5163,37068,release_1.rst
 release-2,tsu_top,make signoff from a fresh clone of f8065f2 (top registers; SS setup and FF hold),33.2,0.0,9.7,0,0,3318,24013,release_1.rst
 release-2,both,flat timing (functional) and budget check (36 shift rows short) and landing check (1181 pins),18.0,0.0,7.1,,,,,release_1.rst
+t12a,tsu_top,global route through the budget views (closed abstract; M6 pins outside the bands),-162.4,-10585.0,10.0,722,,,,top_closed_abstract.rst
+t12b,tsu_top,global route (far pair's host ports on the top edge),-225.3,-1606.5,-61.7,120,,,,top_closed_abstract.rst
+t12j,tsu_top,global route (side margins for port buffers; parser and AHB ports beside the spine),-37.7,-247.3,3.6,0,,,,top_closed_abstract.rst
+t12j,tsu_top,detailed route (stopped after five passes),,,,0,23545,,,top_closed_abstract.rst
+t12t,tsu_top,global route (write port's fence held to the channel),-138.5,-1477.9,5.3,0,,,,top_closed_abstract.rst
+t12w,tsu_top,detailed route and repair (80 nm pin margin; M4 pins in the bands),-128.7,-1630.0,5.8,0,1868,,,top_closed_abstract.rst
+t12y,tsu_top,detailed route and repair (every spine-edge pin on M6),-27.4,-189.5,3.5,0,0,,,top_closed_abstract.rst
+t12z,tsu_top,detailed route (60 nm pin margin; stopped),,,,0,98742,,,top_closed_abstract.rst
+t12z3,tsu_top,detailed route (tracks beside the pins closed; two calls),,,,0,2032,,,top_closed_abstract.rst
+t12g3,tsu_top,global route (pins 14 um; islands beside both pairs),-79.2,-5606.1,,285,,,,top_closed_abstract.rst
+t12y2,tsu_top,detailed route and repair (near host ports beside the parser and AHB ports; scan enable branch per pair),-25.7,-228.3,2.1,0,0,,,top_closed_abstract.rst
+t12r14,tsu_top,detailed route and repair (18.5 um port logic strip; fast view hold margin 14 ps),-19.3,-51.7,1.8,0,0,,,top_closed_abstract.rst
+t12r14,both,flat timing (functional) and budget check (34 shift rows short),18.9,0.0,9.0,,,,,top_closed_abstract.rst
+p12d,tsu_port,sign-off (pins 14 um; drop 2.2% VDD and 6.2% VSS),,,,,,,,top_closed_abstract.rst
+p12e,tsu_port,sign-off (pins 10.8 um; every check but the record),12.9,0.0,8.1,0,0,,,top_closed_abstract.rst
+release-3a,tsu_port,make signoff from a fresh clone of 04bce4f (SS setup and FF hold),8.4,0.0,8.3,0,0,5106.9,36354,release_1_1.rst
+release-3a,tsu_top,make signoff from a fresh clone of 04bce4f (LVS: 21 shorts; stopped),,,,0,,,,release_1_1.rst
+release-3,tsu_port,make signoff from a fresh clone of 3ded324 (extracted SS setup and FF hold),8.4,0.0,8.3,0,0,5106.9,36354,release_1_1.rst
+release-3,tsu_top,make signoff from a fresh clone of 3ded324 (top registers; SS setup and FF hold),30.7,0.0,10.0,0,0,3035.8,21156,release_1_1.rst
+release-3,both,flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_1.rst

@@ -2,31 +2,31 @@ name,figure,value
 tsu_port,bench_release_latency_cycles,5
 tsu_port,bench_release_mps,425.17
 tsu_port,bench_timebus_skew_cycles,0
-tsu_port,cell_area_um2,5163.29
+tsu_port,cell_area_um2,5106.91
 tsu_port,core_area_um2,16685.6
 tsu_port,die_area_um2,17250.6
 tsu_port,excepted_endpoints,0
 tsu_port,exceptions,2
-tsu_port,hold_slack_ns,0.006311
+tsu_port,hold_slack_ns,0.008299
 tsu_port,period_ns,1.176
-tsu_port,power_mw,24.3343
-tsu_port,setup_slack_ns,0.021654
+tsu_port,power_mw,24.4026
+tsu_port,setup_slack_ns,0.008424
 tsu_port,synth_cells,29805
 tsu_port,timed_endpoints,30607
-tsu_port,wire_length_um,249289
+tsu_port,wire_length_um,258717
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
-tsu_top,cell_area_um2,3317.62
-tsu_top,core_area_um2,88371.1
-tsu_top,die_area_um2,88371.1
+tsu_top,cell_area_um2,3035.83
+tsu_top,core_area_um2,88941.3
+tsu_top,die_area_um2,88941.3
 tsu_top,excepted_endpoints,568
 tsu_top,exceptions,17
-tsu_top,hold_slack_ns,0.009674
+tsu_top,hold_slack_ns,0.010011
 tsu_top,max_delays_ns,7.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,101.721
-tsu_top,setup_slack_ns,0.033206
-tsu_top,synth_cells,12425
+tsu_top,power_mw,101.744
+tsu_top,setup_slack_ns,0.030719
+tsu_top,synth_cells,12320
 tsu_top,timed_endpoints,21563
-tsu_top,wire_length_um,414926
+tsu_top,wire_length_um,298155
