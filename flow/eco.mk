@@ -1,0 +1,149 @@
+# ECO 1 on the routed release 1.1 databases: the dropped-completion count in
+# the completion status and the new ID.
+#
+# The released RTL, testbench and model stay as they are. The patches in eco/
+# are applied to a copy under build/eco/src, which the ECO's synthesis, sign-off
+# configurations and simulations read. The physical changes are scripts on the
+# release 1.1 databases, which the release's own rules rebuild.
+
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_THREADS = 4
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
+
+ECO_PORT_RTL = $(addprefix $(ECO_SRC)/,$(PORT_RTL))
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+.PHONY: eco-src
+
+# PATCHED SOURCES
+# Built in a scratch folder, then copied over by content, so that a file the
+# patches leave unchanged keeps its date and its stamps.
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(ECO_SRC).new < $$patch \
+	    || { echo "eco: $$patch does not apply to the released sources"; exit 1; }; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# SYNTHESIS OF THE PATCHED RTL
+# The release's synthesis on the patched copy: the reference netlist of the
+# equivalence checks. The layout is not rebuilt from it.
+.PHONY: eco-synth-port
+eco-synth-port: eco-src
+	$(MAKE) --no-print-directory synth-port PORT_BUILD=$(ECO_BUILD)/port PORT_RTL='$(ECO_PORT_RTL)' PORT_THREADS=$(ECO_THREADS)
+
+# PARTITION ECO ON THE ROUTED RELEASE DATABASE
+# The script writes the flow's filled database of a flow variant of its own;
+# the flow's final report then extracts and writes the DEF, netlist and SPEF
+# as for the release, and its GDS step streams the layout.
+ECO_PORT = $(ECO_BUILD)/port
+ECO_PORT_VARIANT = eco1
+ECO_PORT_FLOW_HOME = $(ECO_PORT)/flow
+ECO_PORT_RESULTS = $(ECO_PORT_FLOW_HOME)/results/asap7/$(PORT_TOP)/$(ECO_PORT_VARIANT)
+ECO_PORT_LOGS = $(ECO_PORT_FLOW_HOME)/logs/asap7/$(PORT_TOP)/$(ECO_PORT_VARIANT)
+ECO_PORT_DB = $(ECO_PORT_RESULTS)/6_final.odb
+ECO_PORT_DEF = $(ECO_PORT)/$(PORT_TOP).def
+ECO_PORT_NETLIST = $(ECO_PORT)/$(PORT_TOP).v
+ECO_PORT_SPEF = $(ECO_PORT)/$(PORT_TOP).spef
+ECO_PORT_GDS = $(ECO_PORT)/$(PORT_TOP).gds
+ECO_PORT_VIEWS = $(ECO_PORT)/views
+ECO_PORT_LEF = $(ECO_PORT_VIEWS)/$(PORT_TOP).lef
+ECO_PORT_LIBERTY = $(foreach corner,$(PORT_VIEW_CORNERS),$(ECO_PORT_VIEWS)/$(PORT_TOP)_$(corner).lib)
+ECO_PORT_STAMPS = $(ECO_PORT)/stamps
+ECO_PORT_SCRIPT = flow/scripts/eco_port.tcl
+ECO_FILL_CELLS = $(foreach vt,L SL R,$(addsuffix ASAP7_75t_$(vt),FILLERxp5_ FILLER_ DECAPx1_ DECAPx2_ DECAPx4_ DECAPx6_ DECAPx10_))
+ECO_PORT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) WORK_HOME=$(CURDIR)/$(ECO_PORT_FLOW_HOME) FLOW_VARIANT=$(ECO_PORT_VARIANT) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(PORT_DONT_USE)' \
+	SET_RC_TCL=$(CURDIR)/flow/scripts/port_rc.tcl
+# The ECO's global route keeps below the partition's top layer (M6), whose
+# metal round the pins the abstract shows.
+ECO_PORT_GUIDE_LAYER = M5
+# Free sites are looked for this far round the status flag register, in um.
+ECO_WINDOW_X = 8.0
+ECO_WINDOW_Y = 2.0
+
+.PHONY: eco-port eco-gds-port eco-views-port eco-abstract-port
+eco-port: $(ECO_PORT_DEF)
+
+$(ECO_PORT_STAMPS)/eco: port-stamp-force $(PORT_FINAL_DEF) $(ECO_PORT_SCRIPT) flow/scripts/port_rc.tcl
+	$(call port_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/5_route.sdc $(ECO_PORT_SCRIPT) flow/scripts/port_rc.tcl,\
+	  $(PORT_FLOW_SETTINGS) $(ECO_THREADS) $(ECO_PORT_GUIDE_LAYER) $(ECO_WINDOW_X) $(ECO_WINDOW_Y) $(ECO_FILL_CELLS),true)
+
+$(ECO_PORT_DEF): PORT_STAMPS = $(ECO_PORT_STAMPS)
+$(ECO_PORT_STAMPS)/eco: PORT_STAMPS = $(ECO_PORT_STAMPS)
+$(ECO_PORT_DEF): $(ECO_PORT_STAMPS)/eco
+	rm -rf $(ECO_PORT_RESULTS) $(ECO_PORT_LOGS)
+	mkdir -p $(ECO_PORT_RESULTS) $(ECO_PORT_LOGS)
+	ECO_OUT=$(ECO_PORT_RESULTS) ECO_DB_IN=$(PORT_RESULTS)/6_final.odb ECO_THREADS=$(ECO_THREADS) \
+	ECO_LEFS='$(PORT_LEFS)' ECO_LIBS_SLOW='$(call port_corner_libs,SS)' ECO_LIBS_FAST='$(call port_corner_libs,FF)' \
+	PLATFORM_DIR=$(PORT_PLATFORM) ECO_RC_TCL=flow/scripts/port_rc.tcl ECO_SDC=$(PORT_SDC) ECO_WINDOW_X=$(ECO_WINDOW_X) ECO_WINDOW_Y=$(ECO_WINDOW_Y) \
+	ECO_MIN_LAYER=$(call port_config_value,MIN_ROUTING_LAYER) ECO_MAX_LAYER=$(call port_config_value,MAX_ROUTING_LAYER) ECO_GUIDE_LAYER=$(ECO_PORT_GUIDE_LAYER) \
+	ECO_KEEP_LAYER=$(call port_config_value,MAX_ROUTING_LAYER) ECO_MIN_CLOCK_LAYER=$(call port_config_value,MIN_CLK_ROUTING_LAYER) \
+	ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  $(PNR_EXE) -exit -threads $(ECO_THREADS) $(ECO_PORT_SCRIPT) > $(ECO_PORT)/eco.log 2>&1 \
+	  || { grep -m 5 "ECO FAULT" $(ECO_PORT)/eco.log; tail -20 $(ECO_PORT)/eco.log; exit 1; }
+	grep "^ECO" $(ECO_PORT)/eco.log | cut -c 1-300
+	cp $(PORT_RESULTS)/5_route.sdc $(ECO_PORT_RESULTS)/5_route.sdc
+	cp $(PORT_RESULTS)/5_route.sdc $(ECO_PORT_RESULTS)/6_1_fill.sdc
+	$(ECO_PORT_FLOW) do-6_final.sdc do-6_report
+	cp $(ECO_PORT_RESULTS)/6_final.def $@
+	cp $(ECO_PORT_RESULTS)/6_final.v $(ECO_PORT_NETLIST)
+	cp $(ECO_PORT_RESULTS)/6_final.spef $(ECO_PORT_SPEF)
+
+# GDS, WITH PIN SHAPES ALSO ON THE DRAWN METAL
+eco-gds-port: $(ECO_PORT_GDS)
+
+$(ECO_PORT_GDS): $(ECO_PORT_DEF) flow/scripts/port_gds_pins.py
+	rm -f $(ECO_PORT_RESULTS)/6_final.gds $(ECO_PORT_RESULTS)/6_1_merged.gds
+	$(ECO_PORT_FLOW) do-gds
+	klayout -zz -rd in_gds=$(ECO_PORT_RESULTS)/6_final.gds -rd out_gds=$@ \
+	  -r flow/scripts/port_gds_pins.py > $(ECO_PORT_LOGS)/6_gds_pins.log 2>&1 \
+	  || { tail -20 $(ECO_PORT_LOGS)/6_gds_pins.log; exit 1; }
+	tail -3 $(ECO_PORT_LOGS)/6_gds_pins.log
+
+# ABSTRACT: written from the ECO's database as for the release, and equal to
+# the release's byte for byte, or the ECO has touched a pin, a band or the
+# metal that the abstract shows
+eco-abstract-port: $(ECO_PORT_LEF)
+
+$(ECO_PORT_LEF): $(ECO_PORT_DEF) $(PORT_ABSTRACT_SCRIPTS) $(PORT_LEF)
+	mkdir -p $(ECO_PORT_VIEWS)
+	PORT_DB=$(ECO_PORT_DB) PORT_LEF_OUT=$@.new PORT_SCRIPTS=flow/scripts \
+	  PORT_M6_BANDS=$(PORT_M6_BANDS) PORT_M6_BAND_SHARE=$(PORT_M6_BAND_SHARE) \
+	  $(PNR_EXE) -exit -threads $(ECO_THREADS) flow/scripts/port_abstract.tcl > $(ECO_PORT_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(ECO_PORT_VIEWS)/abstract.log; exit 1; }
+	grep "^ABSTRACT" $(ECO_PORT_VIEWS)/abstract.log
+	$(call eco_same_abstract,$@.new)
+	mv $@.new $@
+
+eco_same_abstract = cmp $(1) $(PORT_LEF) > /dev/null \
+  || { echo "eco: the abstract of the ECO database differs from the release's $(PORT_LEF)"; \
+       diff $(1) $(PORT_LEF) | head -20; exit 1; }
+
+# The comparison must fail on a copy of the ECO's abstract with one pin
+# shape moved by one track.
+.PHONY: eco-abstract-bad
+eco-abstract-bad: $(ECO_PORT_LEF)
+	awk '/^  PIN cmpl_valid$$/{p=1} p && /^ *RECT / && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done=1} {print}' \
+	  $< > $(ECO_PORT)/abstract_moved_pin.lef
+	! cmp -s $(ECO_PORT)/abstract_moved_pin.lef $<
+	( $(call eco_same_abstract,$(ECO_PORT)/abstract_moved_pin.lef) ) > $(ECO_PORT)/abstract_moved_pin.log 2>&1; test $$? != 0
+	grep "the abstract of the ECO database differs" $(ECO_PORT)/abstract_moved_pin.log
+
+# TIMING VIEWS, one session a corner, as for the release
+eco-views-port: $(ECO_PORT_LEF) $(ECO_PORT_LIBERTY)
+
+$(ECO_PORT_VIEWS)/$(PORT_TOP)_%.lib: $(ECO_PORT_DEF) $(PORT_VIEW_SDC) flow/scripts/port_views.tcl
+	mkdir -p $(ECO_PORT_VIEWS)
+	PORT_DB=$(ECO_PORT_DB) PORT_SPEF=$(ECO_PORT_SPEF) PORT_VIEW_SDC=$(PORT_VIEW_SDC) \
+	PORT_VIEW_LIBS='$(PORT_VIEW_LIBS_$*)' PORT_VIEW_CORNER=$* PORT_LIB_OUT=$@ \
+	  $(PNR_EXE) -exit -threads $(ECO_THREADS) flow/scripts/port_views.tcl > $(ECO_PORT_VIEWS)/$*.log 2>&1 \
+	  || { tail -20 $(ECO_PORT_VIEWS)/$*.log; exit 1; }
+	grep "^VIEW" $(ECO_PORT_VIEWS)/$*.log
