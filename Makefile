@@ -15,7 +15,8 @@ help:
 	@echo "ci           what CI runs"
 	@echo "handoff      the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
-	@echo "signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "signoff      every level from a clean checkout to GDS, then sign-off, then ECO 1 and its sign-off"
+	@echo "signoff-eco  ECO 1 on the release databases already built, and its sign-off"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
@@ -42,13 +43,15 @@ ci:
 # checked against every instance, the landing of the top's wires on the
 # partition pins, and the hand-off views with their read-back. The last of
 # these run on past a failure, so that one run reports all of them.
+# ECO 1 follows on the release's databases (flow/eco.mk).
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff: signoff-port signoff-top
 	$(MAKE) xcheck sim-servo-long
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
-	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad
+	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad; status=$$?; \
+	  $(MAKE) signoff-eco || status=1; exit $$status
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port

@@ -73,7 +73,7 @@ ECO_WINDOW_Y = 2.0
 eco-port: $(ECO_PORT_DEF)
 
 $(ECO_PORT_STAMPS)/eco: port-stamp-force $(PORT_FINAL_DEF) $(ECO_PORT_SCRIPT) flow/scripts/port_rc.tcl
-	$(call port_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/5_route.sdc $(ECO_PORT_SCRIPT) flow/scripts/port_rc.tcl,\
+	$(call port_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/5_route.sdc $(PORT_LOGS)/3_3_place_gp.log $(ECO_PORT_SCRIPT) flow/scripts/port_rc.tcl,\
 	  $(PORT_FLOW_SETTINGS) $(ECO_THREADS) $(ECO_PORT_GUIDE_LAYER) $(ECO_WINDOW_X) $(ECO_WINDOW_Y) $(ECO_FILL_CELLS),true)
 
 $(ECO_PORT_DEF): PORT_STAMPS = $(ECO_PORT_STAMPS)
@@ -86,7 +86,7 @@ $(ECO_PORT_DEF): $(ECO_PORT_STAMPS)/eco
 	PLATFORM_DIR=$(PORT_PLATFORM) ECO_RC_TCL=flow/scripts/port_rc.tcl ECO_SDC=$(PORT_SDC) ECO_WINDOW_X=$(ECO_WINDOW_X) ECO_WINDOW_Y=$(ECO_WINDOW_Y) \
 	ECO_MIN_LAYER=$(call port_config_value,MIN_ROUTING_LAYER) ECO_MAX_LAYER=$(call port_config_value,MAX_ROUTING_LAYER) ECO_GUIDE_LAYER=$(ECO_PORT_GUIDE_LAYER) \
 	ECO_KEEP_LAYER=$(call port_config_value,MAX_ROUTING_LAYER) ECO_MIN_CLOCK_LAYER=$(call port_config_value,MIN_CLK_ROUTING_LAYER) \
-	ECO_FILL_CELLS='$(ECO_FILL_CELLS)' \
+	ECO_FILL_CELLS='$(ECO_FILL_CELLS)' ECO_STITCH_LOG_IN=$(PORT_LOGS)/3_3_place_gp.log \
 	  $(PNR_EXE) -exit -threads $(ECO_THREADS) $(ECO_PORT_SCRIPT) > $(ECO_PORT)/eco.log 2>&1 \
 	  || { grep -m 5 "ECO FAULT" $(ECO_PORT)/eco.log; tail -20 $(ECO_PORT)/eco.log; exit 1; }
 	grep "^ECO" $(ECO_PORT)/eco.log | cut -c 1-300
@@ -122,6 +122,7 @@ $(ECO_PORT_LEF): $(ECO_PORT_DEF) $(PORT_ABSTRACT_SCRIPTS) $(PORT_LEF)
 	grep "^ABSTRACT" $(ECO_PORT_VIEWS)/abstract.log
 	$(call eco_same_abstract,$@.new)
 	mv $@.new $@
+	mv $@.new.open $@.open
 
 eco_same_abstract = cmp $(1) $(PORT_LEF) > /dev/null \
   || { echo "eco: the abstract of the ECO database differs from the release's $(PORT_LEF)"; \
@@ -147,3 +148,127 @@ $(ECO_PORT_VIEWS)/$(PORT_TOP)_%.lib: $(ECO_PORT_DEF) $(PORT_VIEW_SDC) flow/scrip
 	  $(PNR_EXE) -exit -threads $(ECO_THREADS) flow/scripts/port_views.tcl > $(ECO_PORT_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(ECO_PORT_VIEWS)/$*.log; exit 1; }
 	grep "^VIEW" $(ECO_PORT_VIEWS)/$*.log
+
+# EQUIVALENCE OF THE ECO'S ROUTED NETLIST AGAINST THE PATCHED RTL
+.PHONY: eco-equiv-port
+eco-equiv-port: $(ECO_PORT_DEF)
+	LIBS='$(PORT_SLOW_LIBS)' EQUIV_THREADS=$(ECO_THREADS) \
+	  $(call EQUIV_CHECK,$(PORT_TOP),$(ECO_PORT_RTL),$(ECO_PORT_NETLIST),$(ECO_PORT)/synth/stages,$(ECO_PORT)/equiv,)
+
+# SCAN SHIFT THROUGH EVERY CHAIN OF THE ECO PARTITION
+# Each chain's length and end registers must be those of the ECO's stitch log,
+# which is the release's with six registers more in one chain.
+ECO_PORT_STITCH_LOG = $(ECO_PORT_RESULTS)/stitch.log
+
+.PHONY: eco-scan-shift-port eco-scan-shift-bad-port
+eco-scan-shift-port eco-scan-shift-bad-port: PORT_FINAL_NETLIST = $(ECO_PORT_NETLIST)
+eco-scan-shift-port: $(ECO_PORT_DEF)
+	$(call port_scan_shift,$(ECO_PORT)/scan_shift) --stitch-log $(ECO_PORT_STITCH_LOG)
+
+# The same with the release's stitch log, which lacks the six new registers:
+# passes only if the check fails there, on that chain alone.
+eco-scan-shift-bad-port: $(ECO_PORT_DEF)
+	$(call port_scan_shift,$(ECO_PORT)/scan_shift_bad) --stitch-log $(PORT_LOGS)/3_3_place_gp.log \
+	  > $(ECO_PORT)/scan_shift_bad.log 2>&1; test $$? = 1
+	grep -E "^FAULT tsu_port chain [0-9]+: [0-9]+ flops traced, [0-9]+ in the stitch log" $(ECO_PORT)/scan_shift_bad.log
+	test $$(grep -c "^FAULT" $(ECO_PORT)/scan_shift_bad.log) = 1
+
+# FLOORPLAN AND ABSTRACT CHECKS ON THE ECO PARTITION
+.PHONY: eco-check-floorplan-port eco-bad-abstract-port
+# The floorplan check reads the placement stage, which the ECO keeps: it runs
+# as for the release, and frozen (pins, pin order, outline, placement) and the
+# abstract's comparison hold the ECO to it.
+eco-check-floorplan-port: $(ECO_PORT_DEF)
+	$(MAKE) --no-print-directory check-floorplan-port
+
+# The abstract's own check (run as it is written) on the ECO database must
+# fail on the same bad inputs as the release's.
+eco-bad-abstract-port: PORT_RESULTS = $(ECO_PORT_RESULTS)
+eco-bad-abstract-port: PORT_BUILD = $(ECO_PORT)
+eco-bad-abstract-port: $(ECO_PORT_LEF)
+	awk '/^  OBS/{o=1} o && /LAYER M5 /{m=1} m && /^ *RECT / && !done {done=1; next} {print}' $< > $(ECO_PORT)/abstract_bad.lef
+	$(call port_abstract_bad,abstract_bad)
+	grep -E "[0-9]+ faults in the abstract" $(ECO_PORT)/abstract_bad.log
+	cp $(ECO_PORT_LEF).open $(ECO_PORT)/abstract_open.lef
+	$(call port_abstract_bad,abstract_open)
+	grep -m 1 "inside the partition is open to the top" $(ECO_PORT)/abstract_open.log
+
+# CHECKS OF THE ECO ASSEMBLY
+# The top's ECO (flow/eco_top.mk) writes its results to $(ECO_TOP). The
+# checks below read them as they stand; a missing file fails.
+ECO_TOP = $(ECO_BUILD)/top
+
+.PHONY: eco-scan-shift-top eco-scan-shift-bad-top eco-check-floorplan-top eco-landing-top eco-xcheck \
+        eco-budget-check eco-handoff eco-handoff-readback
+
+# All 40 chains of the ECO top, the partitions' through the ECO netlist, with
+# the ECO's stitch log of the partition; the bad case gives the release's
+# partition stitch log, which must fail on the chain that grew, in every instance.
+eco-scan-shift-top eco-scan-shift-bad-top: TOP_SCAN_NETLIST = $(ECO_TOP)/6_eco.v
+eco-scan-shift-top eco-scan-shift-bad-top: TOP_PORT_BUILD = $(ECO_PORT)
+eco-scan-shift-top: TOP_PORT_SCAN_LOG = $(ECO_PORT_STITCH_LOG)
+eco-scan-shift-bad-top: TOP_PORT_SCAN_LOG = $(PORT_LOGS)/3_3_place_gp.log
+eco-scan-shift-top:
+	$(call top_scan_shift,$(ECO_TOP)/scan_shift,$(TOP_SCAN_LOG))
+
+eco-scan-shift-bad-top:
+	$(call top_scan_shift,$(ECO_TOP)/scan_shift_bad,$(TOP_SCAN_LOG)) > $(ECO_TOP)/scan_shift_bad.log 2>&1; test $$? = 1
+	grep -E "^FAULT tsu_port chain [0-9]+: [0-9]+ flops traced, [0-9]+ in the stitch log" $(ECO_TOP)/scan_shift_bad.log
+	test $$(grep -c "^FAULT" $(ECO_TOP)/scan_shift_bad.log) = 1
+
+# As at the partition, the top's floorplan check reads the placement stage,
+# which the ECO keeps; it runs with the ECO's abstract.
+eco-check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan-top TOP_PORT_VIEWS=$(ECO_PORT_VIEWS)
+
+# The landing check on the ECO top. Release 1.1 left 1,004 faults (listed as
+# open), so the check itself fails; the ECO must not add any.
+ECO_LANDING_RELEASE = 1004
+eco-landing-top:
+	LANDING_DB=$(ECO_TOP)/6_eco.odb LANDING_PORT_DEF=$(ECO_PORT_DEF) \
+	  $(PNR_EXE) -exit -threads $(ECO_THREADS) flow/scripts/top_pin_landing.tcl > $(ECO_TOP)/pin_landing.log 2>&1; \
+	  status=$$?; grep "^LANDING:" $(ECO_TOP)/pin_landing.log || { tail -3 $(ECO_TOP)/pin_landing.log; exit 1; }; \
+	  faults=$$(grep -c "^LANDING FAULT" $(ECO_TOP)/pin_landing.log); \
+	  echo "landing: $$faults faults on the ECO top, $(ECO_LANDING_RELEASE) on release 1.1"; \
+	  test $$faults -le $(ECO_LANDING_RELEASE) || { echo "landing: the ECO added faults"; exit 1; }; \
+	  test $$status = 0 || { echo "landing: the check fails ($$faults faults, listed as open)"; exit 1; }
+
+# The unknown-output simulation on the patched sources
+eco-xcheck:
+	$(MAKE) --no-print-directory xcheck SIM_DIR=$(ECO_BUILD)/sim \
+	  SIM_SOURCES='$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/common/*.v rtl/port/*.v rtl/top/*.v tb/models/*.v)) tb/tsu_tb.sv)'
+
+# Flat timing of the ECO assembly and the check against the frozen revision 2
+ECO_FLAT = FLAT_BUILD=$(ECO_BUILD)/flat FLAT_FINAL_DB=$(ECO_TOP)/6_eco.odb FLAT_PORT_NETLIST=$(ECO_PORT_NETLIST) \
+  FLAT_PORT_SPEF=$(ECO_PORT_SPEF) TOP_PORT_VIEWS=$(ECO_PORT_VIEWS)
+eco-budget-check:
+	$(MAKE) --no-print-directory budget-check $(ECO_FLAT)
+
+# Hand-off views of the ECO databases and their read-back
+ECO_HANDOFF = HANDOFF_DIR=$(ECO_BUILD)/handoff PORT_BUILD=$(ECO_PORT) TOP_BUILD=$(ECO_TOP) $(ECO_FLAT) \
+  HANDOFF_SIGNOFF_REPORT=build/signoff/tsu_top_eco/report.json
+eco-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
+
+eco-handoff-readback:
+	$(MAKE) --no-print-directory handoff-readback $(ECO_HANDOFF)
+
+# SIGN-OFF OF THE ECO LEVELS
+# The release's databases are built first (make signoff does), since the ECO
+# starts from them. The last checks run on past a failure, so that one run
+# reports all of them.
+.PHONY: signoff-eco signoff-eco-port signoff-eco-top
+signoff-eco: signoff-eco-port signoff-eco-top
+	$(MAKE) --no-print-directory eco-xcheck eco-mutants
+	$(MAKE) --no-print-directory -k eco-budget-check eco-landing-top eco-handoff eco-handoff-readback
+
+signoff-eco-port:
+	$(MAKE) --no-print-directory eco-synth-port eco-port eco-gds-port eco-views-port
+	$(MAKE) --no-print-directory eco-equiv-port eco-abstract-bad eco-bad-abstract-port eco-check-floorplan-port \
+	  eco-scan-shift-port eco-scan-shift-bad-port
+	signoff run signoff/tsu_port_eco.toml --out build/signoff/tsu_port_eco -j $(JOBS) $(SIGNOFF_RECORD)
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory eco-synth-top eco-top eco-equiv-top
+	$(MAKE) --no-print-directory eco-check-floorplan-top eco-scan-shift-top eco-scan-shift-bad-top
+	signoff run signoff/tsu_top_eco.toml --out build/signoff/tsu_top_eco -j $(JOBS) $(SIGNOFF_RECORD)

@@ -212,3 +212,34 @@ output_pct = [0.000, 40.000]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.000
+
+# ECO 1 against the routed release 1.1 partition
+[frozen]
+start = "build/port/tsu_port.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = ["u_cmpl.u_ring.u_macro_9", "u_cmpl.u_ring.u_macro_10", "u_cmpl.u_ring.u_macro_11",
+          "u_cmpl.u_ring.u_macro_12", "u_cmpl.u_ring.u_macro_13", "u_cmpl.u_ring.u_macro_14"]
+reason = "the tie cells that held the completion ring's write data bits 0 to 5 at 0 are replaced by the dropped-completion count"
+
+# Expected figures of ECO 1, derived in the ECO record before it ran
+[[goal]]
+figure = "cells_added"
+min = 34
+max = 34
+
+[[goal]]
+figure = "cells_removed"
+min = 6
+max = 6
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 46

@@ -252,12 +252,18 @@ set_routing_layers -signal $::env(ECO_MIN_LAYER)-$::env(ECO_GUIDE_LAYER) \
 global_route -start_incremental
 
 # NEW CELLS
+# The database keeps brackets inside a name escaped, as the netlist's
+# escaped identifiers give them, so new names are written the same way.
+proc eco_escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_cell {name master} {
   set library_cell [[ord::get_db] findMaster $master]
   if {$library_cell eq "NULL"} {
     eco_fail "no cell $master"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $library_cell $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $library_cell [eco_escaped $name]]
   $inst setOrient R0
   $inst setLocation {*}$::anchor
   $inst setPlacementStatus PLACED
@@ -268,7 +274,7 @@ proc eco_cell {name master} {
 proc eco_wire {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] [eco_escaped $name]]
   }
   return $net
 }
@@ -477,6 +483,71 @@ puts "ECO cells moved: [llength $moved] ([lsort $moved])"
 puts "ECO fill and decap: $fill_removed removed, $fill_added added"
 puts "ECO nets rerouted: [llength $rerouted], nets removed: $gone"
 puts "ECO rerouted nets: [lsort $rerouted]"
+
+# STITCH LOG
+# The chain that now holds the count is traced from the last new register to
+# its scan_out port, through the next scan input or the buffers and
+# inverters before it;
+# its entry in the release's stitch log grows by six.
+proc eco_next_link {net} {
+  set pending [list $net]
+  set visited 0
+  while {[llength $pending] && $visited < 64} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr visited
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} {
+        return [list port $index]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [[$inst findITerm QN] getNet]]
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  eco_fail "no scan input or scan_out port after net [$net getName]"
+}
+set net $link
+set chain {}
+for {set steps 0} {$chain eq {} && $steps < 5000} {incr steps} {
+  lassign [eco_next_link $net] kind value
+  if {$kind eq "port"} {
+    set chain $value
+  } else {
+    set net $value
+  }
+}
+if {$chain eq {}} {
+  eco_fail "no scan_out port found after the new registers"
+}
+set log_in [open $::env(ECO_STITCH_LOG_IN)]
+set log_out [open $out/stitch.log w]
+set grown 0
+foreach line [split [read $log_in] "\n"] {
+  if {[regexp {^Scan chain ([0-9]+): ([0-9]+) flops, (.*)$} $line -> index flops rest]} {
+    if {$index == $chain} {
+      set line "Scan chain $index: [expr {$flops + 6}] flops, $rest"
+      incr grown
+    }
+    puts $log_out $line
+  }
+}
+close $log_in
+close $log_out
+if {$grown != 1} {
+  eco_fail "chain $chain appears $grown times in $::env(ECO_STITCH_LOG_IN)"
+}
+puts "ECO scan: six registers in chain $chain, before [$status_flop getName]"
 
 # DATABASE
 write_db $out/6_1_fill.odb
