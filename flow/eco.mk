@@ -269,6 +269,29 @@ signoff-eco-port:
 	signoff run signoff/tsu_port_eco.toml --out build/signoff/tsu_port_eco -j $(JOBS) $(SIGNOFF_RECORD)
 
 signoff-eco-top:
-	$(MAKE) --no-print-directory eco-synth-top eco-top eco-equiv-top
+	$(MAKE) --no-print-directory eco-synth-top eco-id-top eco-equiv-top eco-equiv-top-bad
 	$(MAKE) --no-print-directory eco-check-floorplan-top eco-scan-shift-top eco-scan-shift-bad-top
 	signoff run signoff/tsu_top_eco.toml --out build/signoff/tsu_top_eco -j $(JOBS) $(SIGNOFF_RECORD)
+
+# EARLY CHECKS OF THE ECO CONFIGURATIONS (CI)
+# On the patched RTL's synthesis: the partition's own, and the top's with the
+# partitions as black boxes, as CI does for the release.
+.PHONY: eco-early-port eco-early-top-ci
+eco-early-port: eco-synth-port
+	signoff run signoff/tsu_port_eco.toml --early $(ECO_PORT)/synth/$(PORT_TOP).v --out $(ECO_BUILD)/ci/early-port \
+	  -j $(ECO_THREADS)
+
+eco-early-top-ci: eco-src
+	$(MAKE) --no-print-directory synth-top-ci TOP_CI_BUILD=$(ECO_BUILD)/ci TOP_RTL='$(ECO_TOP_RTL)' \
+	  TOP_PORT_RTL='$(addprefix $(ECO_SRC)/,$(TOP_PORT_RTL))' TOP_THREADS=$(ECO_THREADS)
+	signoff run signoff/tsu_top_eco.toml --early $(ECO_BUILD)/ci/synth-top/tsu_top.v --out $(ECO_BUILD)/ci/early-top \
+	  -j $(ECO_THREADS)
+
+# NETLIST DIFFERENCE OF EACH LEVEL AGAINST RELEASE 1.1 (for the ECO record)
+.PHONY: eco-netlist-diff
+eco-netlist-diff:
+	python3 scripts/netlist_diff.py --before $(PORT_FINAL_NETLIST) --after $(ECO_PORT_NETLIST) --top $(PORT_TOP) \
+	  > $(ECO_PORT)/netlist_diff.txt
+	python3 scripts/netlist_diff.py --before build/top/6_eco.v --after $(ECO_TOP)/6_eco.v --top tsu_top \
+	  > $(ECO_TOP)/netlist_diff.txt
+	head -2 $(ECO_PORT)/netlist_diff.txt $(ECO_TOP)/netlist_diff.txt

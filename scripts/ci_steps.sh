@@ -48,6 +48,16 @@ step early-port make early-port
 step synth-top-ci make synth-top-ci
 step early-top-ci make early-top-ci
 
+# ECO 1: the patched sources, their function checks and early checks at both levels
+step eco-src make eco-src
+step eco-model-selftest bash -c "cd build/eco/src && python3 -m model.tsu_model --selftest"
+signoff_step eco-bench-port signoff/tsu_port_eco.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff-eco-bench-port
+signoff_step eco-bench-top signoff/tsu_top_eco.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/signoff-eco-bench-top
+step eco-early-port make eco-early-port
+step eco-early-top-ci make eco-early-top-ci
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -71,3 +71,29 @@ scheme = "other"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, so that the scan controller drives the resets directly"
+
+# ECO 1 against the routed release 1.1 top: a change of metal only
+[frozen]
+start = "build/top/tsu_top_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+
+# Expected figures of ECO 1, derived in the ECO record before it ran
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 10
