@@ -217,9 +217,11 @@ eco-scan-shift-bad-top:
 	test $$(grep -c "^FAULT" $(ECO_TOP)/scan_shift_bad.log) = 1
 
 # As at the partition, the top's floorplan check reads the placement stage,
-# which the ECO keeps; it runs with the ECO's abstract.
+# which the ECO keeps; it runs with the ECO's abstract. The script is called
+# directly, since the release's rule would remake the release's top with the
+# ECO's views.
 eco-check-floorplan-top:
-	$(MAKE) --no-print-directory check-floorplan-top TOP_PORT_VIEWS=$(ECO_PORT_VIEWS)
+	python3 scripts/check_top_floorplan.py --def $(TOP_PLACED:.odb=.def) --lef $(ECO_PORT_LEF) --settings $(TOP_SETTINGS)
 
 # The landing check on the ECO top. Release 1.1 left 1,004 faults (listed as
 # open), so the check itself fails; the ECO must not add any.
@@ -227,8 +229,12 @@ ECO_LANDING_RELEASE = 1004
 eco-landing-top:
 	LANDING_DB=$(ECO_TOP)/6_eco.odb LANDING_PORT_DEF=$(ECO_PORT_DEF) \
 	  $(PNR_EXE) -exit -threads $(ECO_THREADS) flow/scripts/top_pin_landing.tcl > $(ECO_TOP)/pin_landing.log 2>&1; \
-	  status=$$?; grep "^LANDING:" $(ECO_TOP)/pin_landing.log || { tail -3 $(ECO_TOP)/pin_landing.log; exit 1; }; \
-	  faults=$$(grep -c "^LANDING FAULT" $(ECO_TOP)/pin_landing.log); \
+	  status=$$?; \
+	  if [ $$status = 0 ]; then grep "^LANDING:" $(ECO_TOP)/pin_landing.log || exit 1; faults=0; else \
+	    faults=$$(sed -n 's/.* \([0-9][0-9]*\) partition pins or outlines with top metal off the drawn pins.*/\1/p' \
+	      $(ECO_TOP)/pin_landing.log); \
+	    test -n "$$faults" || { echo "landing: no count in $(ECO_TOP)/pin_landing.log"; tail -3 $(ECO_TOP)/pin_landing.log; exit 1; }; \
+	  fi; \
 	  echo "landing: $$faults faults on the ECO top, $(ECO_LANDING_RELEASE) on release 1.1"; \
 	  test $$faults -le $(ECO_LANDING_RELEASE) || { echo "landing: the ECO added faults"; exit 1; }; \
 	  test $$status = 0 || { echo "landing: the check fails ($$faults faults, listed as open)"; exit 1; }
