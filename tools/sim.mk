@@ -52,3 +52,8 @@ sim-port-reset:
 	poppy sim $(SIM_PORT_SOURCES) --top tsu_port_reset_tb --threads 1 --build-threads $(SIM_BUILD_THREADS) \
 		--cache $(SIM_DIR)/cache-port +test=port_reset +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/port_reset.log 2>&1
 	$(call sim_check,$(SIM_DIR)/port_reset.log)
+
+# the top bench on a patched copy of the sources in folder $(1), with cache folder $(2); the
+# source lists are shell patterns, since the copy may not exist when make reads the rule
+SIM_POPPY_COPY = poppy sim $(1)/rtl/common/*.v $(1)/rtl/port/*.v $(1)/rtl/top/*.v tb/models/*.v $(1)/tb/tsu_tb.sv \
+	--top tsu_tb --threads 1 --build-threads $(SIM_BUILD_THREADS) --cache $(2)
