@@ -7,8 +7,8 @@ an AHB-Lite register file. Each port has its own partition ``tsu_port`` (instanc
 ``u_port3``), which stamps frame starts, keeps the completion ring and runs the earliest-departure
 scheduler over its transmit queues.
 
-This document gives what is seen at the ports and registers of both levels. The Cheadle-TSU design
-plan gives the pipelines, floorplans and clocking behind it.
+This document gives what is seen at the ports and registers of both levels, as of release 1.2.
+The Cheadle-TSU design plan gives the pipelines, floorplans and clocking behind it.
 
 Conventions
 -----------
@@ -174,8 +174,8 @@ synchronously.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles and 8 ``clk_fabric`` cycles
      - the timer (time 0, step and weight to their reset values), time bus, servo, register file and
-       counters, and every partition: queues emptied, completions and samples lost, registers to
-       reset values
+       counters, and every partition: queues emptied, completions and samples lost, completion drop
+       counts cleared, registers to reset values
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles and 8 ``clk_core`` cycles
      - the fabric side of the AHB-Lite slave
@@ -245,7 +245,7 @@ Unlisted bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x5453_0001
+     - 0x5453_0002
      - constant
    * - 0x004
      - CTRL
@@ -551,17 +551,41 @@ For ``mac_tx_sof`` high in cycle ``k`` with ``mac_tx_tag = {flags, queue, handle
 ``{seconds[47:0], nanoseconds[31:0], fraction[15:0], handle[15:0], queue[4:0], flags[2:0],
 status[7:0]}``
 
-is written into the completion ring. ``status[7]`` is 1 when at least one completion was dropped
-since the previous completion was written; the other status bits are 0. If ``flags[0]`` is 1 (PTP
-event frame) and PORT_CTRL[1] is 1, the servo sample {1, handle, stamp seconds[15:0], stamp
-nanoseconds} is offered. Flags[2:1] are carried unchanged.
+is written into the completion ring. If ``flags[0]`` is 1 (PTP event frame) and PORT_CTRL[1] is 1,
+the servo sample {1, handle, stamp seconds[15:0], stamp nanoseconds} is offered. Flags[2:1] are
+carried unchanged.
 
-The ring holds 256 completions. A completion is dropped, with an ``evt_cmpl_drop`` pulse, when 256
-completions have been written and not yet transferred on ``cmpl_*``. Completions leave in the order
+The ring holds 256 completions. The completion of a frame start in cycle ``k`` is written or
+dropped in cycle ``k+4``. It is dropped, with an ``evt_cmpl_drop`` pulse, when 256 completions have
+been written and not transferred on ``cmpl_*`` up to cycle ``k+3``. Completions leave in the order
 in which they were written. The ring is one single-port SRAM: a completion write takes it for one
 cycle and read-out waits, so read-out sustains one completion a cycle while no frame start is
 stamped and at least one in two cycles while they are. A completion can be transferred no earlier
 than 4 cycles after its frame start.
+
+The status byte tells software how many completions were lost just before this one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - [5:0]
+     - drop count
+     - completions dropped since the previous completion was written (since the last reset, for
+       the first completion after it), saturating at 63
+   * - [6]
+     - 
+     - 0
+   * - [7]
+     - dropped
+     - 1 exactly when the drop count is not 0
+
+Each drop adds 1 to the port's drop count, which saturates at 63. A completion that is written
+takes the count into its status, and the count starts again from 0 for the next one. CMPL_DROP{p}
+counts the same drops to 65,535, and clearing it does not change the drop count. Release 1.1
+(ID 0x5453_0001) leaves status[5:0] at 0.
 
 Servo samples
 ~~~~~~~~~~~~~
@@ -646,6 +670,19 @@ Where requests meet
        if the release freed the 34th place; order is kept
    * - completion write and completion read on the SRAM in one cycle
      - the write goes first; the read waits one cycle
+   * - completion write and completion drop
+     - cannot meet: the completion of each frame start is either written or dropped, in cycle
+       ``k+4``, and frame starts are at least two cycles apart
+   * - completion transfer in cycle ``k+4``, while the ring holds 256 completions
+     - the completion of the frame start in cycle ``k`` is dropped and counted; the transfer makes
+       room for the next one
+   * - drop while the drop count is 63
+     - the count stays at 63 and ``evt_cmpl_drop`` pulses; the next completion written carries
+       status 0xBF
+   * - core reset while the drop count is not 0, or in mid-traffic
+     - the count is cleared with the ring. Completions in the ring or in the stamp pipeline are lost
+       and not counted, and frame starts during the reset are ignored. The first completion after
+       the reset is written into an empty ring, so its status is 0
    * - RX and TX servo samples in one cycle
      - RX first, TX in the next cycle
    * - register write to QUEUE_EN during a selection round
