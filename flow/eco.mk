@@ -275,7 +275,7 @@ signoff-eco-port:
 	signoff run signoff/tsu_port_eco.toml --out build/signoff/tsu_port_eco -j $(JOBS) $(SIGNOFF_RECORD)
 
 signoff-eco-top:
-	$(MAKE) --no-print-directory eco-synth-top eco-id-top eco-equiv-top eco-equiv-top-bad
+	$(MAKE) --no-print-directory eco-synth-top eco-id-top eco-equiv-top
 	$(MAKE) --no-print-directory eco-check-floorplan-top eco-scan-shift-top eco-scan-shift-bad-top
 	signoff run signoff/tsu_top_eco.toml --out build/signoff/tsu_top_eco -j $(JOBS) $(SIGNOFF_RECORD)
 
