@@ -301,3 +301,11 @@ eco-netlist-diff:
 	python3 scripts/netlist_diff.py --before build/top/6_eco.v --after $(ECO_TOP)/6_eco.v --top tsu_top \
 	  > $(ECO_TOP)/netlist_diff.txt
 	head -2 $(ECO_PORT)/netlist_diff.txt $(ECO_TOP)/netlist_diff.txt
+
+# PICTURE OF THE NEW CELLS IN THE ROUTED PARTITION (for the ECO record)
+.PHONY: eco-image-port
+eco-image-port: $(ECO_PORT_DEF)
+	IMAGE_DEF=$(ECO_PORT_DEF) IMAGE_PNG=$(ECO_PORT)/eco_cells.png IMAGE_CELLS='u_cmpl.eco1_* u_cmpl.drop_count*' \
+	  IMAGE_MARGIN=3 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(ECO_THREADS) \
+	  flow/scripts/eco_image.tcl > $(ECO_PORT)/eco_image.log 2>&1 || { tail -5 $(ECO_PORT)/eco_image.log; exit 1; }
+	grep "^ECO IMAGE" $(ECO_PORT)/eco_image.log
