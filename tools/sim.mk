@@ -55,5 +55,5 @@ sim-port-reset:
 
 # the top bench on a patched copy of the sources in folder $(1), with cache folder $(2); the
 # source lists are shell patterns, since the copy may not exist when make reads the rule
-SIM_POPPY_COPY = poppy sim $(1)/rtl/common/*.v $(1)/rtl/port/*.v $(1)/rtl/top/*.v tb/models/*.v $(1)/tb/tsu_tb.sv \
+SIM_BENCH_COPY = poppy sim $(1)/rtl/common/*.v $(1)/rtl/port/*.v $(1)/rtl/top/*.v tb/models/*.v $(1)/tb/tsu_tb.sv \
 	--top tsu_tb --threads 1 --build-threads $(SIM_BUILD_THREADS) --cache $(2)
