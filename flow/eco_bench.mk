@@ -13,7 +13,7 @@ eco-mutants-none: eco-src
 	rm -rf $(ECO_MUTANT_BUILD)
 	mkdir -p $(ECO_MUTANT_BUILD)/none
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_MUTANT_BUILD)/none/
-	$(call SIM_POPPY_COPY,$(ECO_MUTANT_BUILD)/none,$(ECO_MUTANT_BUILD)/cache) $(ECO_MUTANT_RUN) \
+	$(call SIM_BENCH_COPY,$(ECO_MUTANT_BUILD)/none,$(ECO_MUTANT_BUILD)/cache) $(ECO_MUTANT_RUN) \
 		> $(ECO_MUTANT_BUILD)/none/bench.log 2>&1 || true
 	$(call sim_check,$(ECO_MUTANT_BUILD)/none/bench.log)
 
@@ -28,7 +28,7 @@ eco-mutants: eco-mutants-none
 	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/; \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $$copy < $$patch \
 	    || { echo "$$name: does not apply to the patched sources"; exit 1; }; \
-	  $(call SIM_POPPY_COPY,$$copy,$(ECO_MUTANT_BUILD)/cache) $(ECO_MUTANT_RUN) > $$copy/bench.log 2>&1; \
+	  $(call SIM_BENCH_COPY,$$copy,$(ECO_MUTANT_BUILD)/cache) $(ECO_MUTANT_RUN) > $$copy/bench.log 2>&1; \
 	  if grep -qx 'BENCH FAIL' $$copy/bench.log; then \
 	    echo "$$name: caught, $$(grep -m 1 '^ERROR' $$copy/bench.log)"; \
 	  elif tail -n 1 $$copy/bench.log | grep -qx 'BENCH PASS'; then \
