@@ -398,6 +398,68 @@ at SS. The LEF read-back found every pin on its edge and no pin whose abstract s
 the drawn pin (276 in release 1.0); the GDS read-back found the four partitions at the top DEF's positions
 and orientations and every referenced cell defined, apart from the two SRAMs.
 
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 adds the dropped-completion count to the completion status and reads ID 0x5453_0002
+(interface specification, TX stamps and completions). It was made as an ECO on the routed release
+1.1 databases (design plan, ECO 1), so most of the hand-off is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 against release 1.1
+   * - partition abstract (``tsu_port.lef``)
+     - unchanged, byte for byte (``make eco-abstract-port`` fails otherwise)
+   * - partition pins, pin order, outline; top ports, pins, die, partition positions
+     - unchanged (sign-off's frozen check at both levels)
+   * - constraints of both levels and modes, revision 2 port budgets
+     - unchanged
+   * - partition GDS, DEF, netlist, SPEF and Liberty views
+     - new: take again
+   * - top GDS with the partitions merged, DEF, netlist and SPEF
+     - new: take again
+   * - budget check report
+     - new: take again (same rows open as in release 1.1)
+
+``make eco-handoff`` collects the release 1.2 views into ``build/eco/handoff`` in the same layout
+as ``make handoff`` does for release 1.1, with a manifest, and ``make eco-handoff-readback`` reads
+them back with the same checks. The partition's scan chain 7 holds six more flops (734); the other
+chains, the scan ports and their order are as before.
+
+.. list-table:: Read-back of release 1.2 (run release-4)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - top's sign-off, setup / hold (ps)
+     - faults
+   * - functional, SS
+     - 20.8
+     - 30.3
+     - 30.7 / 29.5
+     - 0
+   * - functional, FF
+     - 234.1
+     - 10.1
+     - 234.3 / 10.0
+     - 0
+   * - shift, SS
+     - 816.3
+     - 30.3
+     - 823.2 / 29.5
+     - 0
+   * - shift, FF
+     - 990.8
+     - 10.1
+     - 993.9 / 10.0
+     - 0
+
+The LEF read-back found every pin on its edge and none past its drawn shape, and the GDS read-back
+the four ECO partitions at the top DEF's places, as for release 1.1.
+
 Known limits
 ------------
 

@@ -814,3 +814,77 @@ The RTL of both levels is frozen at commit e9c8926 (the fabric reset pipeline st
 that a report called for: the top's crossings check). From this commit on, a change to rtl/ needs a
 reason from a sign-off report, a review finding or a failing test, named in its commit message and
 in the design review record. Testbench, constraints and layout scripts are not frozen.
+
+ECO 1: dropped-completion count
+-------------------------------
+
+Release 1.2 adds the number of completions dropped before each written completion to its status
+byte (status[5:0], saturating at 63) and reads ID 0x5453_0002. The interface specification gives
+the behaviour. The change was made as an ECO on the routed release 1.1 databases, so that neither
+level was placed or routed again. It changes no port, pin, register address, latency or throughput,
+and no part of the architecture above.
+
+Release 1.1 is still what the sources build: rtl/, tb/ and model/ are the released ones, and the
+release's make rules rebuild its databases unchanged (``make signoff-port signoff-top``). The ECO's
+RTL, model and testbench changes are patches in eco/ that ``make eco-src`` applies to a copy in
+build/eco/src. The ECO's scripts read the release's routed databases, and each level has its own
+sign-off configuration (``signoff/tsu_port_eco.toml``, ``signoff/tsu_top_eco.toml``) with the same
+locked limits, a ``[frozen]`` table against release 1.1 and the ECO's expected figures as goals.
+``make signoff`` builds release 1.1, signs it off, then applies the ECO and signs off its levels
+(``make signoff-eco`` alone does the second part).
+
+Partition
+~~~~~~~~~
+
+In release 1.1 the completion ring's write data bits 0 to 5 are held at 0 by six tie cells. The
+ECO (flow/scripts/eco_port.tcl) adds the count beside the ring's write logic:
+
+* six scan flops ``u_cmpl.drop_count[5:0]``, named as the patched RTL's synthesis names them, so
+  that equivalence pairs them, on the clock leaf of the status flag register that they sit beside,
+  with its scan enable, and stitched into its chain just before it (chain 7 grows from 728 to 734
+  flops);
+* 28 gates: the count's inverters, the saturation at 63, the increment on a drop (the drop event's
+  own next state, which already carries the reset), and the clear on an accepted write or reset;
+* the count on write data bits 0 to 5 in place of the tie cells, which are removed.
+
+The interfaces are found by query: the ring is the one 256x128 SRAM, the accepted write is the
+input of the inverter that drives its write enable, the drop is the D pin of the drop event
+register, and the reset is the branch of the ``rst_n`` tree nearest the new cells. Fill and decap
+in a window of 16 x 4 um round the status flag are taken out, the new cells are legalized with
+every other cell locked, and the fill that they leave free is put back under its own name.
+
+Only the nets whose pins changed lose their wires (40 nets, and the six tie nets removed). They are
+routed again with global-route guides below M6, and every net that the ECO connects to must have no
+M6 wire. The partition's M6 metal round its pins is part of the abstract, so this keeps the
+abstract as released: ``make eco-abstract-port`` writes the ECO's abstract and fails unless it
+equals release 1.1's byte for byte. The top therefore needs no new abstract and keeps its pins and
+constraints.
+
+Top
+~~~
+
+ID bits 1 and 0 change from 01 to 10. In the released netlist the two bits come from an AND5 and
+an AND4 of the read data path, next to each other, and the word-0 decode enters only bit 0's gate.
+The ECO (flow/scripts/eco_top.tcl) swaps what the two gates compute, by moving their input and
+output nets, and checks by evaluating the cells' functions that word 0 reads the new ID and every
+other word reads as before. No cell is added or moved, and the ten nets of the two gates are routed
+again. The top then takes the ECO partition's GDS and timing views.
+
+What the ECO keeps
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kept, as sign-off's frozen check compares it
+     - allowed to change
+   * - partition
+     - pins, pin order, outline, placement of every release cell
+     - six tie cells removed, 34 cells added, 46 nets routed again
+   * - top
+     - ports, pins, pin order, outline, placement, clock tree, base layers
+     - 10 nets routed again
+
+The expected figures were derived before the ECO ran and are the goals of each ECO configuration
+(runs/eco_1.rst).

@@ -14,6 +14,21 @@ tsu_port,setup_slack_ns,0.008424
 tsu_port,synth_cells,29805
 tsu_port,timed_endpoints,30607
 tsu_port,wire_length_um,258717
+tsu_port_eco,bench_release_latency_cycles,5
+tsu_port_eco,bench_release_mps,425.17
+tsu_port_eco,bench_timebus_skew_cycles,0
+tsu_port_eco,cell_area_um2,5111.56
+tsu_port_eco,core_area_um2,16685.6
+tsu_port_eco,die_area_um2,17250.6
+tsu_port_eco,excepted_endpoints,0
+tsu_port_eco,exceptions,2
+tsu_port_eco,hold_slack_ns,0.00831
+tsu_port_eco,period_ns,1.176
+tsu_port_eco,power_mw,24.4126
+tsu_port_eco,setup_slack_ns,0.007401
+tsu_port_eco,synth_cells,29785
+tsu_port_eco,timed_endpoints,30649
+tsu_port_eco,wire_length_um,259051
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
@@ -30,3 +45,19 @@ tsu_top,setup_slack_ns,0.030719
 tsu_top,synth_cells,12320
 tsu_top,timed_endpoints,21563
 tsu_top,wire_length_um,298155
+tsu_top_eco,bench_release_latency_cycles,5
+tsu_top_eco,bench_release_mps,425.17
+tsu_top_eco,bench_timebus_skew_cycles,0
+tsu_top_eco,cell_area_um2,3035.83
+tsu_top_eco,core_area_um2,88941.3
+tsu_top_eco,die_area_um2,88941.3
+tsu_top_eco,excepted_endpoints,568
+tsu_top_eco,exceptions,17
+tsu_top_eco,hold_slack_ns,0.010011
+tsu_top_eco,max_delays_ns,7.176
+tsu_top_eco,period_ns,1.176
+tsu_top_eco,power_mw,101.784
+tsu_top_eco,setup_slack_ns,0.03072
+tsu_top_eco,synth_cells,12416
+tsu_top_eco,timed_endpoints,21563
+tsu_top_eco,wire_length_um,298173
