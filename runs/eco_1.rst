@@ -10,8 +10,10 @@ figures before and after.
 Expected figures
 ----------------
 
-We derived these from the patched RTL and the release netlists before the ECO scripts ran, and
-they are the goals of the two ECO configurations.
+We derived the cell figures of both levels and the top's net figure from the patched RTL and the
+release netlists before the ECO scripts first ran. The partition's net figure follows from the same
+cells and pins, but was written down only after the script's first trial run, whose log listed the
+same nets. These figures are the goals of the two ECO configurations.
 
 Partition. The count is six registers with a synchronous clear on reset or on an accepted write,
 an increment on a drop unless all six bits are 1, and the six bits on the ring's write data:
