@@ -1,17 +1,20 @@
 Release 1.2 (run release-4)
 ===========================
 
-Release 1.2 is taken from one ``make signoff`` in a fresh clone of commit 4d812d4, with an empty
+Release 1.2 is taken from one ``make signoff`` in a fresh clone of commit bb3a1bd, with an empty
 build folder and the locked limits beside it, on 8 threads (JOBS=8). The run rebuilt release 1.1's
 databases from RTL and signed both of its levels off, ran the project's checks of release 1.1, then
 applied ECO 1 to the routed release databases and signed off the two ECO levels
 (``signoff/tsu_port_eco.toml``, ``signoff/tsu_top_eco.toml``) with the project's checks of the ECO
-assembly. It took 115 minutes (13:17:36 to 15:12:44), about 60 of them for release 1.1 and 55 for the
-ECO, whose top-level mutants check ran 22 minutes. The DEFs that the ECO wrote are byte for byte
-those of the working tree's earlier ECO run. The commits after 4d812d4 add the ECO record's picture
-target and the documents, and rename the make variable through which the ECO's mutants reach the
-simulator (``make eco-mutants`` again gave 0 of 12 survivors after it); no step of ``make signoff``
-gives another result.
+assembly. It took 115 minutes (13:17:36 to 15:12:44), about 60 of them for release 1.1 and 55 for
+the ECO, whose top-level mutants check ran 22 minutes. The DEFs that the ECO wrote are byte for
+byte those of the working tree's earlier ECO run.
+
+The clone was taken while that commit was named 4d812d4. The messages of two earlier commits were
+reworded afterwards so that they name no tool, which gave it its present name; its tree is the
+same. The commits after it add the ECO record's picture target and the documents, and rename the
+make variable through which the ECO's mutants reach the simulator (``make eco-mutants`` again gave
+0 of 12 survivors after it); no step of ``make signoff`` gives another result.
 
 Results
 -------

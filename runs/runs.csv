@@ -57,8 +57,8 @@ release-3a,tsu_top,make signoff from a fresh clone of 04bce4f (LVS: 21 shorts; s
 release-3,tsu_port,make signoff from a fresh clone of 3ded324 (extracted SS setup and FF hold),8.4,0.0,8.3,0,0,5106.9,36354,release_1_1.rst
 release-3,tsu_top,make signoff from a fresh clone of 3ded324 (top registers; SS setup and FF hold),30.7,0.0,10.0,0,0,3035.8,21156,release_1_1.rst
 release-3,both,flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_1.rst
-release-4,tsu_port,make signoff from a fresh clone of 4d812d4: release 1.1 rebuilt (extracted SS setup and FF hold),8.4,0.0,8.3,0,0,5106.9,36354,release_1_2.rst
-release-4,tsu_top,make signoff from a fresh clone of 4d812d4: release 1.1 rebuilt (top registers; SS setup and FF hold),30.7,0.0,10.0,0,0,3035.8,21156,release_1_2.rst
+release-4,tsu_port,make signoff from a fresh clone of bb3a1bd: release 1.1 rebuilt (extracted SS setup and FF hold),8.4,0.0,8.3,0,0,5106.9,36354,release_1_2.rst
+release-4,tsu_top,make signoff from a fresh clone of bb3a1bd: release 1.1 rebuilt (top registers; SS setup and FF hold),30.7,0.0,10.0,0,0,3035.8,21156,release_1_2.rst
 release-4,tsu_port_eco,ECO 1 on the routed release 1.1 partition (extracted SS setup and FF hold; router violations),7.4,0.0,8.3,,0,5111.6,36382,eco_1.rst
 release-4,tsu_top_eco,ECO 1 on the routed release 1.1 top (top registers; SS setup and FF hold; router violations),30.7,0.0,10.0,,0,3035.8,21156,eco_1.rst
 release-4,both (ECO 1),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_2.rst
