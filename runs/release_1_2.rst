@@ -151,7 +151,7 @@ CI
 
 A dry run of CI (``.ci/run`` with an empty HOME, 8 jobs) on a clean clone of the release record's
 commit passed 17 of 17 steps in 22.6 minutes, the ECO configurations' bench, coverage and mutants
-(190 s and about 330 s) among them. That is over the 20 minutes that CI aims at.
+(190 s and 357 s) among them. That is over the 20 minutes that CI aims at.
 
 What was not run
 ----------------
