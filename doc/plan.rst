@@ -849,7 +849,7 @@ ECO (flow/scripts/eco_port.tcl) adds the count beside the ring's write logic:
 
 The interfaces are found by query: the ring is the one 256x128 SRAM, the accepted write is the
 input of the inverter that drives its write enable, the drop is the D pin of the drop event
-register, and the reset is the branch of the ``rst_n`` tree nearest the new cells. Fill and decap
+register, and the reset is the branch of the ``rst_n`` tree without M6 wires nearest the new cells. Fill and decap
 in a window of 16 x 4 um round the status flag are taken out, the new cells are legalized with
 every other cell locked, and the fill that they leave free is put back under its own name.
 
@@ -886,5 +886,5 @@ What the ECO keeps
      - ports, pins, pin order, outline, placement, clock tree, base layers
      - 10 nets routed again
 
-The expected figures were derived before the ECO ran and are the goals of each ECO configuration
-(runs/eco_1.rst).
+The expected figures are the goals of each ECO configuration; runs/eco_1.rst derives them and says
+when each was written down.
