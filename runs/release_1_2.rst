@@ -146,6 +146,17 @@ From the ECO scripts and the project's checks::
 
 The full budget report is ``runs/budget_check_release1_2.rst``.
 
+Repeat on the released code (run release-4b)
+---------------------------------------------
+
+``make signoff`` ran again, with JOBS=12, in another fresh clone of commit 8697d92, which holds
+every later change but documents, with an empty build folder and the locked limits beside it
+(15:44 to 17:24). It gave the same four SIGNOFF PASS verdicts (28, 29, 29 and 30 checks), a
+``runs/signoff.csv`` equal to release-4's, the ECO's partition and top DEFs byte for byte those of
+release-4, and the same results of the project's checks: the budget check and the landing check
+fail with the same figures at both releases' levels, and every other check passes (12 of 12 ECO
+mutants caught).
+
 CI
 --
 

@@ -62,3 +62,4 @@ release-4,tsu_top,make signoff from a fresh clone of bb3a1bd: release 1.1 rebuil
 release-4,tsu_port_eco,ECO 1 on the routed release 1.1 partition (extracted SS setup and FF hold; router violations),7.4,0.0,8.3,,0,5111.6,36382,eco_1.rst
 release-4,tsu_top_eco,ECO 1 on the routed release 1.1 top (top registers; SS setup and FF hold; router violations),30.7,0.0,10.0,,0,3035.8,21156,eco_1.rst
 release-4,both (ECO 1),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_2.rst
+release-4b,both (ECO 1),make signoff repeated in a fresh clone of 8697d92 (JOBS=12): same verdicts and figures as release-4,20.8,0.0,9.4,,,,,release_1_2.rst
