@@ -1,65 +1,139 @@
 #!/usr/bin/env bash
-# Runs each CI step in turn, keeps going after a failure, and ends with a
-# count of passed and failed steps. Exit status 1 if any step failed.
 set -uo pipefail
 
+# THREAD BUDGET
+# CI_JOBS is the budget of the whole run, and the steps that run side by side
+# share it. The three bench lanes get a third each. The flow steps keep the
+# flow's own counts (PORT_THREADS 8, TOP_THREADS and ECO_THREADS 4), because a
+# different count changes the stamps and would rebuild a working tree's
+# partition.
 JOBS="${CI_JOBS:-12}"
-passed=0
-failed=0
-failures=()
+CORES=$(nproc)
+if [ "$JOBS" -gt "$CORES" ]; then
+    JOBS=$CORES
+fi
+BENCH_JOBS=$((JOBS / 3))
+if [ "$BENCH_JOBS" -lt 1 ]; then
+    BENCH_JOBS=1
+fi
+PORT_FLOW_THREADS=8
+ECO_FLOW_THREADS=4
 
+RESULTS=build/ci/results
+mkdir -p build/ci
+: > "$RESULTS"
+lanes_lost=0
+run_start=$SECONDS
+
+# A step keeps going after a failure and always returns 0, so that a lane
+# that ends otherwise was killed. Each line is written at once, because the
+# lanes print to the same output.
 step() {
     local name=$1
     shift
     local log="build/ci/$name.log"
-    mkdir -p build/ci
     local start=$SECONDS
     if "$@" > "$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS $name" >> "$RESULTS"
         echo "PASS $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s); last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        echo "FAIL $name" >> "$RESULTS"
+        printf 'FAIL %s (%d s); last lines of %s:\n%s\n' "$name" $((SECONDS - start)) "$log" \
+          "$(tail -n 25 "$log" | sed 's/^/    /')"
     fi
+    return 0
 }
 
 signoff_step() {
     local name=$1
     shift
-    step "$name" signoff run "$@" -j "$JOBS"
+    step "$name" signoff run "$@" -j "$BENCH_JOBS"
 }
 
-# LOCK AND FUNCTION (bench, coverage and mutants at both levels)
-step lock signoff lock
-step model-selftest python3 -m model.tsu_model --selftest
-signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench-port
-signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench-top
+# Runs each lane in the background and waits for all of them.
+group() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local pids=()
+    local lane
+    for lane in "$@"; do
+        "$lane" &
+        pids+=($!)
+    done
+    local pid
+    for pid in "${pids[@]}"; do
+        wait "$pid" || lanes_lost=$((lanes_lost + 1))
+    done
+    echo "GROUP $name ($((SECONDS - start)) s)"
+}
 
-# PARTITION THROUGH PLACEMENT
-step place-port make place-port
-step check-floorplan-port make check-floorplan-port
-step bad-inputs-port make bad-inputs-port
-step equiv-port make equiv-port
-step early-port make early-port
+# LOCK AND SOURCES
+# One after the other: the patched copy takes model/ with the bytecode that
+# the self-test writes.
+sources() {
+    step lock signoff lock
+    step model-selftest python3 -m model.tsu_model --selftest
+    step eco-src make eco-src
+    step eco-model-selftest bash -c "cd build/eco/src && python3 -m model.tsu_model --selftest"
+}
 
-# TOP, SYNTHESIZED WITH THE PARTITIONS AS BLACK BOXES
-step synth-top-ci make synth-top-ci
-step early-top-ci make early-top-ci
+# FUNCTION (bench, coverage and mutants, release and ECO 1, both levels)
+top_bench() {
+    signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench,coverage,mutants \
+      --out build/ci/signoff-bench-top
+}
 
-# ECO 1: the patched sources, their function checks and early checks at both levels
-step eco-src make eco-src
-step eco-model-selftest bash -c "cd build/eco/src && python3 -m model.tsu_model --selftest"
-signoff_step eco-bench-port signoff/tsu_port_eco.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff-eco-bench-port
-signoff_step eco-bench-top signoff/tsu_top_eco.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/signoff-eco-bench-top
-step eco-early-port make eco-early-port
-step eco-early-top-ci make eco-early-top-ci
+eco_top_bench() {
+    signoff_step eco-bench-top signoff/tsu_top_eco.toml --only lock,design,bench,coverage,mutants \
+      --out build/ci/signoff-eco-bench-top
+}
 
+port_benches() {
+    signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench,coverage,mutants \
+      --out build/ci/signoff-bench-port
+    signoff_step eco-bench-port signoff/tsu_port_eco.toml --only lock,design,bench,coverage,mutants \
+      --out build/ci/signoff-eco-bench-port
+}
+
+# FLOW
+# The partition's steps stay in one lane, since each make call rehashes the
+# same stamps under build/port. The top follows on the same threads.
+port_flow() {
+    step place-port make place-port
+    step check-floorplan-port make check-floorplan-port
+    step bad-inputs-port make bad-inputs-port
+    step equiv-port make equiv-port
+    step early-port make early-port
+    step synth-top-ci make synth-top-ci
+    step early-top-ci make early-top-ci
+}
+
+# Both steps remake the patched sources, so they never run side by side.
+eco_flow() {
+    step eco-early-port make eco-early-port
+    step eco-early-top-ci make eco-early-top-ci
+}
+
+group sources sources
+group function top_bench eco_top_bench port_benches
+if [ "$JOBS" -ge $((PORT_FLOW_THREADS + ECO_FLOW_THREADS)) ]; then
+    group flow port_flow eco_flow
+else
+    group flow port_flow
+    group eco-flow eco_flow
+fi
+
+passed=$(grep -c '^PASS ' "$RESULTS")
+failed=$(grep -c '^FAIL ' "$RESULTS")
+echo "CI_JOBS $JOBS, $BENCH_JOBS threads a bench lane, $((SECONDS - run_start)) s in all"
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
-    echo "failed steps: ${failures[*]}"
+    echo "failed steps: $(grep '^FAIL ' "$RESULTS" | cut -d' ' -f2 | paste -sd' ')"
+fi
+if [ "$lanes_lost" -ne 0 ]; then
+    echo "$lanes_lost lanes ended before their last step"
+fi
+if [ "$failed" -ne 0 ] || [ "$lanes_lost" -ne 0 ]; then
     exit 1
 fi
