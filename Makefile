@@ -2,11 +2,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 JOBS ?= 8
 
-include $(wildcard tools/*.mk) $(filter-out flow/eco%,$(wildcard flow/*.mk)) \
+include $(wildcard tools/*.mk) $(filter-out flow/eco% flow/power.mk,$(wildcard flow/*.mk)) \
   $(wildcard model/murphi/model.mk formal/formal.mk)
 
 # The ECO's make files use the levels' variables in their rules, so they come last.
 include $(wildcard flow/eco*.mk)
+include flow/power.mk
 
 .PHONY: help bench bench-port bench-top early ci signoff signoff-port signoff-top handoff power-sources-check lock
 
