@@ -409,6 +409,7 @@ module tsu_tb;
   bit          cmpl_prev_valid [PORTS];
   bit          cmpl_prev_ready [PORTS];
   logic [127:0] cmpl_prev_data [PORTS];
+  bit          cmpl_ready_once [PORTS];    // cmpl_ready high in the next cycle alone
 
   logic [162:0] psr_out [$];
   bit          psr_done_last = 0;
@@ -461,6 +462,7 @@ module tsu_tb;
       cmpl_prev_valid[p] = 0;
       cmpl_prev_ready[p] = 0;
       cmpl_prev_data[p] = '0;
+      cmpl_ready_once[p] = 0;
       /*verilator unroll_disable*/
       for (int q = 0; q < QUEUE_IDS; q++) begin
         head_since[p][q] = 0;
@@ -800,6 +802,10 @@ module tsu_tb;
         1: cmpl_ready[p] = random_below(100) < 50;
         default: cmpl_ready[p] = 1'b0;
       endcase
+      if (cmpl_ready_once[p]) begin
+        cmpl_ready[p] = 1'b1;
+        cmpl_ready_once[p] = 0;
+      end
       if (!rst_core_n) begin
         if (cmpl_valid[p] !== 1'b0) reset_leak($sformatf("port %0d cmpl_valid", p));
         cmpl_prev_valid[p] = 0;
@@ -1785,14 +1791,25 @@ module tsu_tb;
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) if (p != 1) cmpl_mode[p] = 0;
-    cmpl_mode[1] = 0;
-    wait_cycles(1);
-    cmpl_mode[1] = 2;
-    wait_cycles(10);
-    tx_frame(1, {3'b000, 5'd3, 16'h8F00});
-    wait_cycles(10);
-    tx_frame(1, {3'b000, 5'd3, 16'h8F01});
-    wait_cycles(10);
+
+    // One-cycle read-outs of the full ring on port 1. Each transfer frees one place, so
+    // the frame start that follows it is written: the first reports the two drops
+    // before it in its status, the second reports none.
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      n = cmpl_seen[1];
+      cmpl_ready_once[1] = 1;
+      wait_cycles(10);
+      if (cmpl_seen[1] != n + 1) fail($sformatf("one-cycle read-out %0d of a full ring transferred %0d completions", i, cmpl_seen[1] - n));
+      tx_frame(1, {3'b000, 5'd3, 16'(16'h8F00 + i)});
+      wait_cycles(10);
+    end
+    if (cmpl_drops_expected[1] != 2 || cmpl_exp[1].size() != RING)
+      fail($sformatf("port 1 after two one-cycle read-outs: bench counts %0d drops and holds %0d completions",
+                     cmpl_drops_expected[1], cmpl_exp[1].size()));
+    else if (cmpl_exp[1][RING - 2][31:16] !== 16'h8F00 || cmpl_exp[1][RING - 2][7] !== 1'b1
+             || cmpl_exp[1][RING - 1][31:16] !== 16'h8F01 || cmpl_exp[1][RING - 1][7:0] !== 8'h00)
+      fail("bench does not expect the frames after the one-cycle read-outs as written, with and without status[7]");
 
     // read-out of a full ring sustains one completion a cycle
     n = cmpl_seen[1];
