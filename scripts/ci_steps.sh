@@ -3,10 +3,11 @@ set -uo pipefail
 
 # THREAD BUDGET
 # CI_JOBS is the budget of the whole run, and the steps that run side by side
-# share it. The three bench lanes get a third each. The flow steps keep the
-# flow's own counts (PORT_THREADS 8, TOP_THREADS and ECO_THREADS 4), because a
-# different count changes the stamps and would rebuild a working tree's
-# partition.
+# share it. Each of the three bench lanes gets a third. The flow steps keep
+# the flow's own counts (PORT_THREADS 8, TOP_THREADS and ECO_THREADS 4),
+# because a different count changes the stamps and would rebuild a working
+# tree's partition. They follow on the threads of the bench lanes that end
+# before them, or after all benches if those threads are too few.
 JOBS="${CI_JOBS:-12}"
 CORES=$(nproc)
 if [ "$JOBS" -gt "$CORES" ]; then
@@ -18,6 +19,11 @@ if [ "$BENCH_JOBS" -lt 1 ]; then
 fi
 PORT_FLOW_THREADS=8
 ECO_FLOW_THREADS=4
+if [ $((2 * BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ "$BENCH_JOBS" -ge "$ECO_FLOW_THREADS" ]; then
+    FLOW_FOLLOWS=yes
+else
+    FLOW_FOLLOWS=no
+fi
 
 RESULTS=build/ci/results
 mkdir -p build/ci
@@ -50,22 +56,15 @@ signoff_step() {
     step "$name" signoff run "$@" -j "$BENCH_JOBS"
 }
 
-# Runs each lane in the background and waits for all of them.
-group() {
+# Runs a lane and prints its time. A lane that returns nonzero lost a step
+# that it started in the background.
+lane() {
     local name=$1
-    shift
     local start=$SECONDS
-    local pids=()
-    local lane
-    for lane in "$@"; do
-        "$lane" &
-        pids+=($!)
-    done
-    local pid
-    for pid in "${pids[@]}"; do
-        wait "$pid" || lanes_lost=$((lanes_lost + 1))
-    done
-    echo "GROUP $name ($((SECONDS - start)) s)"
+    "$2"
+    local status=$?
+    echo "LANE $name ($((SECONDS - start)) s)"
+    return $status
 }
 
 # LOCK AND SOURCES
@@ -115,13 +114,41 @@ eco_flow() {
     step eco-early-top-ci make eco-early-top-ci
 }
 
-group sources sources
-group function top_bench eco_top_bench port_benches
-if [ "$JOBS" -ge $((PORT_FLOW_THREADS + ECO_FLOW_THREADS)) ]; then
-    group flow port_flow eco_flow
-else
-    group flow port_flow
-    group eco-flow eco_flow
+# LANES
+# The release and ECO top benches run side by side, then the partition's
+# flow and the top's early checks on their eight threads. The partition
+# benches run one after the other, then the ECO's early checks on their four.
+top_lane() {
+    local lost=0
+    top_bench &
+    local top=$!
+    eco_top_bench &
+    local eco_top=$!
+    wait "$top" || lost=1
+    wait "$eco_top" || lost=1
+    if [ "$FLOW_FOLLOWS" = yes ]; then
+        port_flow
+    fi
+    return $lost
+}
+
+port_lane() {
+    port_benches
+    if [ "$FLOW_FOLLOWS" = yes ]; then
+        eco_flow
+    fi
+}
+
+lane sources sources
+lane top top_lane &
+top_pid=$!
+lane port port_lane &
+port_pid=$!
+wait "$top_pid" || lanes_lost=$((lanes_lost + 1))
+wait "$port_pid" || lanes_lost=$((lanes_lost + 1))
+if [ "$FLOW_FOLLOWS" = no ]; then
+    lane flow port_flow
+    lane eco-flow eco_flow
 fi
 
 passed=$(grep -c '^PASS ' "$RESULTS")
