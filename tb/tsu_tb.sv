@@ -2015,6 +2015,29 @@ module tsu_tb;
     if (flags[0] && p == servo_port && port_ctrl[p][1]) servo_keep(1, seq, sec[15:0], ns);
   endtask
 
+  // RX and TX event frames started in one cycle on one port
+  task automatic rx_tx_frames(input int p, input logic [15:0] handle, output logic [15:0] tag,
+                              output logic [47:0] rx_sec, output logic [31:0] rx_ns,
+                              output logic [47:0] tx_sec, output logic [31:0] tx_ns);
+    longint k;
+    while (rx_req[p] || tx_at[p].size() > 0 || cyc - rx_last_sof[p] < 2 || cyc - tx_last_sof[p] < 2) wait_cycles(1);
+    k = cyc + 2;
+    tag = rx_tag[p];
+    rx_at[p] = k;
+    rx_event_req[p] = 1;
+    tx_at[p].push_back(k);
+    tx_tags[p].push_back({3'b001, 5'd0, handle});
+    wait_cycles(14);
+    if (rx_last_k[p] != k || tx_last_sof[p] != k) fail($sformatf("port %0d: RX and TX frame starts not driven in one cycle", p));
+    rx_sec = rx_last[p][79:32];
+    rx_ns = rx_last[p][31:0];
+    tx_sec = cmpl_last[p][127:80];
+    tx_ns = cmpl_last[p][79:48];
+    if (cmpl_last[p][31:16] !== handle) fail($sformatf("port %0d: no completion of handle %04h", p, handle));
+    if (p == servo_port && port_ctrl[p][0]) servo_keep(0, tag, rx_sec[15:0], rx_ns);
+    if (p == servo_port && port_ctrl[p][1]) servo_keep(1, handle, tx_sec[15:0], tx_ns);
+  endtask
+
   wide_t master_base;
   longint master_cyc;
 
@@ -2171,7 +2194,20 @@ module tsu_tb;
         servo_check($sformatf("port %0d with PORT_CTRL %0d", p, mask));
       end
     end
+
+    // RX and TX samples in one cycle: the TX sample follows a cycle later with its own
+    // handle and stamp, for handles of opposite bit patterns
     servo_port = 2;
+    reg_write(A_CTRL, 32'h0000_0005);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] handle;
+      handle = i == 0 ? 16'hA5C3 : 16'h5A3C;
+      rx_tx_frames(2, handle, tag, sec, ns, t3_sec, t3_ns);
+      servo_record(2, 0, tag, sec, ns - 32'(400 + i), 64'd0);
+      servo_record(2, 1, handle, t3_sec, t3_ns + 32'(600 + i), 64'd0);
+      servo_check($sformatf("RX and TX samples in one cycle, handle %04h", handle));
+    end
     reg_write(A_CTRL, 32'h0000_0004);
 
     // closed loop: local timer 100 ppm fast and 1 us ahead of the bench's master
