@@ -2878,7 +2878,10 @@ module tsu_tb;
     reg_write(A_STEP_NS, 32'hFF);
     reg_expect(A_STEP_NS, 32'hFF, "STEP_NS width");
     step_units = 64'hFF_0000_0000;
-    adjust_two_rollovers();
+    // 100 ns before a second ends, a sum that rolls over twice; 100 ns after a second
+    // began, a sum that rolls back across it while its low byte carries
+    adjust_planned(48'd7, 30'd999_999_900, 32'd999_999_999, "ADJUST with two rollovers");
+    adjust_planned(48'd9, 30'd100, -32'sd555, "ADJUST back across a second with a carry");
     reg_write(A_STEP_NS, 32'h1);
     reg_write(A_STEP_FRAC, RESET_STEP[31:0]);
     step_units = RESET_STEP;
@@ -2888,45 +2891,49 @@ module tsu_tb;
     test_port_registers();
   endtask
 
-  // ADJUST by 999,999,999 ns with a step of 255 ns, 100 ns before a second ends, so that
-  // the sum rolls over twice. SET and ADJUST are written at the same phase of the two
-  // clocks, 147 clk_fabric cycles (250 clk_core cycles) apart a number of times, so the
-  // core side performs them exactly that many clk_core cycles apart.
-  task automatic adjust_two_rollovers();
+  // ADJUST at a planned time with a step of 255 ns. SET and ADJUST are written at the
+  // same phase of the two clocks, 147 clk_fabric cycles (250 clk_core cycles) apart a
+  // number of times, so the core side performs them exactly that many clk_core cycles
+  // apart. The capture written with the ADJUST shows the planned time.
+  task automatic adjust_planned(input logic [47:0] target_sec, input logic [29:0] target_ns, input logic [31:0] adjust, input string what);
     localparam int PHASE_FABRIC = 147;
     localparam int PHASE_CORE = 250;
     localparam int PERIODS = 4;
-    localparam logic [29:0] TARGET_NS = 30'd999_999_900;
-    logic [29:0] set_ns;
+    wide_t set_units;
+    logic [47:0] set_sec;
+    logic [31:0] magnitude;
     logic [31:0] hi;
     logic [31:0] lo;
     logic [31:0] ns;
     longint aligned;
     if (period_ns != 1.176) begin
-      fail($sformatf("ADJUST with two rollovers needs the clk_core period of 1.176 ns, not %0.3f ns", period_ns));
+      fail($sformatf("%s needs the clk_core period of 1.176 ns, not %0.3f ns", what, period_ns));
       return;
     end
-    set_ns = TARGET_NS - 30'((PERIODS * PHASE_CORE - 1) * 255);
+    set_units = make_units(target_sec, {2'b00, target_ns}, 32'd0) - (wide_t'((PERIODS * PHASE_CORE - 1) * 255) << 32);
+    set_sec = units_sec(set_units);
     time_known = 0;
-    reg_write(A_SEC_HI, 32'h0);
-    reg_write(A_SEC_LO, 32'd7);
-    reg_write(A_TIME_NS, {2'b00, set_ns});
-    reg_write(A_ADJ_NS, 32'd999_999_999);
+    reg_write(A_SEC_HI, {16'h0, set_sec[47:32]});
+    reg_write(A_SEC_LO, set_sec[31:0]);
+    reg_write(A_TIME_NS, {2'b00, units_ns(set_units)});
+    reg_write(A_ADJ_NS, adjust);
     wait_cycles(30);
     @(negedge clk_fabric);
     while (fcyc % PHASE_FABRIC != 0) @(negedge clk_fabric);
     aligned = fcyc;
     reg_write(A_TIME_CMD, {29'h0, CMD_SET});
     wait_cycles(10);
-    calibrate(make_units(48'd7, {2'b00, set_ns}, 32'd0));
+    calibrate(set_units);
     while (fcyc != aligned + PERIODS * PHASE_FABRIC) @(negedge clk_fabric);
     reg_write(A_TIME_CMD, {29'h0, CMD_ADJUST | CMD_CAPTURE});
-    anchor_units = anchor_units + (wide_t'(999_999_999) << 32);
+    magnitude = adjust[31] ? -adjust : adjust;
+    if (adjust[31]) anchor_units = anchor_units - (wide_t'(magnitude) << 32);
+    else anchor_units = anchor_units + (wide_t'(magnitude) << 32);
     reg_read(A_SNAP_SEC_LO, lo);
     reg_read(A_SNAP_SEC_HI, hi);
     reg_read(A_SNAP_NS, ns);
-    if ({hi[15:0], lo} !== 48'd7 || ns !== {2'b00, TARGET_NS})
-      fail($sformatf("ADJUST with two rollovers acted at %0d s %0d ns, planned at 7 s %0d ns", {hi[15:0], lo}, ns, TARGET_NS));
+    if ({hi[15:0], lo} !== target_sec || ns !== {2'b00, target_ns})
+      fail($sformatf("%s acted at %0d s %0d ns, planned at %0d s %0d ns", what, {hi[15:0], lo}, ns, target_sec, target_ns));
     /*verilator unroll_disable*/
     for (int i = 0; i < 3; i++) rx_frame(0, 0);
     wait_cycles(8);
