@@ -1750,6 +1750,175 @@ module tsu_tb;
     wait_desc_sent(2);
     wait_released(2, 400);
     reg_expect(16'h210, 32'd4, "descriptor drop counter after queues at or above QUEUES");
+    lone_heads_sticky();
+    next_entries_sticky();
+    refill_overdue();
+  endtask
+
+  // Refills of entries that became overdue in the ring. Queue 6b+1 of every bank b and
+  // queue 23 take 14 entries each (12 in the ring) while disabled, about 100 s late,
+  // the higher queues with the earlier deadlines. The time then moves 200 s forward,
+  // so that every entry is overdue before the sweep has marked the ring's rows, and
+  // all five queues are enabled: every refilled entry must count as overdue in the
+  // round that first sees it, so the queues leave by queue number.
+  task automatic refill_overdue();
+    localparam int ENTRIES = 14;
+    logic [31:0] used;
+    wide_t t;
+    used = 32'h0088_2082;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~used);
+    t = time_at(cyc) - (wide_t'(100) * wide_t'(NS_PER_SEC) << 32);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < ENTRIES; i++) begin
+        /*verilator unroll_disable*/
+        for (int q = 0; q < QUEUES; q++)
+          if (used[q]) send_desc(p, q, 3'(i), 16'(16'h4E00 + 16'(16 * q + i)), units_deadline(t - (wide_t'(20 * q) << 32) + (wide_t'(i) << 32)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(20);
+    jump_seconds(200);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      observe_entries(p);
+      expect_drain(p, 32'hFFFF_FFFF);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_reg(p, 0), 32'hFFFF_FFFF);
+      queue_en[p] = 32'hFFFF_FFFF;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      wait_released(p, 1000);
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of refilled overdue entries missing", p, rel_expect[p].size()));
+    end
+  endtask
+
+  // Entries behind the head. In round 0 every queue takes two entries while disabled,
+  // the second due 300 ns or more after the first, so that each is reached on its own;
+  // the time is then set back 1 s, and both entries of every queue leave in deadline
+  // order on their reached bits. In round 1 the queues are enabled and the heads fall
+  // due one at a time, 20 ns apart, so that each leaves alone, and the second entries
+  // 3 us later: no second entry may leave before its deadline, and once all are
+  // reached, with the queues disabled again, they leave in deadline order.
+  task automatic next_entries_sticky();
+    wide_t t;
+    wide_t back;
+    int waited;
+    bit heads_left;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'h0);
+      end
+      t = time_at(cyc);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int q = 0; q < QUEUES; q++) begin
+          wide_t first;
+          wide_t second;
+          first = t + (wide_t'((round == 0 ? 800 : 600) + 20 * ((7 * q + p) % QUEUES)) << 32);
+          second = t + (wide_t'((round == 0 ? 1560 : 3000) + 20 * ((5 * q + 3 * p + 11) % QUEUES)) << 32);
+          send_desc(p, q, 3'(q), 16'(16'h4D00 + 16'(64 * round + 2 * q)), units_deadline(first));
+          send_desc(p, q, 3'(q + 1), 16'(16'h4D01 + 16'(64 * round + 2 * q)), units_deadline(second));
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+      if (round == 1) begin
+        waited = 0;
+        do begin
+          wait_cycles(1);
+          waited++;
+          heads_left = 0;
+          /*verilator unroll_disable*/
+          for (int p = 0; p < PORTS; p++)
+            for (int q = 0; q < QUEUES; q++) if (sb[p][q].size() > 1) heads_left = 1;
+        end while (heads_left && waited < 1500);
+        if (heads_left) fail("heads not all released within 1500 cycles");
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'h0);
+      end
+      while (!is_reached(now40(cyc - 20), units_deadline(t + (wide_t'((round == 0 ? 1560 : 3000) + 20 * QUEUES) << 32)))) wait_cycles(10);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) observe_entries(p);
+      if (round == 0) begin
+        back = time_at(cyc + 200) - (wide_t'(NS_PER_SEC) << 32);
+        set_time(units_sec(back), units_ns(back));
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) expect_drain(p, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        wait_released(p, 1000);
+        if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of second entries missing in round %0d", p, rel_expect[p].size(), round));
+      end
+    end
+  endtask
+
+  // Sticky bits of a head with no entry behind it. Every queue holds one entry in its
+  // head flops while disabled, with deadlines in another order than the queues. All
+  // become reached while held and the time is then set back 1 s: the reached bits keep
+  // them eligible, and they leave in deadline order. Then entries taken 100 s late
+  // become overdue while held, as the time moves 200 s forward, and the time is set
+  // back 400 s, before their deadlines: they leave by queue number.
+  task automatic lone_heads_sticky();
+    wide_t t;
+    wide_t back;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'h0);
+      t = time_at(cyc);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int q = 0; q < QUEUES; q++) begin
+          wide_t deadline;
+          if (round == 0) deadline = t + (wide_t'(800 + 20 * ((7 * q + p) % QUEUES)) << 32);
+          else deadline = t - (wide_t'(100) * wide_t'(NS_PER_SEC) << 32) - (wide_t'(20 * ((7 * q + p) % QUEUES)) << 32);
+          send_desc(p, q, 3'(q), 16'(16'h4C00 + 16'(32 * round + q)), units_deadline(deadline));
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+      if (round == 0) begin
+        while (!is_reached(now40(cyc - 20), units_deadline(t + (wide_t'(800 + 20 * QUEUES) << 32)))) wait_cycles(10);
+      end else begin
+        wait_cycles(20);
+        jump_seconds(200);
+        wait_cycles(20);
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) observe_entries(p);
+      back = time_at(cyc + 200) - (wide_t'(round == 0 ? 1 : 400) * wide_t'(NS_PER_SEC) << 32);
+      set_time(units_sec(back), units_ns(back));
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) expect_drain(p, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        wait_released(p, 1000);
+        if (rel_expect[p].size() != 0)
+          fail($sformatf("port %0d: %0d releases of lone %s heads missing", p, rel_expect[p].size(), round == 0 ? "reached" : "overdue"));
+      end
+    end
   endtask
 
 
