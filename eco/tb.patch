@@ -21,9 +21,9 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
 +  localparam int CMPL_DECIDE = 4;          // a frame start in cycle k is written or dropped in cycle k+4
 +  localparam logic [31:0] ID_VALUE = 32'h5453_0002;
    localparam int SWEEP_CYCLES = 16384;
+   localparam int SWEEP_MEET_CYCLES = 20000;
    localparam logic [63:0] NS_PER_SEC = 64'd1000000000;
-   localparam logic [63:0] RESET_STEP = 64'h1_2D2D_2D2D;
-@@ -399,10 +402,14 @@
+@@ -400,10 +403,14 @@
    logic [23:0] tx_tags [PORTS][$];
    longint      tx_last_sof [PORTS];
  
@@ -40,7 +40,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
    int          cmpl_drops_expected [PORTS];
    int          cmpl_seen [PORTS];
    logic [127:0] cmpl_last [PORTS];
-@@ -455,7 +462,9 @@
+@@ -456,7 +463,9 @@
        rx_at[p] = -1;
        tx_last_sof[p] = -10;
        cmpl_mode[p] = 0;
@@ -51,7 +51,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
        cmpl_drops_expected[p] = 0;
        cmpl_seen[p] = 0;
        cmpl_last[p] = '0;
-@@ -488,9 +497,11 @@
+@@ -489,9 +498,11 @@
        rx_tag[p] = '0;
        cmpl_exp[p].delete();
        cmpl_sof[p].delete();
@@ -64,7 +64,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
        cmpl_drops_expected[p] = 0;
        desc_drops_expected[p] = 0;
        queue_en[p] = 32'hFFFF_FFFF;
-@@ -758,17 +769,28 @@
+@@ -759,17 +770,28 @@
    // TX FRAME STARTS
    task automatic write_completion(input int p, input logic [23:0] tag, input longint k);
      wide_t s;
@@ -99,7 +99,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
    endtask
  
    always @(negedge clk_core) begin
-@@ -799,7 +821,8 @@
+@@ -800,7 +822,8 @@
      for (int p = 0; p < PORTS; p++) begin
        case (cmpl_mode[p])
          0: cmpl_ready[p] = 1'b1;
@@ -109,7 +109,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
          default: cmpl_ready[p] = 1'b0;
        endcase
        if (cmpl_ready_once[p]) begin
-@@ -809,7 +832,11 @@
+@@ -810,7 +833,11 @@
        if (!rst_core_n) begin
          if (cmpl_valid[p] !== 1'b0) reset_leak($sformatf("port %0d cmpl_valid", p));
          cmpl_prev_valid[p] = 0;
@@ -121,7 +121,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
          if (cmpl_prev_valid[p] && !cmpl_prev_ready[p]) begin
            if (cmpl_valid[p] !== 1'b1) fail($sformatf("port %0d cmpl_valid dropped before its transfer", p));
            else if (cmpl_data[p] !== cmpl_prev_data[p]) fail($sformatf("port %0d cmpl_data changed before its transfer", p));
-@@ -833,7 +860,9 @@
+@@ -834,7 +861,9 @@
      expected = cmpl_exp[p].pop_front();
      if (cyc < cmpl_sof[p][0] + 4) fail($sformatf("port %0d completion transferred %0d cycles after its frame start", p, cyc - cmpl_sof[p][0]));
      void'(cmpl_sof[p].pop_front());
@@ -132,7 +132,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      else if (expected[128] && word[127:32] !== expected[127:32])
        fail($sformatf("port %0d completion stamp %h, expected %h", p, word[127:32], expected[127:32]));
    endtask
-@@ -1094,7 +1123,7 @@
+@@ -1095,7 +1124,7 @@
        busy = 0;
        /*verilator unroll_disable*/
        for (int p = 0; p < PORTS; p++) begin
@@ -141,7 +141,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
          if (cmpl_mode[p] != 2 && cmpl_exp[p].size() > 0) busy = 1;
        end
        if (psr_out.size() > 0 || psr_valid) busy = 1;
-@@ -1818,7 +1847,7 @@
+@@ -1988,7 +2017,7 @@
      while (cmpl_exp[1].size() > 0 && cyc < start + 2000) wait_cycles(1);
      $display("ring read-out: %0d completions in %0d cycles", cmpl_seen[1] - n, cyc - start);
      if (cyc - start > RING + 12) fail("completion read-out below one a cycle");
@@ -150,7 +150,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      wait_quiet(2000);
  
      // each drop counter is cleared by its own address alone
-@@ -1880,6 +1909,155 @@
+@@ -2050,6 +2079,155 @@
      wait_quiet(2000);
    endtask
  
@@ -306,7 +306,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
    // SERVO
    typedef struct {
      logic [15:0] tag;
-@@ -2678,7 +2856,7 @@
+@@ -2923,7 +3101,7 @@
      reset_all();
  
      // reset values
@@ -315,7 +315,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      reg_expect(A_CTRL, 32'h0, "CTRL reset");
      reg_expect(A_STEP_NS, 32'h1, "STEP_NS reset");
      reg_expect(A_STEP_FRAC, 32'h2D2D_2D2D, "STEP_FRAC reset");
-@@ -2737,7 +2915,7 @@
+@@ -2982,7 +3160,7 @@
      reg_write(A_OFFSET, 32'h1111_1111);
      reg_expect(A_OFFSET, 32'h0, "OFFSET is read-only");
      reg_write(A_ID, 32'h0);
@@ -324,7 +324,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      /*verilator unroll_disable*/
      for (int p = 0; p < PORTS; p++) begin
        reg_write(port_reg(p, 0), 32'h1357_9BDF ^ (32'(p) << 28));
-@@ -3283,6 +3461,7 @@
+@@ -3535,6 +3713,7 @@
        "skew": test_skew();
        "queues": test_queues();
        "completions": test_completions();

@@ -8,6 +8,7 @@ module tsu_tb;
   localparam int QUEUE_DEPTH = 34;
   localparam int RING = 256;
   localparam int SWEEP_CYCLES = 16384;
+  localparam int SWEEP_MEET_CYCLES = 20000;
   localparam logic [63:0] NS_PER_SEC = 64'd1000000000;
   localparam logic [63:0] RESET_STEP = 64'h1_2D2D_2D2D;
   localparam logic [31:0] LOCAL_FAST = 32'd505290;  // 100 ppm of the reset step
@@ -2585,9 +2586,48 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) wait_released(p, 600);
     end
 
+    sweep_meets_refill();
     held_under_load();
     sweep_upper_rows();
     sweep_stale_rows();
+  endtask
+
+  // Sweep against refill on a full queue. Queue 6p+2 of port p, in bank p, is kept at
+  // 34 entries, all reached, and releases through a MAC that stalls at random. Every
+  // refill read frees a ring row that the next enqueue write fills again, while the
+  // sweep visits the ring's rows to mark them. Descriptors for queues at or above QUEUES,
+  // dropped without a bank access, fall between the queue's own, so that the bank's
+  // free cycles and the sweep's accesses move against the refill reads. A sweep
+  // write-back that a refill read of its row does not cancel puts the released entry
+  // back over the new one.
+  task automatic sweep_meets_refill();
+    int stream [PORTS];
+    logic [15:0] handle [PORTS];
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      stream[p] = 6 * p + 2;
+      handle[p] = 16'h3000;
+      rel_mode[p] = 1;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SWEEP_MEET_CYCLES; i++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        if (desc_out[p].size() < 2) begin
+          if (random_below(4) == 0) begin
+            send_desc(p, QUEUES + int'(random_below(QUEUE_IDS - QUEUES)), 3'b000, 16'hFFFF, now40(cyc));
+          end else if (queue_count(p, stream[p]) < QUEUE_DEPTH) begin
+            send_desc(p, stream[p], 3'(handle[p]), handle[p], now40(cyc));
+            handle[p]++;
+          end
+        end
+      end
+      wait_cycles(1);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) rel_mode[p] = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
   endtask
 
   // Held entries under full release and enqueue load. Every queue but one per port keeps
