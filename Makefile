@@ -5,19 +5,24 @@ JOBS ?= 8
 include $(wildcard tools/*.mk) $(filter-out flow/eco% flow/power.mk,$(wildcard flow/*.mk)) \
   $(wildcard model/murphi/model.mk formal/formal.mk)
 
-# The ECO's make files use the levels' variables in their rules, so they come last.
-include $(wildcard flow/eco*.mk)
+# The ECO's make files use the levels' variables in their rules, so they come
+# last, and ECO 2 reads ECO 1's.
+include $(wildcard flow/eco.mk flow/eco_*.mk)
+include $(wildcard flow/eco2.mk)
 include flow/power.mk
 
-.PHONY: help bench bench-port bench-top early ci signoff signoff-port signoff-top handoff power-sources-check lock
+.PHONY: help bench bench-port bench-top early ci signoff signoff-release signoff-port signoff-top handoff \
+        power-sources-check lock
 
 help:
 	@echo "bench        sign-off's lock, design and bench checks at both levels"
 	@echo "ci           what CI runs"
 	@echo "handoff      the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
-	@echo "signoff      every level from a clean checkout to GDS, then sign-off, then ECO 1 and its sign-off"
-	@echo "signoff-eco  ECO 1 on the release databases already built, and its sign-off"
+	@echo "signoff      release 1.3: release 1.1's databases, ECO 1 and ECO 2, sign-off of tsu_port_eco and tsu_top_eco2"
+	@echo "signoff-release  release 1.1: every level to GDS and its sign-off (tsu_port, tsu_top)"
+	@echo "signoff-eco  release 1.2: ECO 1 on the release databases, and its sign-off (tsu_port_eco, tsu_top_eco)"
+	@echo "signoff-eco2 ECO 2 on ECO 1's top, and its sign-off (tsu_top_eco2)"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
@@ -35,24 +40,37 @@ bench: bench-port bench-top
 ci:
 	bash scripts/ci_steps.sh
 
-# SIGN-OFF OF EVERY LEVEL
-# The partition is built and signed off first, since the top's check of its
-# levels reads the partition's run on the same GDS. The project's own checks
-# follow: scan shift through every chain, the unknown-output simulation, the
-# long servo loop, the proofs of the mutants that no bench case can catch, the
-# floorplan checks, flat timing with the frozen budgets
-# checked against every instance, the landing of the top's wires on the
-# partition pins, and the hand-off views with their read-back. The last of
-# these run on past a failure, so that one run reports all of them.
-# ECO 1 follows on the release's databases (flow/eco.mk).
+# SIGN-OFF OF RELEASE 1.3
+# Release 1.1's databases are built from a clean checkout, ECO 1 is applied
+# to both levels and ECO 2 to the top, and the released levels are signed
+# off: the partition (ECO 1) first, since the top's check of its levels reads
+# the partition's run on the same GDS. The project's own checks follow: scan
+# shift through every chain, the unknown-output simulation, the long servo
+# loop, the proofs of the mutants that no bench case can catch, the ECO's own
+# mutants, the floorplan, abstract and band checks, flat timing with the
+# frozen budgets checked against every instance, the landing of the top's
+# wires on the partition pins, and the hand-off views with their read-back.
+# The last of these run on past a failure, so that one run reports all of
+# them. Release 1.1 and 1.2's own sign-off runs are left to signoff-release
+# and signoff-eco.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
-signoff: signoff-port signoff-top
+signoff:
+	$(MAKE) final-port views-port gds-port gds-top
+	$(MAKE) signoff-eco-port
+	$(MAKE) signoff-eco2-top
+	$(MAKE) xcheck eco-xcheck sim-servo-long eco-mutants
+	$(MAKE) -j 4 formal formal-bad
+	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
+	$(MAKE) -k eco2-budget-check eco2-landing-top eco2-handoff eco2-handoff-readback eco2-handoff-bad \
+	  eco2-handoff-readback-bad power-groups power-groups-bad
+
+# Release 1.1: every level from a clean checkout to GDS, its sign-off and its checks
+signoff-release: signoff-port signoff-top
 	$(MAKE) xcheck sim-servo-long
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
-	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad; status=$$?; \
-	  $(MAKE) signoff-eco || status=1; exit $$status
+	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port

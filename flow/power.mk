@@ -3,7 +3,7 @@
 # instances and the level's DEF, split into SRAMs, partitions, clock network,
 # registers and other logic. POWER_BUILD stands for the build/ of the
 # configurations' paths, so that a kept run's folder can be read in place.
-POWER_LEVELS ?= tsu_port_eco tsu_top_eco
+POWER_LEVELS ?= tsu_port_eco tsu_top_eco2
 POWER_BUILD ?= build
 POWER_DIR = build/power
 POWER_CASE = tests/cases/power_groups
