@@ -141,7 +141,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
          if (cmpl_mode[p] != 2 && cmpl_exp[p].size() > 0) busy = 1;
        end
        if (psr_out.size() > 0 || psr_valid) busy = 1;
-@@ -1988,7 +2017,7 @@
+@@ -2005,7 +2034,7 @@
      while (cmpl_exp[1].size() > 0 && cyc < start + 2000) wait_cycles(1);
      $display("ring read-out: %0d completions in %0d cycles", cmpl_seen[1] - n, cyc - start);
      if (cyc - start > RING + 12) fail("completion read-out below one a cycle");
@@ -150,7 +150,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      wait_quiet(2000);
  
      // each drop counter is cleared by its own address alone
-@@ -2050,6 +2079,155 @@
+@@ -2067,6 +2096,155 @@
      wait_quiet(2000);
    endtask
  
@@ -306,7 +306,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
    // SERVO
    typedef struct {
      logic [15:0] tag;
-@@ -2923,7 +3101,7 @@
+@@ -2941,7 +3119,7 @@
      reset_all();
  
      // reset values
@@ -315,7 +315,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      reg_expect(A_CTRL, 32'h0, "CTRL reset");
      reg_expect(A_STEP_NS, 32'h1, "STEP_NS reset");
      reg_expect(A_STEP_FRAC, 32'h2D2D_2D2D, "STEP_FRAC reset");
-@@ -2982,7 +3160,7 @@
+@@ -3000,7 +3178,7 @@
      reg_write(A_OFFSET, 32'h1111_1111);
      reg_expect(A_OFFSET, 32'h0, "OFFSET is read-only");
      reg_write(A_ID, 32'h0);
@@ -324,7 +324,7 @@ diff -ruN a/tb/tsu_tb.sv b/tb/tsu_tb.sv
      /*verilator unroll_disable*/
      for (int p = 0; p < PORTS; p++) begin
        reg_write(port_reg(p, 0), 32'h1357_9BDF ^ (32'(p) << 28));
-@@ -3535,6 +3713,7 @@
+@@ -3553,6 +3731,7 @@
        "skew": test_skew();
        "queues": test_queues();
        "completions": test_completions();

@@ -1875,7 +1875,8 @@ module tsu_tb;
   // become reached while held and the time is then set back 1 s: the reached bits keep
   // them eligible, and they leave in deadline order. Then entries taken 100 s late
   // become overdue while held, as the time moves 200 s forward, and the time is set
-  // back 400 s, before their deadlines: they leave by queue number.
+  // back 400 s, before their deadlines. A second entry, due at once, then joins each
+  // queue: the heads leave by queue number, and the second entries after them.
   task automatic lone_heads_sticky();
     wide_t t;
     wide_t back;
@@ -1909,6 +1910,22 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) observe_entries(p);
       back = time_at(cyc + 200) - (wide_t'(round == 0 ? 1 : 400) * wide_t'(NS_PER_SEC) << 32);
       set_time(units_sec(back), units_ns(back));
+      if (round == 1) begin
+        // a second entry into each queue's flops reloads the head's bits from
+        // their sticky copies, while the head is neither reached nor overdue by now
+        t = time_at(cyc);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) begin
+          /*verilator unroll_disable*/
+          for (int q = 0; q < QUEUES; q++)
+            send_desc(p, q, 3'(q), 16'(16'h4C40 + 16'(q)), units_deadline(t - (wide_t'(20 * ((5 * q + p) % QUEUES)) << 32)));
+        end
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+        wait_cycles(20);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < PORTS; p++) observe_entries(p);
+      end
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) expect_drain(p, 32'hFFFF_FFFF);
       /*verilator unroll_disable*/
@@ -2586,10 +2603,10 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) wait_released(p, 600);
     end
 
-    sweep_meets_refill();
     held_under_load();
     sweep_upper_rows();
     sweep_stale_rows();
+    sweep_meets_refill();
   endtask
 
   // Sweep against refill on a full queue. Queue 6p+2 of port p, in bank p, is kept at
@@ -2603,6 +2620,7 @@ module tsu_tb;
   task automatic sweep_meets_refill();
     int stream [PORTS];
     logic [15:0] handle [PORTS];
+    calibrate('0);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       stream[p] = 6 * p + 2;
