@@ -3,23 +3,29 @@ set -uo pipefail
 
 # THREAD BUDGET
 # CI_JOBS is the budget of the whole run, and the steps that run side by side
-# share it. Each of the three bench lanes gets a third. The flow steps keep
-# the flow's own counts (PORT_THREADS 8, TOP_THREADS and ECO_THREADS 4),
-# because a different count changes the stamps and would rebuild a working
-# tree's partition. They follow on the threads of the bench lanes that end
-# before them, or after all benches if those threads are too few.
+# share it. A top bench gets a third and a partition bench a sixth, because
+# the top's bench, coverage and mutants take about twice the partition's
+# processor time. The flow steps keep the flow's own counts (PORT_THREADS 8,
+# TOP_THREADS and ECO_THREADS 4), because a different count changes the
+# stamps and would rebuild a working tree's partition. They follow on the
+# threads of the benches that end before them, or after all benches if those
+# threads are too few.
 JOBS="${CI_JOBS:-12}"
 CORES=$(nproc)
 if [ "$JOBS" -gt "$CORES" ]; then
     JOBS=$CORES
 fi
-BENCH_JOBS=$((JOBS / 3))
-if [ "$BENCH_JOBS" -lt 1 ]; then
-    BENCH_JOBS=1
+TOP_BENCH_JOBS=$((JOBS / 3))
+if [ "$TOP_BENCH_JOBS" -lt 1 ]; then
+    TOP_BENCH_JOBS=1
+fi
+PORT_BENCH_JOBS=$(((JOBS - 2 * TOP_BENCH_JOBS) / 2))
+if [ "$PORT_BENCH_JOBS" -lt 1 ]; then
+    PORT_BENCH_JOBS=1
 fi
 PORT_FLOW_THREADS=8
 ECO_FLOW_THREADS=4
-if [ $((2 * BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ "$BENCH_JOBS" -ge "$ECO_FLOW_THREADS" ]; then
+if [ $((2 * TOP_BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ $((2 * PORT_BENCH_JOBS)) -ge "$ECO_FLOW_THREADS" ]; then
     FLOW_FOLLOWS=yes
 else
     FLOW_FOLLOWS=no
@@ -50,10 +56,21 @@ step() {
     return 0
 }
 
+# signoff_step NAME THREADS CONFIGURATION OUT
 signoff_step() {
-    local name=$1
-    shift
-    step "$name" signoff run "$@" -j "$BENCH_JOBS"
+    step "$1" signoff run "$3" --only lock,design,bench,coverage,mutants --out "$4" -j "$2"
+}
+
+# Runs two parts of a lane side by side and waits for both.
+side_by_side() {
+    local lost=0
+    "$1" &
+    local first=$!
+    "$2" &
+    local second=$!
+    wait "$first" || lost=1
+    wait "$second" || lost=1
+    return $lost
 }
 
 # Runs a lane and prints its time. A lane that returns nonzero lost a step
@@ -79,20 +96,19 @@ sources() {
 
 # FUNCTION (bench, coverage and mutants, release and ECO 1, both levels)
 top_bench() {
-    signoff_step bench-top signoff/tsu_top.toml --only lock,design,bench,coverage,mutants \
-      --out build/ci/signoff-bench-top
+    signoff_step bench-top "$TOP_BENCH_JOBS" signoff/tsu_top.toml build/ci/signoff-bench-top
 }
 
 eco_top_bench() {
-    signoff_step eco-bench-top signoff/tsu_top_eco.toml --only lock,design,bench,coverage,mutants \
-      --out build/ci/signoff-eco-bench-top
+    signoff_step eco-bench-top "$TOP_BENCH_JOBS" signoff/tsu_top_eco.toml build/ci/signoff-eco-bench-top
 }
 
-port_benches() {
-    signoff_step bench-port signoff/tsu_port.toml --only lock,design,bench,coverage,mutants \
-      --out build/ci/signoff-bench-port
-    signoff_step eco-bench-port signoff/tsu_port_eco.toml --only lock,design,bench,coverage,mutants \
-      --out build/ci/signoff-eco-bench-port
+port_bench() {
+    signoff_step bench-port "$PORT_BENCH_JOBS" signoff/tsu_port.toml build/ci/signoff-bench-port
+}
+
+eco_port_bench() {
+    signoff_step eco-bench-port "$PORT_BENCH_JOBS" signoff/tsu_port_eco.toml build/ci/signoff-eco-bench-port
 }
 
 # FLOW
@@ -115,17 +131,12 @@ eco_flow() {
 }
 
 # LANES
-# The release and ECO top benches run side by side, then the partition's
-# flow and the top's early checks on their eight threads. The partition
-# benches run one after the other, then the ECO's early checks on their four.
+# Each lane runs its release and ECO benches side by side, then its flow steps
+# on their threads: the partition's flow and the top's early checks after the
+# top benches, the ECO's early checks after the partition benches.
 top_lane() {
-    local lost=0
-    top_bench &
-    local top=$!
-    eco_top_bench &
-    local eco_top=$!
-    wait "$top" || lost=1
-    wait "$eco_top" || lost=1
+    side_by_side top_bench eco_top_bench
+    local lost=$?
     if [ "$FLOW_FOLLOWS" = yes ]; then
         port_flow
     fi
@@ -133,10 +144,12 @@ top_lane() {
 }
 
 port_lane() {
-    port_benches
+    side_by_side port_bench eco_port_bench
+    local lost=$?
     if [ "$FLOW_FOLLOWS" = yes ]; then
         eco_flow
     fi
+    return $lost
 }
 
 lane sources sources
@@ -153,7 +166,7 @@ fi
 
 passed=$(grep -c '^PASS ' "$RESULTS")
 failed=$(grep -c '^FAIL ' "$RESULTS")
-echo "CI_JOBS $JOBS, $BENCH_JOBS threads a bench lane, $((SECONDS - run_start)) s in all"
+echo "CI_JOBS $JOBS: $TOP_BENCH_JOBS threads a top bench, $PORT_BENCH_JOBS a partition bench, $((SECONDS - run_start)) s in all"
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: $(grep '^FAIL ' "$RESULTS" | cut -d' ' -f2 | paste -sd' ')"
