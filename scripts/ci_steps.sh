@@ -24,8 +24,8 @@ if [ "$PORT_BENCH_JOBS" -lt 1 ]; then
     PORT_BENCH_JOBS=1
 fi
 PORT_FLOW_THREADS=8
-ECO_FLOW_THREADS=4
-if [ $((2 * TOP_BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ $((2 * PORT_BENCH_JOBS)) -ge "$ECO_FLOW_THREADS" ]; then
+EARLY_CHECK_THREADS=4
+if [ $((2 * TOP_BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ $((2 * PORT_BENCH_JOBS)) -ge "$EARLY_CHECK_THREADS" ]; then
     FLOW_FOLLOWS=yes
 else
     FLOW_FOLLOWS=no
@@ -113,13 +113,16 @@ eco_port_bench() {
 
 # FLOW
 # The partition's steps stay in one lane, since each make call rehashes the
-# same stamps under build/port. The top follows on the same threads.
+# same stamps under build/port.
 port_flow() {
     step place-port make place-port
     step check-floorplan-port make check-floorplan-port
     step bad-inputs-port make bad-inputs-port
     step equiv-port make equiv-port
     step early-port make early-port
+}
+
+top_flow() {
     step synth-top-ci make synth-top-ci
     step early-top-ci make early-top-ci
 }
@@ -131,9 +134,9 @@ eco_flow() {
 }
 
 # LANES
-# Each lane runs its release and ECO benches side by side, then its flow steps
-# on their threads: the partition's flow and the top's early checks after the
-# top benches, the ECO's early checks after the partition benches.
+# Each lane runs its release and ECO benches side by side, then flow steps on
+# their threads: the partition's flow after the top benches, and the early
+# checks of the ECO and of the top after the partition benches.
 top_lane() {
     side_by_side top_bench eco_top_bench
     local lost=$?
@@ -148,6 +151,7 @@ port_lane() {
     local lost=$?
     if [ "$FLOW_FOLLOWS" = yes ]; then
         eco_flow
+        top_flow
     fi
     return $lost
 }
@@ -162,6 +166,7 @@ wait "$port_pid" || lanes_lost=$((lanes_lost + 1))
 if [ "$FLOW_FOLLOWS" = no ]; then
     lane flow port_flow
     lane eco-flow eco_flow
+    lane top-flow top_flow
 fi
 
 passed=$(grep -c '^PASS ' "$RESULTS")
