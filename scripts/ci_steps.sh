@@ -89,6 +89,8 @@ lane() {
 # the self-test writes.
 sources() {
     step lock signoff lock
+    step configs bash -c 'for config in signoff/tsu_port.toml signoff/tsu_top.toml signoff/tsu_port_eco.toml \
+        signoff/tsu_top_eco.toml signoff/tsu_top_eco2.toml; do signoff validate "$config" || exit 1; done'
     step model-selftest python3 -m model.tsu_model --selftest
     step eco-src make eco-src
     step eco-model-selftest bash -c "cd build/eco/src && python3 -m model.tsu_model --selftest"
