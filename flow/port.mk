@@ -311,7 +311,7 @@ equiv-port: $(PORT_PLACED_DEF)
 
 # CONSTRAINTS AND TAPS BEFORE ROUTING
 early-port: $(PORT_PLACED_DEF)
-	signoff run signoff/$(PORT_TOP).toml --early $(PORT_PLACED_DEF)
+	signoff run signoff/$(PORT_TOP).toml --early $(PORT_PLACED_DEF) -j $(PORT_THREADS)
 
 # EACH OWN CHECK ON A BAD INPUT: passes only if every check fails there
 bad-inputs-port: $(PORT_PLACED_DEF)

@@ -220,7 +220,7 @@ check-floorplan-top: $(TOP_PLACED)
 	  --settings $(TOP_SETTINGS)
 
 early-top: $(TOP_PLACED)
-	signoff run signoff/tsu_top.toml --early $(TOP_BUILD)/3_place.def
+	signoff run signoff/tsu_top.toml --early $(TOP_BUILD)/3_place.def -j $(TOP_THREADS)
 
 # CI: SYNTHESIS WITH THE PARTITION AS A BLACK BOX, THEN THE EARLY CHECKS
 # All RTL is read, and the partition keeps the ports of its RTL but no body
