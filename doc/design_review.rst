@@ -356,9 +356,11 @@ specification or the design, so each went through the same table.
      - The bands are kept free over the partitions and across the spine but not across the side
        margins, where the buses leave the subsystem.
      - medium
-     - None: the specification reserves the tracks over every partition, and the side margins'
-       rows take their supply through M6 at the band heights. Listed in the integration notes.
-     - open
+     - ECO 2 (release 1.3): the side margins' M6 supply stacks at the band heights are cut back to
+       M5 and fed by M5 straps across each band, the nets that used M6 there are routed again, and
+       the bands' M6 blockages reach the die's edges.
+     - ``make eco2-band-check`` over the whole die width (passes on ECO 2, fails on release 1.2
+       with 2,197 shapes, all in the side margins), runs eco2-1 and release-5
    * - P12
      - The partition's M6 straps could meet the MAC-edge M6 pins.
      - low

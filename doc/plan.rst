@@ -888,3 +888,81 @@ What the ECO keeps
 
 The expected figures are the goals of each ECO configuration; runs/eco_1.rst derives them and says
 when each was written down.
+
+ECO 2: bands free across the die
+--------------------------------
+
+Release 1.3 keeps every reserved M6 band free of top metal from the die's left edge to its right
+edge, so that a packet-datapath bus can cross the subsystem at any band height (review finding
+P11). Before it, the top kept the bands free over the partitions and across the spine, but its
+6.048 um side margins took their supply through M6 at the band heights. The change is an ECO of
+metal only on the routed ECO 1 top (release 1.2): no cell is added, removed, resized or moved, the
+base layers of release 1.2 stay as they are, and the partition is ECO 1's, unchanged. It changes no
+port, pin, constraint, latency or throughput. ``signoff/tsu_top_eco2.toml`` signs it off with the
+same locked limits, a ``[frozen]`` table against the ECO 1 top and the ECO's expected figures as
+goals.
+
+Side-margin supply before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side margin holds one VDD and one VSS M7 strap of the top's grid (0.544 um wide, from x 2.176
+(VDD) and 2.816 um (VSS) on the left, 258.604 (VSS) and 260.928 um (VDD) on the right). The rows under them are fed from these straps
+through a via stack in every row of the rail: V6 (seven cuts), an M6 pad, one V5 cut, an M5 pad,
+then V4, V3 and V2 to the M2 rail. At the eight band heights that is 180 stacks a strap, so 720
+M6 pads, 720 V5 and 720 V6 in all. Twelve signal nets, between the side-margin port buffers and
+their die pins, also use M6 there.
+
+M5 straps across the bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO (``flow/scripts/eco2_top.tcl``) removes the V6, M6 pad and V5 of every stack at a band
+height outside the partitions, and joins the stacks' M5 pads in each band with an M5 strap that
+runs on past the band's edges over the next three full stacks of its rail, which still reach M7.
+This is the partition's own scheme, whose M5 straps cross its bands. The bands come from the
+top's M6 routing blockages and the stacks from the supply nets' shapes, both by query. M5 takes
+rectangles only, so each strap covers the stacks' M5 pads whole: 0.504 um, the narrowest of the
+kit's M5 widths that covers a 0.492 um pad. That makes 32 straps (two rails, two margins, eight
+bands), each about 15 um long. The bands' M6 blockages are widened to the die's edges (16 more),
+and the signal nets that used M6 there, and those whose M5 wires come within the wide-metal
+spacing (72 nm) of a new strap, lose their wires and are routed again.
+
+The current of a side margin at one band is small: the port buffers there drew at most 5.2 uW in
+release 1.2's workload (7.4 uA at 0.7 V). We sized the feed for the margin's whole area at a band
+(6.048 x 11.968 um) filled at the partition's average power density (24.41 mW over 17,250 um2, so
+102 uW or 146 uA), with sign-off's resistances (M5 0.463 ohm a square, 11.8 ohm a V5 cut, 8.2 ohm
+a V6 cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, at 146 uA a margin and band
+     - drop (mV)
+   * - V5 and V6 of three stacks at each end (24 uA a stack)
+     - 0.30
+   * - M5 strap across the band, 12 um, uniformly loaded and fed at both ends (i R L / 8)
+     - 0.20
+   * - in all
+     - 0.50 (0.07%)
+
+One stack at each end would give 1.1 mV. Three keep the added drop under 0.1% even for a full
+margin, against the top's 2.0% share, and the straps stay within the margin's stack columns,
+where the router had no wire. Run ECO 2's record (runs/eco_2.rst) gives the drop that sign-off's
+ir check read in the side-margin rows before and after.
+
+What ECO 2 keeps
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept, as sign-off's frozen check compares it with the ECO 1 top
+     - allowed to change
+   * - ports, pins, pin order, outline, placement, clock tree, base layers; the netlist (checked
+       cell by cell by ``make eco2-netlist-same`` and proved equal to the patched RTL by
+       ``make eco2-equiv-top``); the partition and its abstract
+     - supply shapes at the band heights in the side margins, the M6 blockages, and the wires of
+       the nets routed again
+
+``make eco2-band-check`` reads the ECO's database and fails on any top M6 shape (wire, via pad,
+supply shape or pin) at a band height anywhere across the die. It fails on the ECO 1 top (release
+1.2) with every fault in a side margin (``make eco2-band-check-bad``).
