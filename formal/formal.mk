@@ -111,6 +111,67 @@ formal-top-adjust: formal-tool
 formal-top-adjust-bad: formal-tool
 	$(call formal_top_run,unspaced,FAIL)
 
+# run one task of a proof file in the folder that holds it; $(1) folder,
+# $(2) proof file without .sby, $(3) task, $(4) PASS or FAIL expected
+define formal_task_run
+	@start=$$(date +%s); \
+	(cd $(1) && timeout $(FORMAL_TIMEOUT) sby -f $(2).sby $(3)) > $(1)/$(3).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(1)/$(2)_$(3)/logfile.txt; \
+	if [ $$status -eq 124 ]; then echo "$(3): FAIL, time-out after $(FORMAL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE ($(4), rc=' $$log; then \
+	  grep -E 'summary|DONE' $$log | tail -n 6; \
+	  echo "$(3): FAIL, the task did not end in $(4) (exit $$status), see $$log"; exit 1; fi; \
+	engine=$$(grep -o 'engine_0 (.*) returned [A-Za-z]*' $$log | head -n 1); \
+	failed=$$(grep -o 'failed assertion .* step [0-9]*' $$log | head -n 1); \
+	covers=$$(grep -c 'reached cover statement' $$log); \
+	echo "$(3): PASS, ended in $(4) as expected, $$engine, $$covers covers reached $$failed (wall $$seconds s)"
+endef
+
+# RX STAMP, PARTITION MUTANT 29 OF THE SEED 2 DRAW
+# Nanoseconds[30] of the time captured by the RX stamp adder stuck at 0. The
+# top's time bus carries 0 in nanoseconds[31:30], so the RX stamp path is
+# compared on that bus; with the partition's time port free the proof fails.
+FORMAL_STAMP_SOURCES := \
+	formal/port_stamp_equiv.sby \
+	formal/port_stamp_files.f \
+	formal/port_stamp_compare.sv \
+	formal/port_stamp_equiv.v \
+	formal/port_formal_clock.v \
+	rtl/top/top_timebus.v \
+	rtl/port/port_rx_stamp.v \
+	rtl/port/port_stamp_add.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+# copy the sources and write the mutated modules; $(1) folder
+define formal_stamp_prepare
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(FORMAL_STAMP_SOURCES) $(1)/
+	@sed -e '2s/^module port_stamp_add #(/module port_stamp_add_mutant #(/' \
+	  -e "112s/sum_ns_high <= capture_ns_high;/sum_ns_high <= {capture_ns_high[1], 1'b0};/" \
+	  rtl/port/port_stamp_add.v > $(1)/port_stamp_add_mutant.v
+	@sed -e '2s/^module port_rx_stamp (/module port_rx_stamp_mutant (/' -e '48s/port_stamp_add #(/port_stamp_add_mutant #(/' \
+	  rtl/port/port_rx_stamp.v > $(1)/port_rx_stamp_mutant.v
+	@if [ $$(diff rtl/port/port_stamp_add.v $(1)/port_stamp_add_mutant.v | grep -c '^>') -ne 2 ] \
+	  || [ $$(diff rtl/port/port_rx_stamp.v $(1)/port_rx_stamp_mutant.v | grep -c '^>') -ne 2 ]; then \
+	  echo "stamp mutant: FAIL, the line to mutate was not found"; exit 1; fi
+endef
+
+.PHONY: formal-stamp formal-stamp-bad
+
+# each task in a folder of its own, for the reason given at formal-mutants-bad
+formal-stamp: formal-tool
+	$(call formal_stamp_prepare,$(FORMAL_OUT)/stamp)
+	$(call formal_stamp_prepare,$(FORMAL_OUT)/stamp_reach)
+	$(call formal_task_run,$(FORMAL_OUT)/stamp,port_stamp_equiv,stamp_ns_high,PASS)
+	$(call formal_task_run,$(FORMAL_OUT)/stamp_reach,port_stamp_equiv,reach_stamp,PASS)
+
+formal-stamp-bad: formal-tool
+	$(call formal_stamp_prepare,$(FORMAL_OUT)/stamp_bad)
+	$(call formal_task_run,$(FORMAL_OUT)/stamp_bad,port_stamp_equiv,stamp_ns_high_free_bus,FAIL)
+
 # ALL PROOFS
-formal: formal-mutants formal-top-adjust
-formal-bad: formal-mutants-bad formal-top-adjust-bad
+formal: formal-mutants formal-top-adjust formal-stamp
+formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad
