@@ -172,6 +172,58 @@ formal-stamp-bad: formal-tool
 	$(call formal_stamp_prepare,$(FORMAL_OUT)/stamp_bad)
 	$(call formal_task_run,$(FORMAL_OUT)/stamp_bad,port_stamp_equiv,stamp_ns_high_free_bus,FAIL)
 
+
+# DESCRIPTOR PORT COUNT, PARTITION MUTANT 99 OF THE SEED 2 DRAW
+# The reset of the port count lost. Every reset of the partition lasts 16
+# cycles or more (the proof assumes 4), which drains the port; with resets of
+# any length the proof fails.
+FORMAL_ENQUEUE_SOURCES := \
+	formal/port_enqueue_equiv.sby \
+	formal/port_enqueue_files.f \
+	formal/port_sched_reset_files.f \
+	formal/port_enqueue_compare.sv \
+	formal/port_enqueue_equiv.v \
+	formal/port_sched_reset.v \
+	formal/port_formal_clock.v \
+	formal/port_formal_reset.v \
+	formal/port_formal_sram.v \
+	rtl/port/port_enqueue.v \
+	rtl/port/port_ring_bank.v \
+	rtl/port/port_sched.v \
+	rtl/port/port_sched_queue.v \
+	rtl/port/port_sched_late.v \
+	rtl/port/port_sched_node.v \
+	rtl/port/port_sched_pick.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+define formal_enqueue_prepare
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(FORMAL_ENQUEUE_SOURCES) $(1)/
+	@sed -e '2s/^module port_enqueue #(/module port_enqueue_mutant #(/' \
+	  -e "293s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
+	  rtl/port/port_enqueue.v > $(1)/port_enqueue_mutant.v
+	@if [ $$(diff rtl/port/port_enqueue.v $(1)/port_enqueue_mutant.v | grep -c '^>') -ne 2 ]; then \
+	  echo "enqueue mutant: FAIL, the line to mutate was not found"; exit 1; fi
+endef
+
+.PHONY: formal-enqueue formal-enqueue-bad
+
+# reach_count asserts that the port counts never differ and must fail, which
+# shows that the mutation does act inside a reset
+formal-enqueue: formal-tool
+	$(call formal_enqueue_prepare,$(FORMAL_OUT)/enqueue)
+	$(call formal_enqueue_prepare,$(FORMAL_OUT)/enqueue_sched)
+	$(call formal_enqueue_prepare,$(FORMAL_OUT)/enqueue_reach)
+	$(call formal_task_run,$(FORMAL_OUT)/enqueue_sched,port_enqueue_equiv,sched_reset,PASS)
+	$(call formal_task_run,$(FORMAL_OUT)/enqueue,port_enqueue_equiv,count_reset,PASS)
+	$(call formal_task_run,$(FORMAL_OUT)/enqueue_reach,port_enqueue_equiv,reach_count,FAIL)
+
+formal-enqueue-bad: formal-tool
+	$(call formal_enqueue_prepare,$(FORMAL_OUT)/enqueue_bad)
+	$(call formal_task_run,$(FORMAL_OUT)/enqueue_bad,port_enqueue_equiv,count_reset_short,FAIL)
+
 # ALL PROOFS
-formal: formal-mutants formal-top-adjust formal-stamp
-formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad
+formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue
+formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad
