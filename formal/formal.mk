@@ -224,6 +224,51 @@ formal-enqueue-bad: formal-tool
 	$(call formal_enqueue_prepare,$(FORMAL_OUT)/enqueue_bad)
 	$(call formal_task_run,$(FORMAL_OUT)/enqueue_bad,port_enqueue_equiv,count_reset_short,FAIL)
 
+
+# AHB-LITE CROSSING, TOP MUTANT 25 OF THE SEED 3 DRAW
+# The core side arms in the first cycle after its reset, without seeing the
+# request low. Both clocks run near the specification's ratio, in every phase
+# against each other; with a core reset too short for the fabric side to see,
+# the proof fails.
+FORMAL_ARMED_SOURCES := \
+	formal/top_armed.sby \
+	formal/top_armed_files.f \
+	formal/top_armed_compare.sv \
+	formal/top_armed_equiv.v \
+	rtl/top/top_reset.v \
+	rtl/common/tsu_reset_sync.v \
+	rtl/top/top_ahb.v \
+	rtl/top/top_ahb_fabric.v \
+	rtl/top/top_ahb_core.v \
+	rtl/common/tsu_sync.v
+
+define formal_armed_prepare
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(FORMAL_ARMED_SOURCES) $(1)/
+	@sed -e '2s/^module top_ahb (/module top_ahb_mutant (/' -e '59s/top_ahb_core u_core (/top_ahb_core_mutant u_core (/' \
+	  rtl/top/top_ahb.v > $(1)/top_ahb_mutant.v
+	@sed -e '2s/^module top_ahb_core (/module top_ahb_core_mutant (/' \
+	  -e "40s/if (settle\[1\] && !req_sync) begin/if (1'b1) begin/" \
+	  rtl/top/top_ahb_core.v > $(1)/top_ahb_core_mutant.v
+	@if [ $$(diff rtl/top/top_ahb.v $(1)/top_ahb_mutant.v | grep -c '^>') -ne 2 ] \
+	  || [ $$(diff rtl/top/top_ahb_core.v $(1)/top_ahb_core_mutant.v | grep -c '^>') -ne 2 ]; then \
+	  echo "armed mutant: FAIL, the line to mutate was not found"; exit 1; fi
+endef
+
+.PHONY: formal-top-armed formal-top-armed-bad
+
+# reach_armed asserts that the armed flags never differ and must fail
+formal-top-armed: formal-tool
+	$(call formal_armed_prepare,$(FORMAL_OUT)/armed)
+	$(call formal_armed_prepare,$(FORMAL_OUT)/armed_reach)
+	$(call formal_task_run,$(FORMAL_OUT)/armed,top_armed,armed,PASS)
+	$(call formal_task_run,$(FORMAL_OUT)/armed_reach,top_armed,reach_armed,FAIL)
+
+formal-top-armed-bad: formal-tool
+	$(call formal_armed_prepare,$(FORMAL_OUT)/armed_bad)
+	$(call formal_task_run,$(FORMAL_OUT)/armed_bad,top_armed,armed_short_reset,FAIL)
+
 # ALL PROOFS
-formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue
-formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad
+formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue formal-top-armed
+formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad formal-top-armed-bad
