@@ -63,3 +63,5 @@ release-4,tsu_port_eco,ECO 1 on the routed release 1.1 partition (extracted SS s
 release-4,tsu_top_eco,ECO 1 on the routed release 1.1 top (top registers; SS setup and FF hold; router violations),30.7,0.0,10.0,,0,3035.8,21156,eco_1.rst
 release-4,both (ECO 1),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_2.rst
 release-4b,both (ECO 1),make signoff repeated in a fresh clone of 8697d92 (JOBS=12): same verdicts and figures as release-4,20.8,0.0,9.4,,,,,release_1_2.rst
+eco2-1,tsu_top_eco2,ECO 2 on the routed ECO 1 top in the working tree (top registers; SS setup and FF hold; router violations; sign-off PASS),30.7,0.0,10.0,,0,3035.8,21156,eco_2.rst
+eco2-1,both (ECO 2),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,eco_2.rst

@@ -61,3 +61,19 @@ tsu_top_eco,setup_slack_ns,0.03072
 tsu_top_eco,synth_cells,12416
 tsu_top_eco,timed_endpoints,21563
 tsu_top_eco,wire_length_um,298173
+tsu_top_eco2,bench_release_latency_cycles,5
+tsu_top_eco2,bench_release_mps,425.17
+tsu_top_eco2,bench_timebus_skew_cycles,0
+tsu_top_eco2,cell_area_um2,3035.83
+tsu_top_eco2,core_area_um2,88941.3
+tsu_top_eco2,die_area_um2,88941.3
+tsu_top_eco2,excepted_endpoints,568
+tsu_top_eco2,exceptions,17
+tsu_top_eco2,hold_slack_ns,0.010011
+tsu_top_eco2,max_delays_ns,7.176
+tsu_top_eco2,period_ns,1.176
+tsu_top_eco2,power_mw,101.784
+tsu_top_eco2,setup_slack_ns,0.03072
+tsu_top_eco2,synth_cells,12416
+tsu_top_eco2,timed_endpoints,21563
+tsu_top_eco2,wire_length_um,298172
