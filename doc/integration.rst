@@ -134,8 +134,9 @@ Reserved M6 bands
 A third of the M6 tracks over every partition is kept for the chip's packet-datapath buses. These
 are four horizontal bands, each 11.968 um high, in which the partition has no M6 routing, strap,
 pin or obstruction. Horizontal bands keep their heights under MY, so they stand at the same heights
-in every instance. The top holds an M6 routing blockage over each band from x 6.048 to 257.904
-um, across both columns and the spine.
+in every instance. From release 1.3 the top has no M6 metal at a band's height anywhere across the
+die, from x 0 to 263.952 um, and holds an M6 routing blockage over each band across the whole
+width: over both columns, the spine and both side margins.
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +162,11 @@ um, across both columns and the spine.
      - 153.264 to 165.232
      - 308.784 to 320.752
 
-The chip's buses may use every M6 track inside the bands. They must not drop vias inside the
-partition's outline, because the partition's M5 straps cross the bands. The top does not keep the
-bands free across its 6.048 um side margins, whose rows (the MAC and RX record port buffers) take
-their supply through M6 at the band heights, so a bus that leaves the subsystem sideways needs
-those rows moved first. This is open.
+The chip's buses may use every M6 track inside the bands, across the whole die. They must not drop
+vias inside the partition's outline, because the partition's M5 straps cross the bands, nor in the
+side margins, where the top's M5 straps and M4 to M5 stacks cross them. Up to release 1.2 the side
+margins' rows took their supply through M6 at the band heights; ECO 2 feeds them through M5 straps
+across each band instead (design plan, ECO 2), and ``make eco2-band-check`` shows the bands free.
 
 Supply
 ------
@@ -459,6 +460,67 @@ chains, the scan ports and their order are as before.
 
 The LEF read-back found every pin on its edge and none past its drawn shape, and the GDS read-back
 the four ECO partitions at the top DEF's places, as for release 1.1.
+
+Release 1.3 (ECO 2)
+-------------------
+
+Release 1.3 frees the reserved M6 bands of top metal across the whole die width. It was made as a
+change of metal only on the routed release 1.2 top (design plan, ECO 2): the netlist, the
+constraints and the partition are release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against release 1.2
+   * - partition: abstract, GDS, DEF, netlist, SPEF and Liberty views
+     - unchanged (the partition is ECO 1's)
+   * - top ports, pins, pin order, die, partition positions, placement, clock tree, base layers
+     - unchanged (sign-off's frozen check)
+   * - top netlist
+     - unchanged, cell for cell (``make eco2-netlist-same``)
+   * - constraints of both levels and modes, revision 2 port budgets
+     - unchanged
+   * - top GDS with the partitions merged, DEF and SPEF
+     - new: take again
+   * - budget check report
+     - new: take again (the same rows open as in release 1.2)
+
+``make eco2-handoff`` collects the release 1.3 views into ``build/eco2/handoff`` in the same layout
+as the earlier releases, with a manifest, and ``make eco2-handoff-readback`` reads them back with
+the same checks.
+
+.. list-table:: Read-back of release 1.3 (run release-5)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - top's sign-off, setup / hold (ps)
+     - faults
+   * - functional, SS
+     - 20.8
+     - 30.3
+     - 30.7 / 29.5
+     - 0
+   * - functional, FF
+     - 234.1
+     - 10.1
+     - 234.3 / 10.0
+     - 0
+   * - shift, SS
+     - 816.3
+     - 30.3
+     - 823.2 / 29.5
+     - 0
+   * - shift, FF
+     - 990.8
+     - 10.1
+     - 993.9 / 10.0
+     - 0
+
+The figures are release 1.2's: the nets that ECO 2 routed again lie on no path that sets a
+worst slack. The LEF and GDS read-backs pass as for release 1.2.
 
 Known limits
 ------------

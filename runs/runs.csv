@@ -65,3 +65,7 @@ release-4,both (ECO 1),flat timing (functional) and budget check (36 shift rows 
 release-4b,both (ECO 1),make signoff repeated in a fresh clone of 8697d92 (JOBS=12): same verdicts and figures as release-4,20.8,0.0,9.4,,,,,release_1_2.rst
 eco2-1,tsu_top_eco2,ECO 2 on the routed ECO 1 top in the working tree (top registers; SS setup and FF hold; router violations; sign-off PASS),30.7,0.0,10.0,,0,3035.8,21156,eco_2.rst
 eco2-1,both (ECO 2),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,eco_2.rst
+release-5a,both (ECO 2),trial make signoff in a fresh clone of aa82035 (JOBS=8; 89 min): both levels SIGNOFF PASS; only the budget and landing checks fail as listed,20.8,0.0,9.4,,,,,release_1_3.rst
+release-5,tsu_port_eco,make signoff from a fresh clone of caab908 (JOBS=8; 95 min): ECO 1 partition (extracted SS setup and FF hold; SIGNOFF PASS),7.4,0.0,8.3,,0,5111.6,36382,release_1_3.rst
+release-5,tsu_top_eco2,make signoff from a fresh clone of caab908: ECO 2 top (top registers; SS setup and FF hold; SIGNOFF PASS),30.7,0.0,10.0,,0,3035.8,21156,release_1_3.rst
+release-5,both (ECO 2),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_3.rst
