@@ -287,6 +287,8 @@ module tsu_port_reset_tb;
     if (cmpl_valid !== 1'b1) fail("no completion");
     else if (cmpl_data[31:8] !== {TX_HANDLE, QUEUE, 3'b001} || cmpl_data[127:80] !== SECONDS)
       fail($sformatf("completion %h", cmpl_data));
+    else if (cmpl_data[7:0] !== 8'h00)
+      fail($sformatf("completion status %02h with no drop since reset", cmpl_data[7:0]));
     if (mac_rel_valid !== 1'b1) fail("no release");
     else if (mac_rel_data !== {3'b000, QUEUE, DESC_HANDLE}) fail($sformatf("release %h", mac_rel_data));
     wait_cycles(SETTLE_CYCLES);
