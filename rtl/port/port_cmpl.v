@@ -60,7 +60,10 @@ module port_cmpl (
     end
 
     // DROP STATUS
-    reg dropped;
+    // The count of completions dropped since the last write saturates at 63.
+    // The flag stays a register of its own, equal to the count being non-zero.
+    reg       dropped;
+    reg [5:0] drop_count;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -72,16 +75,29 @@ module port_cmpl (
         end
     end
 
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            drop_count <= 6'd0;
+        end else if (drop) begin
+            if (drop_count != 6'd63) begin
+                drop_count <= drop_count + 6'd1;
+            end
+        end else if (accept) begin
+            drop_count <= 6'd0;
+        end
+    end
+
     // RING
     wire [127:0] ram_rdata;
 
     tsu_sram_256x128 u_ring (
-        .clk   (clk),
-        .ce    (accept | read_issue),
-        .we    (accept),
-        .addr  (accept ? written[7:0] : read[7:0]),
-        .wdata ({word, dropped, 7'd0}),
-        .rdata (ram_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (accept | read_issue),
+        .we      (accept),
+        .addr    (accept ? written[7:0] : read[7:0]),
+        .wdata   ({word, dropped, 1'b0, drop_count}),
+        .rdata   (ram_rdata)
     );
 
     // The SRAM's read data are valid only in the cycle after the read.

@@ -154,12 +154,13 @@ module port_ring_bank (
     assign wdata = ring_write ? write_word : sweep_word;
 
     tsu_sram_256x64 u_sram (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (we),
-        .addr  (addr),
-        .wdata (wdata),
-        .rdata (bank_word)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ce      (ce),
+        .we      (we),
+        .addr    (addr),
+        .wdata   (wdata),
+        .rdata   (bank_word)
     );
 
     assign read_word = bank_word;

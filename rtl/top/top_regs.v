@@ -38,7 +38,7 @@ module top_regs (
     input  [3:0]  evt_cmpl_drop
 );
 
-    localparam [31:0] ID_VALUE = 32'h5453_0001;
+    localparam [31:0] ID_VALUE = 32'h5453_0002;
     localparam [31:0] STEP_FRAC_RESET = 32'h2D2D_2D2D;
 
     // Word addresses (byte address / 4)
