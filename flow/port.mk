@@ -15,11 +15,11 @@ PORT_CONFIG = flow/tsu_port/config.mk
 PORT_PLACE_SCRIPTS = $(addprefix flow/scripts/,port_pre_floorplan.tcl port_floorplan.tcl scan_swap.tcl \
   port_pins.tcl port_bands.tcl port_macros.tcl port_pdn.tcl port_pdn_bands.tcl scan_stitch.tcl \
   port_place_checks.tcl port_checks.tcl port_rc.tcl)
-PORT_CTS_SCRIPTS = $(addprefix flow/scripts/,port_pre_cts.tcl port_post_cts.tcl port_clock.tcl)
+PORT_CTS_SCRIPTS = $(addprefix flow/scripts/,port_pre_cts.tcl port_post_cts.tcl port_clock.tcl port_sram_clock_report.tcl)
 PORT_GRT_SCRIPTS = flow/scripts/port_grt_checks.tcl
 
 # Settings of config.mk that only the stages after placement read, by stage.
-PORT_CTS_VARS = PORT_CLOCK_SLEW|PORT_SRAM_LEAF_CELL|PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT
+PORT_CTS_VARS = PORT_CLOCK_SLEW|PORT_SRAM_GATE_[A-Z_]*|PORT_SRAM_NET_DRIVER|PRE_CTS_TCL|POST_CTS_TCL|SKIP_CTS_REPAIR_TIMING|CTS_[A-Z_]*|HOLD_SLACK_MARGIN|SETUP_SLACK_MARGIN|TNS_END_PERCENT
 PORT_GRT_VARS = MAX_REPAIR_ANTENNAS_ITER_GRT|POST_GLOBAL_ROUTE_TCL|PORT_GRT_[A-Z_]*
 PORT_ROUTE_VARS = MAX_REPAIR_ANTENNAS_ITER_DRT|DETAILED_ROUTE_[A-Z_]*|FILL_CELLS
 port_config_lines = grep -E '^export ($(1)) ' $(PORT_CONFIG) || true

@@ -50,10 +50,17 @@ proc port_register_leaf_nets {root_net} {
   return $leaves
 }
 
+# The instance that drives a net, or "" for a port.
+proc port_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # The driver's location of a net, in database units.
 proc port_driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
-  }
-  return {}
+  set driver [port_net_driver $net]
+  if {$driver eq ""} { return {} }
+  return [$driver getLocation]
 }

@@ -1,41 +1,52 @@
 source $::env(PORT_SCRIPTS)/port_clock.tcl
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
+# SRAM CLOCK GATES ONE LEVEL ABOVE THE REGISTER LEAVES
+# Each gate joins the input net of a register leaf driver, so that it stands
+# where a leaf driver stands and the macro's clock pin comes about as late as
+# the registers' that talk to it. Of those nets it takes the one whose own
+# driver is nearest, to keep the wire to its clock pin short. A leaf whose
+# driver inverts is passed over.
 set block [ord::get_db_block]
-foreach entry $::port_sram_clocks {
-  lassign $entry inst_name pin_name net_name
+foreach entry $::port_sram_gates {
+  lassign $entry gate_name net_name macro_name pin_name
   set root [$block findNet $net_name]
-  if {$root eq "NULL"} { error "clock net $net_name of $inst_name is gone after the tree" }
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {$root eq "NULL"} { error "clock net $net_name of $gate_name is gone after the tree" }
+  set gate [$block findInst $gate_name]
+  lassign [$gate getLocation] gate_x gate_y
   set best {}
   set best_distance {}
   foreach leaf [port_register_leaf_nets $root] {
-    set driver [port_driver_xy $leaf]
-    if {![llength $driver]} continue
-    lassign $driver x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set driver [port_net_driver $leaf]
+    if {$driver eq "" || ![port_is_buffer [$driver getMaster]]} continue
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_net [$iterm getNet] }
+    }
+    if {$input_net eq ""} continue
+    set xy [port_driver_xy $input_net]
+    if {![llength $xy]} continue
+    lassign $xy x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $input_net
       set best_distance $distance
+      set best_leaf [$driver getName]
     }
   }
-  if {$best eq ""} { error "no register leaf of $net_name for $inst_name" }
-  $iterm connect $best
-  puts "Clock pin $inst_name/$pin_name on leaf net [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+  if {$best eq ""} { error "no buffered register leaf of $net_name for $gate_name" }
+  [$gate findITerm CLK] connect $best
+  puts "SRAM gate $gate_name on net [$best getName] (input of leaf driver $best_leaf), its driver [expr {$best_distance / 1000.0}] um away"
 
-  # An SRAM clock pin loads a leaf about as much as its registers together, so
-  # the leaf's driver takes the strongest tree cell to keep the slew.
-  foreach driver_pin [$best getITerms] {
-    if {![$driver_pin isOutputSignal]} continue
-    set driver [$driver_pin getInst]
-    set strong [[ord::get_db] findMaster $::env(PORT_SRAM_LEAF_CELL)]
-    if {[[$driver getMaster] getName] ne [$strong getName]} {
-      puts "Leaf driver [$driver getName] resized from [[$driver getMaster] getName] to [$strong getName]"
-      $driver swapMaster $strong
-    }
+  # The gate's clock pin takes 5.8 fF, so the net's driver takes the strongest
+  # tree cell to keep the slew.
+  set driver [port_net_driver $best]
+  set strong [[ord::get_db] findMaster $::env(PORT_SRAM_NET_DRIVER)]
+  if {$driver ne "" && [[$driver getMaster] getName] ne [$strong getName]} {
+    puts "Driver [$driver getName] of [$best getName] resized from [[$driver getMaster] getName] to [$strong getName]"
+    $driver swapMaster $strong
   }
 }
+detailed_placement
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 # The flow's copy of the SDC has lost the sourced helpers, so the project's own
@@ -58,4 +69,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_clock_skew
+source $::env(PORT_SCRIPTS)/port_sram_clock_report.tcl
 write_def $::env(RESULTS_DIR)/4_cts.def

@@ -73,15 +73,23 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The tree is built to the clock-pin slew limit (ps) at the slow corner. The SRAM
-# clock pins are hung on the register tree, and the timing repair after the tree
-# runs in the hook, after the SDC is read again against the built tree.
+# The tree is built to the clock-pin slew limit (ps) at the slow corner. The
+# SRAM clock gates stand one level above the register leaves, and the timing
+# repair after the tree runs in the hook, after the SDC is read again against
+# the built tree.
 export PORT_CLOCK_SLEW = 60
 export PRE_CTS_TCL = $(PORT_SCRIPTS)/port_pre_cts.tcl
 export POST_CTS_TCL = $(PORT_SCRIPTS)/port_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export PORT_SRAM_LEAF_CELL = BUFx12_ASAP7_75t_L
+# Each SRAM gate drives the macro's 25 fF clock pin alone: at the slow corner
+# this cell gives about 37 ps and a 45 ps slew there, where an ICGx5 gives a
+# 73 ps slew, past the aim above.
+export PORT_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
+# The tree cell that drives the net which a gate's clock pin joins
+export PORT_SRAM_NET_DRIVER = BUFx12_ASAP7_75t_L
+# The gate stands on the pin edge just outside the SRAM's keep-out.
+export PORT_SRAM_GATE_HALO = $(MACRO_ROWS_HALO_X)
 
 # ROUTING
 # M2 to M6; the reserved M6 bands carry routing blockages from the floorplan on.
