@@ -60,6 +60,8 @@
       "+test=skew",
       "+test=queues",
       "+test=completions",
+      "+test=drop_count",
+      "+test=drop_count +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=servo",
       "+test=registers",
       "+test=resets",

@@ -25,6 +25,12 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset or clock bypass; test_mode stands in the scan interface so that both levels share one scan port list"
 
+# Power on the locked workload at most the figure derived in the plan from
+# the SRAM gates' enabled cycles (17.36 mW) plus 2%, and at most 18.0 mW
+[[goal]]
+figure = "power_mw"
+max = 17.7
+
 [[extra_bench]]
 top = "tsu_port_reset_tb"
 files = ["tb/tsu_port_reset_tb.sv"]

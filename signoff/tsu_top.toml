@@ -27,6 +27,12 @@ lef = "build/port/views/tsu_port.lef"
 gds = "build/port/tsu_port.gds"
 lib = { slow = "build/port/views/tsu_port_slow.lib", typical = "build/port/views/tsu_port_typical.lib", fast = "build/port/views/tsu_port_fast.lib" }
 
+# Power on the locked workload at most the figure derived in the plan from
+# the partitions' SRAM gates (73.6 mW) plus 2%, and at most 76.5 mW
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
