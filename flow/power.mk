@@ -3,7 +3,12 @@
 # instances and the level's DEF, split into SRAMs, partitions, clock network,
 # registers and other logic. POWER_BUILD stands for the build/ of the
 # configurations' paths, so that a kept run's folder can be read in place.
-POWER_LEVELS ?= tsu_port_eco tsu_top_eco2
+POWER_LEVELS ?= tsu_port tsu_top
+# The top's own share, all but its four partitions, at most (mW): release 1.3's
+# 4.13 mW and about 4% for the SRAM gates' enables, which the top does not
+# change; a larger share would hide added top logic behind the partitions' saving.
+POWER_OWN_MAX_tsu_top = 4.3
+power_own_args = $(if $(POWER_OWN_MAX_$(1)),--own-max-mw $(POWER_OWN_MAX_$(1)))
 POWER_BUILD ?= build
 POWER_DIR = build/power
 POWER_CASE = tests/cases/power_groups
@@ -12,11 +17,9 @@ POWER_CASE = tests/cases/power_groups
 
 power-groups:
 	mkdir -p $(POWER_DIR)
-	for level in $(POWER_LEVELS); do \
-	  python3 scripts/power_groups.py --signoff $(POWER_BUILD)/signoff/$$level --config signoff/$$level.toml \
-	    --build $(POWER_BUILD) > $(POWER_DIR)/$$level.rst || { cat $(POWER_DIR)/$$level.rst; exit 1; }; \
-	  cat $(POWER_DIR)/$$level.rst; \
-	done
+	$(foreach level,$(POWER_LEVELS),python3 scripts/power_groups.py --signoff $(POWER_BUILD)/signoff/$(level) \
+	  --config signoff/$(level).toml --build $(POWER_BUILD) $(call power_own_args,$(level)) \
+	  > $(POWER_DIR)/$(level).rst || { cat $(POWER_DIR)/$(level).rst; exit 1; }; cat $(POWER_DIR)/$(level).rst;)
 
 # The small case passes whole, and fails with its instance table cut short
 # in the last line.
@@ -29,3 +32,6 @@ power-groups-bad:
 	  > $(POWER_DIR)/case_truncated.log 2>&1; test $$? = 1
 	grep -F 'power-groups: FAULT $(POWER_CASE)/truncated/power/instances.tsv line 10: 4 fields, not 6' \
 	  $(POWER_DIR)/case_truncated.log
+	python3 scripts/power_groups.py --signoff $(POWER_CASE)/whole --config $(POWER_CASE)/config.toml --own-max-mw 4.0 \
+	  > $(POWER_DIR)/case_own.rst 2> $(POWER_DIR)/case_own.log; test $$? = 1
+	grep -Fx 'power-groups: FAULT own share 4.101 mW is above 4.000 mW' $(POWER_DIR)/case_own.log

@@ -310,6 +310,8 @@ def main():
     parser.add_argument("--block-report", action="append", default=[], metavar="CELL=PATH",
                         help="sign-off report of a hardened block's own run")
     parser.add_argument("--name", help="level name in the table (default: sign-off's)")
+    parser.add_argument("--own-max-mw", type=float,
+                        help="most that the level may take itself, all but its hardened blocks (mW)")
     args = parser.parse_args()
 
     try:
@@ -397,6 +399,11 @@ def main():
     for cell, mw in sorted(fixed.items()):
         source = f"run {blocks[cell][1]}" if cell in blocks else "power.macro_mw"
         print(f"POWER fixed: {cell} {mw:.3f} mW an instance ({source})")
+    own_mw = level_mw - sum(sums["partition"][1:])
+    if args.own_max_mw is not None:
+        print(f"POWER own share: {own_mw:.3f} mW, at most {args.own_max_mw:.3f} mW")
+        if own_mw > args.own_max_mw:
+            faults.append(f"own share {own_mw:.3f} mW is above {args.own_max_mw:.3f} mW")
     for fault in faults:
         print(f"power-groups: FAULT {fault}", file=sys.stderr)
     return 1 if faults else 0
