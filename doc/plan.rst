@@ -807,6 +807,24 @@ in the spine (R11, S6) and the cell counts of every synthesis (R12). The Cheadle
 record names the run for each case (R1 to R12 from the review, S1 to S6 from its second reading)
 and whether it has been run.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper gates its macro's clock, and the testbench stays as released, so two checks are
+made outside it:
+
+* ``make gate-count`` binds a monitor into both SRAM wrappers and makes the workload run with the
+  sign-off bench's plusargs, counted over the whole run. For each of the 20 macros it counts access
+  cycles, rising edges of the gated clock and accesses that found the gate closed. It fails on any
+  such access, on enabled cycles above 1.05 times the accesses, and on a macro that is missing or
+  never accessed. ``make gate-count-bad`` shows it failing on a 256x64 gate that leaves out reads,
+  on a 256x128 gate held open and on broken monitor lines.
+* ``make sim-idle-x`` makes every sign-off bench run, and the xcheck, long servo, random-start reset
+  and partition reset runs, with ``TSU_SRAM_IDLE_X`` defined, so that read data are unknown except
+  in the cycle after a read. A gated macro holds its read data, so a consumer that samples them one
+  cycle late can pass without the define. ``make sim-idle-x-bad`` shows the completion read-out and
+  the sweep check of a deadline bank, each one cycle late, failing there.
+
 RTL freeze
 ----------
 
