@@ -6,7 +6,7 @@
 SIM_SRAM = poppy sim $(1)/rtl/common/*.v $(1)/rtl/port/*.v $(1)/rtl/top/*.v tb/models/*.v tb/tsu_tb.sv $(3) \
 	--top tsu_tb --threads 1 --build-threads $(SIM_BUILD_THREADS) --cache $(2)
 
-SRAM_BENCH_DESIGN = designs/tsu_top_eco.json
+SRAM_BENCH_DESIGN = design.json
 
 # SRAM CLOCK GATE COUNT
 GATE_DIR = build/gate
