@@ -2,16 +2,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 JOBS ?= 8
 
-include $(wildcard tools/*.mk) $(filter-out flow/eco% flow/power.mk,$(wildcard flow/*.mk)) \
-  $(wildcard model/murphi/model.mk formal/formal.mk)
-
-# The ECO's make files use the levels' variables in their rules, so they come
-# last, and ECO 2 reads ECO 1's.
-include $(wildcard flow/eco.mk flow/eco_*.mk)
-include $(wildcard flow/eco2.mk)
+include $(wildcard tools/*.mk) $(filter-out flow/power.mk,$(wildcard flow/*.mk)) \
+  $(wildcard model/murphi/model.mk formal/formal.mk tests/mutants/mutants.mk)
 include flow/power.mk
 
-.PHONY: help bench bench-port bench-top early ci signoff signoff-release signoff-port signoff-top handoff \
+.PHONY: help bench bench-port bench-top early ci signoff signoff-port signoff-top handoff \
         power-sources-check lock
 
 help:
@@ -19,10 +14,10 @@ help:
 	@echo "ci           what CI runs"
 	@echo "handoff      the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
-	@echo "signoff      release 1.3: release 1.1's databases, ECO 1 and ECO 2, sign-off of tsu_port_eco and tsu_top_eco2"
-	@echo "signoff-release  release 1.1: every level to GDS and its sign-off (tsu_port, tsu_top)"
-	@echo "signoff-eco  release 1.2: ECO 1 on the release databases, and its sign-off (tsu_port_eco, tsu_top_eco)"
-	@echo "signoff-eco2 ECO 2 on ECO 1's top, and its sign-off (tsu_top_eco2)"
+	@echo "signoff      release 2.0: every level from a clean checkout to GDS, its sign-off and the project's checks"
+	@echo "signoff-port, signoff-top  one level to GDS and its sign-off"
+	@echo "gate-count   enabled cycles of each SRAM clock gate against its accesses (gate-count-bad: failing cases)"
+	@echo "sim-idle-x   the bench with SRAM read data unknown while idle (sim-idle-x-bad: late-read mutants)"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
@@ -40,37 +35,28 @@ bench: bench-port bench-top
 ci:
 	bash scripts/ci_steps.sh
 
-# SIGN-OFF OF RELEASE 1.3
-# Release 1.1's databases are built from a clean checkout, ECO 1 is applied
-# to both levels and ECO 2 to the top, and the released levels are signed
-# off: the partition (ECO 1) first, since the top's check of its levels reads
-# the partition's run on the same GDS. The project's own checks follow: scan
-# shift through every chain, the unknown-output simulation, the long servo
-# loop, the proofs of the mutants that no bench case can catch, the ECO's own
-# mutants, the floorplan, abstract and band checks, flat timing with the
-# frozen budgets checked against every instance, the landing of the top's
-# wires on the partition pins, and the hand-off views with their read-back.
-# The last of these run on past a failure, so that one run reports all of
-# them. Release 1.1 and 1.2's own sign-off runs are left to signoff-release
-# and signoff-eco.
+# SIGN-OFF OF RELEASE 2.0
+# Both levels are built from a clean checkout to GDS and signed off: the
+# partition first, since the top's check of its levels reads the partition's
+# run on the same GDS. The project's own checks follow: scan shift through
+# every chain (in each level's target), the unknown-output simulation, the
+# long servo loop, the SRAM gates' enabled cycles and the bench with idle SRAM
+# data unknown, the drop count's mutants, the proofs of the mutants that no
+# bench case can catch, the floorplan, abstract and band checks, flat timing
+# with the frozen budgets checked against every instance, the landing of the
+# top's wires on the partition pins, the hand-off views with their read-back,
+# and the power by group. The last of these run on past a failure, so that
+# one run reports all of them.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff:
-	$(MAKE) final-port views-port gds-port gds-top
-	$(MAKE) signoff-eco-port
-	$(MAKE) signoff-eco2-top
-	$(MAKE) xcheck eco-xcheck sim-servo-long eco-mutants
+	$(MAKE) signoff-port
+	$(MAKE) signoff-top
+	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
-	$(MAKE) -k eco2-budget-check eco2-landing-top eco2-handoff eco2-handoff-readback eco2-handoff-bad \
-	  eco2-handoff-readback-bad power-groups power-groups-bad
-
-# Release 1.1: every level from a clean checkout to GDS, its sign-off and its checks
-signoff-release: signoff-port signoff-top
-	$(MAKE) xcheck sim-servo-long
-	$(MAKE) -j 4 formal formal-bad
-	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
-	$(MAKE) -k budget-check landing-top handoff handoff-readback handoff-bad handoff-readback-bad
+	$(MAKE) -k band-check band-check-bad budget-check landing-top handoff handoff-readback handoff-bad \
+	  handoff-readback-bad power-groups power-groups-bad
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port

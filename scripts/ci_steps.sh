@@ -2,30 +2,30 @@
 set -uo pipefail
 
 # THREAD BUDGET
-# CI_JOBS is the budget of the whole run, and the steps that run side by side
-# share it. A top bench gets a third and a partition bench a sixth, because
-# the top's bench, coverage and mutants take about twice the partition's
-# processor time. The flow steps keep the flow's own counts (PORT_THREADS 8,
-# TOP_THREADS and ECO_THREADS 4), because a different count changes the
+# CI_JOBS is the budget of the whole run, and the two benches that run side
+# by side share it. The top bench gets two thirds and the partition bench one
+# third, because the top's bench, coverage and mutants take about twice the
+# partition's processor time. The flow steps keep the flow's own counts
+# (PORT_THREADS 8, TOP_THREADS 4), because a different count changes the
 # stamps and would rebuild a working tree's partition. They follow on the
-# threads of the benches that end before them, or after all benches if those
+# threads of the bench that ends before them, or after both benches if those
 # threads are too few.
 JOBS="${CI_JOBS:-12}"
 CORES=$(nproc)
 if [ "$JOBS" -gt "$CORES" ]; then
     JOBS=$CORES
 fi
-TOP_BENCH_JOBS=$((JOBS / 3))
+TOP_BENCH_JOBS=$((2 * JOBS / 3))
 if [ "$TOP_BENCH_JOBS" -lt 1 ]; then
     TOP_BENCH_JOBS=1
 fi
-PORT_BENCH_JOBS=$(((JOBS - 2 * TOP_BENCH_JOBS) / 2))
+PORT_BENCH_JOBS=$((JOBS - TOP_BENCH_JOBS))
 if [ "$PORT_BENCH_JOBS" -lt 1 ]; then
     PORT_BENCH_JOBS=1
 fi
 PORT_FLOW_THREADS=8
 EARLY_CHECK_THREADS=4
-if [ $((2 * TOP_BENCH_JOBS)) -ge "$PORT_FLOW_THREADS" ] && [ $((2 * PORT_BENCH_JOBS)) -ge "$EARLY_CHECK_THREADS" ]; then
+if [ "$TOP_BENCH_JOBS" -ge "$PORT_FLOW_THREADS" ] && [ "$PORT_BENCH_JOBS" -ge "$EARLY_CHECK_THREADS" ]; then
     FLOW_FOLLOWS=yes
 else
     FLOW_FOLLOWS=no
@@ -61,18 +61,6 @@ signoff_step() {
     step "$1" signoff run "$3" --only lock,design,bench,coverage,mutants --out "$4" -j "$2"
 }
 
-# Runs two parts of a lane side by side and waits for both.
-side_by_side() {
-    local lost=0
-    "$1" &
-    local first=$!
-    "$2" &
-    local second=$!
-    wait "$first" || lost=1
-    wait "$second" || lost=1
-    return $lost
-}
-
 # Runs a lane and prints its time. A lane that returns nonzero lost a step
 # that it started in the background.
 lane() {
@@ -84,33 +72,23 @@ lane() {
     return $status
 }
 
-# LOCK AND SOURCES
-# One after the other: the patched copy takes model/ with the bytecode that
-# the self-test writes.
+# LOCK, SOURCES AND THE SRAM CLOCK GATES
 sources() {
     step lock signoff lock
-    step configs bash -c 'for config in signoff/tsu_port.toml signoff/tsu_top.toml signoff/tsu_port_eco.toml \
-        signoff/tsu_top_eco.toml signoff/tsu_top_eco2.toml; do signoff validate "$config" || exit 1; done'
+    step configs bash -c 'for config in signoff/tsu_port.toml signoff/tsu_top.toml; do \
+        signoff validate "$config" || exit 1; done'
     step model-selftest python3 -m model.tsu_model --selftest
-    step eco-src make eco-src
-    step eco-model-selftest bash -c "cd build/eco/src && python3 -m model.tsu_model --selftest"
+    step gate-count make gate-count
+    step gate-count-bad make gate-count-bad
 }
 
-# FUNCTION (bench, coverage and mutants, release and ECO 1, both levels)
+# FUNCTION (bench, coverage and mutants, both levels)
 top_bench() {
     signoff_step bench-top "$TOP_BENCH_JOBS" signoff/tsu_top.toml build/ci/signoff-bench-top
 }
 
-eco_top_bench() {
-    signoff_step eco-bench-top "$TOP_BENCH_JOBS" signoff/tsu_top_eco.toml build/ci/signoff-eco-bench-top
-}
-
 port_bench() {
     signoff_step bench-port "$PORT_BENCH_JOBS" signoff/tsu_port.toml build/ci/signoff-bench-port
-}
-
-eco_port_bench() {
-    signoff_step eco-bench-port "$PORT_BENCH_JOBS" signoff/tsu_port_eco.toml build/ci/signoff-eco-bench-port
 }
 
 # FLOW
@@ -129,33 +107,22 @@ top_flow() {
     step early-top-ci make early-top-ci
 }
 
-# Both steps remake the patched sources, so they never run side by side.
-eco_flow() {
-    step eco-early-port make eco-early-port
-    step eco-early-top-ci make eco-early-top-ci
-}
-
 # LANES
-# Each lane runs its release and ECO benches side by side, then flow steps on
-# their threads: the partition's flow after the top benches, and the early
-# checks of the ECO and of the top after the partition benches.
+# Each lane runs its bench, then flow steps on its threads: the partition's
+# flow after the top bench, and the early checks of the top after the
+# partition bench.
 top_lane() {
-    side_by_side top_bench eco_top_bench
-    local lost=$?
+    top_bench
     if [ "$FLOW_FOLLOWS" = yes ]; then
         port_flow
     fi
-    return $lost
 }
 
 port_lane() {
-    side_by_side port_bench eco_port_bench
-    local lost=$?
+    port_bench
     if [ "$FLOW_FOLLOWS" = yes ]; then
-        eco_flow
         top_flow
     fi
-    return $lost
 }
 
 lane sources sources
@@ -167,7 +134,6 @@ wait "$top_pid" || lanes_lost=$((lanes_lost + 1))
 wait "$port_pid" || lanes_lost=$((lanes_lost + 1))
 if [ "$FLOW_FOLLOWS" = no ]; then
     lane flow port_flow
-    lane eco-flow eco_flow
     lane top-flow top_flow
 fi
 
