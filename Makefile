@@ -45,8 +45,8 @@ ci:
 # bench case can catch, the floorplan, abstract and band checks, flat timing
 # with the frozen budgets checked against every instance, the landing of the
 # top's wires on the partition pins, the hand-off views with their read-back,
-# and the power by group. The last of these run on past a failure, so that
-# one run reports all of them.
+# the power by group and the registers behind a clock gate. The last of these
+# run on past a failure, so that one run reports all of them.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff:
@@ -56,7 +56,7 @@ signoff:
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
 	$(MAKE) -k band-check band-check-bad budget-check landing-top handoff handoff-readback handoff-bad \
-	  handoff-readback-bad power-groups power-groups-bad
+	  handoff-readback-bad power-groups power-groups-bad clock-gating clock-gating-bad
 
 signoff-port:
 	$(MAKE) final-port views-port gds-port handoff-port image-port

@@ -35,3 +35,25 @@ power-groups-bad:
 	python3 scripts/power_groups.py --signoff $(POWER_CASE)/whole --config $(POWER_CASE)/config.toml --own-max-mw 4.0 \
 	  > $(POWER_DIR)/case_own.rst 2> $(POWER_DIR)/case_own.log; test $$? = 1
 	grep -Fx 'power-groups: FAULT own share 4.101 mW is above 4.000 mW' $(POWER_DIR)/case_own.log
+
+# REGISTERS BEHIND A CLOCK GATE
+# Each level's routed DEF, by unit: every register's clock is traced up
+# through buffers to a gate or to the clock port. The ungated registers are
+# listed by name, for the plan's review of the clock network.
+.PHONY: clock-gating clock-gating-bad
+
+clock-gating:
+	mkdir -p $(POWER_DIR)
+	python3 scripts/clock_gating.py --def $(PORT_FINAL_DEF) --name tsu_port --ungated $(POWER_DIR)/ungated_tsu_port.txt \
+	  > $(POWER_DIR)/clock_gating_tsu_port.rst
+	python3 scripts/clock_gating.py --def $(TOP_FINAL_DEF) --name tsu_top --ungated $(POWER_DIR)/ungated_tsu_top.txt \
+	  > $(POWER_DIR)/clock_gating_tsu_top.rst
+	cat $(POWER_DIR)/clock_gating_tsu_port.rst $(POWER_DIR)/clock_gating_tsu_top.rst
+
+# The partition's DEF without its nets: passes only if the script fails there.
+clock-gating-bad:
+	mkdir -p $(POWER_DIR)
+	sed '/^NETS /,/^END NETS/d' $(PORT_FINAL_DEF) > $(POWER_DIR)/no_nets.def
+	python3 scripts/clock_gating.py --def $(POWER_DIR)/no_nets.def --name bad > /dev/null 2> $(POWER_DIR)/clock_gating_bad.log; \
+	  test $$? = 1
+	grep -Fx 'clock-gating: FAULT $(POWER_DIR)/no_nets.def: no NETS section' $(POWER_DIR)/clock_gating_bad.log
