@@ -717,6 +717,88 @@ the partition's middle and in the M6 pins short of the nearest M7 strap. The gri
 M9 every 10 um and the M7 straps over the pins' middles, brought it to about 1.1% (the top's run
 records in runs/ give the figures).
 
+Power recovery (release 2.0)
+----------------------------
+
+Release 1.3 drew 24.41 mW a partition on the workload (run release-5), and 20.71 mW of it went to
+the five SRAMs: 8.5 mW is the specification's fixed allowance, 0.64 mW leakage and 11.46 mW the
+internal power of their clock pins. The macro's Liberty charges 1.345 pJ on each edge of its clock
+pin whether or not it is enabled, so an ungated macro takes 2 x 1.345 pJ x 850 MHz = 2.287 mW.
+The top is 96% its four partitions. Release 2.0 therefore gates each SRAM's clock.
+
+Each SRAM wrapper holds its own ``tsu_clock_gate``, enabled by the macro's ``ce`` and held open by
+``scan_en`` in shift, like every other gate. The enable is the same combinational ``ce`` that the
+macro already meets at its own pin, so the gate opens in exactly the cycles that access the macro
+and the ratio of enabled to access cycles is 1. The gate's latch setup at the slow corner is about
+10 ps more than the macro's 50 ps, and the gate's clock pin sees the clock about one buffer earlier
+than the macro, so the enable loses about 40 ps against the macro's ``ce``; the enables had 161 ps
+at the worst in release 1.3 (run release-5), so no registered enable is needed. An assertion in
+the wrapper fails on an access with the gate closed.
+
+The gate drives the macro's clock pin (25 fF) alone. The smallest gate that keeps the slew under
+the tree's 60 ps aim at the slow corner is ICGx8DC (about 37 ps and a 45 ps slew there), and the
+flow sizes each SRAM gate to it, places it on the macro's pin edge just outside the keep-out, and
+hangs its clock pin one level above the register leaves, on the input net of the nearest leaf
+driver, whose driver becomes a BUFx12. The gate then stands where a leaf driver stands, and the
+macro's clock comes about as late as the registers' that talk to it. Hung on a register leaf
+instead, the macro would come one gate delay late, which costs the SRAM inputs the same in hold at
+the fast corner.
+
+Expected power. ``make gate-count`` counts each macro's access cycles and gate-enabled cycles on
+the whole workload run (16,004 cycles); sign-off's power check takes the partition's activity from
+``u_port0``. With f the enabled share of cycles, each macro saves 2.287 mW x (1 - f).
+
+.. list-table:: Enabled cycles of ``u_port0``'s SRAMs on the workload (release 1.3: every cycle)
+   :header-rows: 1
+
+   * - macro
+     - access and enabled cycles
+     - f
+     - saving (mW)
+   * - deadline bank 0
+     - 8,812
+     - 55.1 %
+     - 1.028
+   * - deadline bank 1
+     - 2,448
+     - 15.3 %
+     - 1.937
+   * - deadline bank 2
+     - 2,456
+     - 15.3 %
+     - 1.936
+   * - deadline bank 3
+     - 2,248
+     - 14.0 %
+     - 1.965
+   * - completion ring
+     - 14,340
+     - 89.6 %
+     - 0.238
+   * - all five
+     -
+     -
+     - 7.103
+
+Bank 0 holds the queue that the single-queue half of the workload uses, hence its higher share.
+The five gates and the stronger tree drivers add about 0.06 mW (an ICGx8DC clock pin at every
+edge and the gated net's switching). The partition is therefore expected at 24.41 - 7.10 + 0.06 =
+17.37 mW, and the top at four partitions and its own 4.13 mW, which the gates do not change:
+4 x 17.37 + 4.13 = 73.61 mW. The goals are the expected figures plus 2%, below the requirements'
+18.0 and 76.5 mW: ``power_mw`` at most 17.7 mW for ``tsu_port`` and 75.0 mW for ``tsu_top``, and
+the top's own share at most 4.3 mW (``make power-groups``). ``make gate-count`` fails where a
+gate's enabled cycles exceed 1.05 times its accesses. A gate held open can otherwise hide under
+the goals: the completion ring's would give about 17.6 mW a partition.
+
+Rest of the clock network. ``make clock-gating`` traces every register's clock to a gate or to the
+clock port on each level's routed DEF and gives the share behind a gate by unit, with the ungated
+registers by name (runs/release_2_0.rst has the tables). We gate no further. The ungated
+registers are the time bus input (``now``, loaded every cycle), the release and scheduler output
+stages and the sweep counters, which change in most cycles, and single valid, count and state
+bits. An ICGx1 takes about 0.3 uW with its enable low, about as much as a register takes on
+average (0.26 uW in the partition), so a gate pays only for a group of registers that stays idle
+in most cycles, and none of these groups does.
+
 Budgets
 -------
 
