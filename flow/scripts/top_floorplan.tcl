@@ -76,8 +76,8 @@ puts [format "Spine %.3f um from x %.3f, channel %.3f um from y %.3f" \
 source flow/scripts/top_partitions.tcl
 
 # RESERVED M6 BANDS
-# Routing blockages over both rows of partitions and across the spine, at the
-# heights that the partition leaves free for the packet-datapath buses.
+# The heights that the partition leaves free for the packet-datapath buses,
+# from its bottom edge
 set m6_origin 0.016
 set m6_step 0.064
 set band_count $::env(TOP_M6_BAND_COUNT)
@@ -90,16 +90,6 @@ for {set i 0} {$i < $band_count} {incr i} {
   }
 }
 puts "Reserved M6 bands in the partition: $bands"
-
-set m6 [[$block getTech] findLayer M6]
-set bands_x0 $left_x
-set bands_x1 [expr {$right_x + $port_width}]
-foreach row_y [list $near_y $far_y] {
-  foreach {band_bottom band_top} $bands {
-    odb::dbObstruction_create $block $m6 [to_dbu $bands_x0] [to_dbu [expr {$row_y + $band_bottom}]] \
-      [to_dbu $bands_x1] [to_dbu [expr {$row_y + $band_top}]]
-  }
-}
 
 # SPINE CELLS AT THE CHANNEL
 # The far pair's time bus stage and reset stage and the register file's write
@@ -269,6 +259,20 @@ puts "Spine rows removed outside the channel and at the M6 bands: [llength $spin
 # PINS AND POWER GRID
 source flow/scripts/top_pins.tcl
 source flow/scripts/top_pdn.tcl
+
+# M6 BLOCKAGES ACROSS THE DIE
+# Routing blockages at every band height from the die's left edge to its
+# right edge, over the partitions, the spine and the side margins. They go in
+# after pdngen, which would take them for obstructions and drop the side-margin
+# rows at the bands with their taps.
+set m6 [[$block getTech] findLayer M6]
+foreach row_y [list $near_y $far_y] {
+  foreach {band_bottom band_top} $bands {
+    odb::dbObstruction_create $block $m6 0 [to_dbu [expr {$row_y + $band_bottom}]] \
+      [to_dbu $die_width] [to_dbu [expr {$row_y + $band_top}]]
+  }
+}
+source flow/scripts/top_pdn_bands.tcl
 
 write_db $out/2_floorplan.odb
 write_def $out/2_floorplan.def

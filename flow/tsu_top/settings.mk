@@ -116,6 +116,11 @@ export TOP_BUMP_STRAP_PITCH = 10.0
 # Bump pad size and the feed points along the M9 strap under it
 export TOP_BUMP_PAD = 16.0
 export TOP_BUMP_PAD_POINTS = 5
+# The side-margin rows at a band height are fed through M5 straps across the
+# band. Each strap reaches this many full stacks of its rail beyond each band
+# edge: three keep the added drop under 0.1% for a margin filled at the
+# partition's power density, where one gives about 1.1 mV.
+export TOP_BAND_STRAP_STACKS = 3
 
 # SCAN
 # The top's own flops form chains 32 to 39 of the scan ports: 32 to 38 on
