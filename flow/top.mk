@@ -301,3 +301,30 @@ bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_cross.log 2>&1; test $$? != 0
 	grep "^LANDING FAULT: u_port1 crossed by net net_cross, " $(TOP_BUILD)/pin_landing_cross.log
 	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_cross.log) = 3
+
+# RESERVED M6 BANDS ACROSS THE DIE
+# No top M6 metal at any band height, from the die's left edge to its right
+# edge, on the top's last database.
+TOP_BAND_DB = $(TOP_BUILD)/6_eco.odb
+top_band_check = BAND_DB=$(1) $(PNR_EXE) -exit -threads 1 flow/scripts/top_band_check.tcl > $(2) 2>&1
+
+.PHONY: band-check band-check-bad
+band-check: $(TOP_FINAL_DEF)
+	$(call top_band_check,$(TOP_BAND_DB),$(TOP_BUILD)/band_check.log) \
+	  || { grep -m 20 "^BAND FAULT" $(TOP_BUILD)/band_check.log; tail -1 $(TOP_BUILD)/band_check.log; exit 1; }
+	grep "^BAND:" $(TOP_BUILD)/band_check.log
+
+# Passes only if the check fails on a copy of that database with a VSS wire
+# and a signal wire added on M6 at band heights, one in each side margin, and
+# finds those two alone.
+TOP_BAND_BAD = $(TOP_BUILD)/band_check_bad
+band-check-bad: $(TOP_FINAL_DEF)
+	mkdir -p $(TOP_BAND_BAD)
+	BAND_BAD_IN=$(TOP_BAND_DB) BAND_BAD_OUT=$(TOP_BAND_BAD)/6_eco.odb \
+	  $(PNR_EXE) -exit -threads 1 tests/cases/band_check_bad.tcl > $(TOP_BAND_BAD)/copy.log 2>&1 \
+	  || { tail -20 $(TOP_BAND_BAD)/copy.log; exit 1; }
+	$(call top_band_check,$(TOP_BAND_BAD)/6_eco.odb,$(TOP_BAND_BAD)/band_check.log); test $$? = 1
+	grep "^BAND FAULT: VSS supply wire at " $(TOP_BAND_BAD)/band_check.log
+	grep "^BAND FAULT: band_probe wire at " $(TOP_BAND_BAD)/band_check.log
+	grep -x "BAND FAULT: by place, side margins 2, over partitions 0, between partitions 0" $(TOP_BAND_BAD)/band_check.log
+	grep -x "BAND FAULT: 2 top M6 shapes inside the 8 reserved bands" $(TOP_BAND_BAD)/band_check.log
