@@ -966,3 +966,16 @@ What ECO 2 keeps
 ``make eco2-band-check`` reads the ECO's database and fails on any top M6 shape (wire, via pad,
 supply shape or pin) at a band height anywhere across the die. It fails on the ECO 1 top (release
 1.2) with every fault in a side margin (``make eco2-band-check-bad``).
+
+In the floorplan from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the top's own floorplan builds this grid, so a top made from RTL keeps the bands
+free across the die without an ECO. The M6 routing blockages span the die at every band height.
+They are drawn after pdngen, which would take them for obstructions and drop the side-margin rows
+at the bands. ``flow/scripts/top_pdn_bands.tcl`` then takes out the stacks' V6, M6 pads and V5 at
+the band heights outside the partitions and draws the M5 straps derived above by the same queries,
+with ``TOP_BAND_STRAP_STACKS`` full stacks beyond each band edge. No signal is routed yet, so the
+router keeps signal M6 out of the side margins from the start. ``make band-check`` runs the band
+check on the top's last database, and ``make band-check-bad`` must see it fail on a copy with an
+M6 supply wire and an M6 signal wire added in the side margins.
