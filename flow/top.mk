@@ -33,7 +33,7 @@ TOP_CI_NETLIST = $(TOP_CI_BUILD)/synth-top/tsu_top.v
 TOP_READ_SCRIPTS = flow/scripts/top_read.tcl flow/scripts/top_budget_ports.tcl $(TOP_PORT_BUDGET_SLOW) \
   $(TOP_PORT_BUDGET_FAST) $(TOP_PORT_BUDGET_PORTS)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitions.tcl top_pins.tcl \
-  top_pdn.tcl top_scan_swap.tcl)
+  top_pdn.tcl top_pdn_bands.tcl top_scan_swap.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)
 TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_clock.tcl top_reports.tcl)
 TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_grt_layers.tcl top_congestion.tcl top_reports.tcl)
@@ -46,7 +46,7 @@ TOP_SYNTH_VARS = TOP_LIBS_SLOW TOP_TECH_LEF TOP_CELL_LEFS TOP_DONT_USE TOP_SLVT_
 TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WIDTH TOP_SIDE_MARGIN TOP_HUB_PIN_SPAN \
   TOP_FAR_MARGIN TOP_PARTITION_HALO TOP_HOST_PIN_SPAN TOP_HUB_UTILIZATION TOP_M6_BAND_COUNT \
   TOP_M6_BAND_SHARE TOP_SPINE_CELLS TOP_SPINE_REGION_WIDTH TOP_SPINE_CLOCK_ROWS TOP_SPINE_ISLAND_HEIGHT TOP_SPINE_ISLAND_PAIRS TOP_M7_STRAP_WIDTH TOP_M7_STRAP_PITCH \
-  TOP_BUMP_STRAP_WIDTH TOP_BUMP_STRAP_PITCH TOP_BUMP_PITCH
+  TOP_BUMP_STRAP_WIDTH TOP_BUMP_STRAP_PITCH TOP_BUMP_PITCH TOP_BAND_STRAP_STACKS
 TOP_PLACE_VARS = TOP_SCAN_CHAINS TOP_SCAN_NO_END TOP_PLACE_DENSITY TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 TOP_CTS_VARS = TOP_LIBS_FAST TOP_CLOCK_SLEW TOP_CLOCK_BUFFERS TOP_CLOCK_DELAY_CELL \
   TOP_CLOCK_BALANCE_TOLERANCE TOP_HOLD_MARGIN
@@ -301,3 +301,30 @@ bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_cross.log 2>&1; test $$? != 0
 	grep "^LANDING FAULT: u_port1 crossed by net net_cross, " $(TOP_BUILD)/pin_landing_cross.log
 	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_cross.log) = 3
+
+# RESERVED M6 BANDS ACROSS THE DIE
+# No top M6 metal at any band height, from the die's left edge to its right
+# edge, on the top's last database.
+TOP_BAND_DB = $(TOP_BUILD)/6_eco.odb
+top_band_check = BAND_DB=$(1) $(PNR_EXE) -exit -threads 1 flow/scripts/top_band_check.tcl > $(2) 2>&1
+
+.PHONY: band-check band-check-bad
+band-check: $(TOP_FINAL_DEF)
+	$(call top_band_check,$(TOP_BAND_DB),$(TOP_BUILD)/band_check.log) \
+	  || { grep -m 20 "^BAND FAULT" $(TOP_BUILD)/band_check.log; tail -1 $(TOP_BUILD)/band_check.log; exit 1; }
+	grep "^BAND:" $(TOP_BUILD)/band_check.log
+
+# Passes only if the check fails on a copy of that database with a VSS wire
+# and a signal wire added on M6 at band heights, one in each side margin, and
+# finds those two alone.
+TOP_BAND_BAD = $(TOP_BUILD)/band_check_bad
+band-check-bad: $(TOP_FINAL_DEF)
+	mkdir -p $(TOP_BAND_BAD)
+	BAND_BAD_IN=$(TOP_BAND_DB) BAND_BAD_OUT=$(TOP_BAND_BAD)/6_eco.odb \
+	  $(PNR_EXE) -exit -threads 1 tests/cases/band_check_bad.tcl > $(TOP_BAND_BAD)/copy.log 2>&1 \
+	  || { tail -20 $(TOP_BAND_BAD)/copy.log; exit 1; }
+	$(call top_band_check,$(TOP_BAND_BAD)/6_eco.odb,$(TOP_BAND_BAD)/band_check.log); test $$? = 1
+	grep "^BAND FAULT: VSS supply wire at " $(TOP_BAND_BAD)/band_check.log
+	grep "^BAND FAULT: band_probe wire at " $(TOP_BAND_BAD)/band_check.log
+	grep -x "BAND FAULT: by place, side margins 2, over partitions 0, between partitions 0" $(TOP_BAND_BAD)/band_check.log
+	grep -x "BAND FAULT: 2 top M6 shapes inside the 8 reserved bands" $(TOP_BAND_BAD)/band_check.log
