@@ -50,6 +50,30 @@ proc port_register_leaf_nets {root_net} {
   return $leaves
 }
 
+# Tree cells between root_net and each net of the tree below it reached
+# through buffers and inverters alone, as a dict of net name to count.
+proc port_net_depths {root_net} {
+  set depths [dict create [$root_net getName] 0]
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set depth [dict get $depths [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || !([port_is_buffer $master] || [port_is_inverter $master])} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set next [$output getNet]
+        if {[dict exists $depths [$next getName]]} continue
+        dict set depths [$next getName] [expr {$depth + 1}]
+        lappend queue $next
+      }
+    }
+  }
+  return $depths
+}
+
 # The instance that drives a net, or "" for a port.
 proc port_net_driver {net} {
   foreach iterm [$net getITerms] {

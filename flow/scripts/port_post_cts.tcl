@@ -3,9 +3,11 @@ source $::env(PORT_SCRIPTS)/port_clock.tcl
 # SRAM CLOCK GATES ONE LEVEL ABOVE THE REGISTER LEAVES
 # Each gate joins the input net of a register leaf driver, so that it stands
 # where a leaf driver stands and the macro's clock pin comes about as late as
-# the registers' that talk to it. Of those nets it takes the one whose own
-# driver is nearest, to keep the wire to its clock pin short. A leaf whose
-# driver inverts is passed over.
+# the registers' that talk to it. Only nets at the depth that most leaf
+# drivers' inputs have are taken: a leaf driver that hangs higher up the tree
+# would clock the macro far ahead of the registers. Of those, the gate takes
+# the net whose own driver is nearest, to keep the wire to its clock pin
+# short. A leaf whose driver inverts is passed over.
 set block [ord::get_db_block]
 foreach entry $::port_sram_gates {
   lassign $entry gate_name net_name macro_name pin_name
@@ -13,8 +15,9 @@ foreach entry $::port_sram_gates {
   if {$root eq "NULL"} { error "clock net $net_name of $gate_name is gone after the tree" }
   set gate [$block findInst $gate_name]
   lassign [$gate getLocation] gate_x gate_y
-  set best {}
-  set best_distance {}
+  set depths [port_net_depths $root]
+  set candidates {}
+  set depth_count [dict create]
   foreach leaf [port_register_leaf_nets $root] {
     set driver [port_net_driver $leaf]
     if {$driver eq "" || ![port_is_buffer [$driver getMaster]]} continue
@@ -22,7 +25,17 @@ foreach entry $::port_sram_gates {
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_net [$iterm getNet] }
     }
-    if {$input_net eq ""} continue
+    if {$input_net eq "" || ![dict exists $depths [$input_net getName]]} continue
+    set depth [dict get $depths [$input_net getName]]
+    dict incr depth_count $depth
+    lappend candidates [list $input_net $depth [$driver getName]]
+  }
+  set common_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    lassign $candidate input_net depth leaf_driver
+    if {$depth != $common_depth} continue
     set xy [port_driver_xy $input_net]
     if {![llength $xy]} continue
     lassign $xy x y
@@ -30,12 +43,13 @@ foreach entry $::port_sram_gates {
     if {$best eq "" || $distance < $best_distance} {
       set best $input_net
       set best_distance $distance
-      set best_leaf [$driver getName]
+      set best_leaf $leaf_driver
     }
   }
   if {$best eq ""} { error "no buffered register leaf of $net_name for $gate_name" }
   [$gate findITerm CLK] connect $best
-  puts "SRAM gate $gate_name on net [$best getName] (input of leaf driver $best_leaf), its driver [expr {$best_distance / 1000.0}] um away"
+  puts "SRAM gate $gate_name on net [$best getName] (input of leaf driver $best_leaf, depth $common_depth of\
+    [dict get $depth_count $common_depth] leaf driver inputs), its driver [expr {$best_distance / 1000.0}] um away"
 
   # The gate's clock pin takes 5.8 fF, so the net's driver takes the strongest
   # tree cell to keep the slew.
