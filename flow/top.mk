@@ -50,7 +50,7 @@ TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WID
 TOP_PLACE_VARS = TOP_SCAN_CHAINS TOP_SCAN_NO_END TOP_PLACE_DENSITY TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 TOP_CTS_VARS = TOP_LIBS_FAST TOP_CLOCK_SLEW TOP_CLOCK_BUFFERS TOP_CLOCK_DELAY_CELL \
   TOP_CLOCK_BALANCE_TOLERANCE TOP_HOLD_MARGIN
-TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT TOP_STRIP_ADJUSTMENT
+TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT TOP_STRIP_ADJUSTMENT TOP_GRT_CRITICAL_NETS
 TOP_ROUTE_VARS = TOP_ROUTE_MINUTES TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
 TOP_FINAL_VARS = TOP_FILL_CELLS TOP_BUMP_PAD TOP_BUMP_PAD_POINTS
 TOP_ECO_VARS = TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
@@ -105,19 +105,32 @@ $(TOP_FLOORPLAN): $(TOP_STAMPS)/floorplan
 	grep -E "^(Top cells|Spine|u_port|Scan swap|Spine region)" $(TOP_BUILD)/2_floorplan.log
 
 # PARTITION VIEWS AT THE PORT BUDGETS
+# The partition's own timing at each corner gives its registers' mean clock
+# arrival, which the views are set about (see the settings).
+TOP_PORT_MEAN_SLOW = $(FLAT_BUILD)/port/func_slow/ports.tsv
+TOP_PORT_MEAN_FAST = $(FLAT_BUILD)/port/func_fast/ports.tsv
+
+$(FLAT_BUILD)/port/%/ports.tsv: $(FLAT_BUILD)/port/%/summary.txt
+	test -s $@
+
 $(TOP_STAMPS)/budget_views: top-stamp-force $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST) signoff/tsu_port.toml \
-    signoff/tsu_port.limits.toml signoff/tsu_top.limits.toml scripts/budget_view.py
-	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN TOP_BUDGET_HOLD_LEAST TOP_BUDGET_HOLD_LEAST_PORTS))
+    signoff/tsu_port.limits.toml signoff/tsu_top.limits.toml scripts/budget_view.py $(TOP_PORT_MEAN_SLOW) \
+    $(TOP_PORT_MEAN_FAST)
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN \
+	  TOP_BUDGET_HOLD_LEAST TOP_BUDGET_HOLD_LEAST_PORTS TOP_BUDGET_INSERTION_OFFSET_SLOW TOP_BUDGET_INSERTION_OFFSET_FAST))
 
 $(TOP_PORT_BUDGET_SLOW) $(TOP_PORT_BUDGET_PORTS) &: $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
 	python3 scripts/budget_view.py --corner slow --view $(TOP_PORT_LIB_SLOW) --budgets signoff/tsu_port.toml \
 	  --margin $(TOP_BUDGET_MARGIN) --output $(TOP_PORT_BUDGET_SLOW) \
+	  --insertion-from $(TOP_PORT_MEAN_SLOW) --insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_SLOW) \
+	  --hold-insertion-from $(TOP_PORT_MEAN_FAST) --hold-insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_FAST) \
 	  --top-limits signoff/tsu_top.limits.toml --hold-view $(TOP_PORT_LIB_FAST) --ports $(TOP_PORT_BUDGET_PORTS)
 
 $(TOP_PORT_BUDGET_FAST): $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
 	python3 scripts/budget_view.py --corner fast --view $(TOP_PORT_LIB_FAST) --budgets signoff/tsu_port.toml \
+	  --insertion-from $(TOP_PORT_MEAN_FAST) --insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_FAST) \
 	  --hold-least $(TOP_BUDGET_HOLD_LEAST) --hold-least-ports $(TOP_BUDGET_HOLD_LEAST_PORTS) --margin $(TOP_BUDGET_HOLD_MARGIN) --output $@
 
 # PLACEMENT WITH SCAN STITCHING

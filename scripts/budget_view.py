@@ -114,6 +114,27 @@ def clock_insertion(text, templates, slew):
     return sum(delays) / 2.0
 
 
+def mean_insertion(path, offset):
+    """The registers' mean clock arrival of the partition's own timing session
+    (the column mean of its port table), less offset."""
+    lines = Path(path).read_text().splitlines()
+    if not lines:
+        raise ViewError(f"{path}: empty")
+    header = lines[0].split("\t")
+    if "mean" not in header:
+        raise ViewError(f"{path}: no column mean")
+    column = header.index("mean")
+    means = set()
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ViewError(f"{path} line {number}: {len(fields)} fields, not {len(header)}")
+        means.add(float(fields[column]))
+    if len(means) != 1:
+        raise ViewError(f"{path}: {len(means)} different means")
+    return means.pop() - offset
+
+
 TABLE = re.compile(r"(\b(?:rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\((\w+)\)\s*\{\s*values\s*\()"
                    r"([^;]*?)(\)\s*;)", re.S)
 
@@ -137,12 +158,14 @@ def shift_tables(group, templates, target, first, second):
 
 # VIEW AT THE BUDGETS
 def budget_view(text, budgets, corner, period, setup_uncertainty, hold_uncertainty, margin,
-                clock_slew, data_slew, load, hold_budgets=None, hold_margin=None):
+                clock_slew, data_slew, load, hold_budgets=None, hold_margin=None, insertion=None):
     """hold_budgets, where given, is a list of (budgets, hold uncertainty) of
     every mode whose least delays the fast view takes: an input's hold is then
-    set at the strictest of them."""
+    set at the strictest of them. insertion, where given, replaces the view's
+    own midway insertion."""
     templates = read_templates(text)
-    insertion = clock_insertion(text, templates, clock_slew)
+    if insertion is None:
+        insertion = clock_insertion(text, templates, clock_slew)
     out = []
     position = 0
     moved = {"input": 0, "output": 0}
@@ -238,6 +261,11 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--ports", help="Tcl table of the top's port delays and the insertion")
     parser.add_argument("--hold-view", help="the partition's fast view, for the table's hold insertion")
+    parser.add_argument("--insertion-from", help="port table of the partition's own timing at this corner, whose "
+                        "mean clock arrival less --insertion-offset is taken as the insertion")
+    parser.add_argument("--insertion-offset", type=float, default=0.0)
+    parser.add_argument("--hold-insertion-from", help="the same at the fast corner, for the table's hold insertion")
+    parser.add_argument("--hold-insertion-offset", type=float, default=0.0)
     args = parser.parse_args()
     if args.ports and not (args.top_limits and args.hold_view):
         parser.error("--ports needs --top-limits and --hold-view")
@@ -251,13 +279,19 @@ def main():
             least_budgets = [(pattern, "input", 1000.0 * float(least_ns), None)
                              for pattern in args.hold_least_ports]
             hold_budgets.append((least_budgets, read_clock(args.budgets, mode, "clk_core")[2]))
+        insertion = None
+        if args.insertion_from:
+            insertion = mean_insertion(args.insertion_from, args.insertion_offset)
         view, insertion, moved, unbudgeted = budget_view(
             text, budgets, args.corner, period, setup_uncertainty, hold_uncertainty, args.margin,
-            args.clock_slew, args.data_slew, args.load, hold_budgets, args.hold_margin)
+            args.clock_slew, args.data_slew, args.load, hold_budgets, args.hold_margin, insertion)
         delays = top_port_delays(args.top_limits, args.mode) if args.ports else []
         if args.ports:
-            hold_text = Path(args.hold_view).read_text()
-            hold_insertion = clock_insertion(hold_text, read_templates(hold_text), args.clock_slew)
+            if args.hold_insertion_from:
+                hold_insertion = mean_insertion(args.hold_insertion_from, args.hold_insertion_offset)
+            else:
+                hold_text = Path(args.hold_view).read_text()
+                hold_insertion = clock_insertion(hold_text, read_templates(hold_text), args.clock_slew)
     except (OSError, ViewError, KeyError, ValueError) as error:
         print(f"budget view: {error}", file=sys.stderr)
         return 1

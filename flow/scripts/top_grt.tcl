@@ -11,7 +11,8 @@ file delete $out/5_1_congestion.rpt
 # Clocks on M4 and up. The partitions' reserved M6 bands are routing
 # obstructions from the floorplan on.
 source flow/scripts/top_grt_layers.tcl
-global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
+global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion \
+  -critical_nets_percentage $::env(TOP_GRT_CRITICAL_NETS)
 write_guides $out/5_1_route.guide
 top_report_congestion $out/5_1_route.guide $out/5_1_spine_use.rpt $::env(TOP_DROP_STRIP_WIDTH)
 

@@ -32,6 +32,19 @@ export TOP_PORT_GDS ?= build/port/tsu_port.gds
 # case analysis in the shift mode and have no least delay there.
 export TOP_BUDGET_HOLD_LEAST = shift=0
 export TOP_BUDGET_HOLD_LEAST_PORTS = mac_* rxrec_* desc_* cmpl_* smp_* reg_wr_* tb_time* rst_n scan_in*
+# The views are set about the partition registers' mean clock arrival in the
+# partition's own timing, which the budgets count from, less a fixed offset.
+# The margins above and below were set in trials against views that took the
+# midway point of the earliest and latest register's insertion from the
+# partition's Liberty view. In release 1.3 that point lay 38.8 ps (slow) and
+# 17.0 ps (fast) before the mean (226.9 against 265.7 ps, 139.0 against
+# 156.0 ps), and every functional budget held with 9.4 ps or more. The midway
+# point follows the tree's extreme registers: with the SRAM clock gates it
+# moved by 27 ps either way between two partition builds whose mean moved by
+# 3 ps, and moved the top's share of every port with it (release 2.0 trials).
+# The offsets keep release 1.3's targets on the stable mean.
+export TOP_BUDGET_INSERTION_OFFSET_SLOW = 38.8
+export TOP_BUDGET_INSERTION_OFFSET_FAST = 17.0
 export TOP_BUDGET_MARGIN = 10
 export TOP_BUDGET_HOLD_MARGIN = 14
 export TOP_PORT_BUDGET_SLOW = $(TOP_BUILD)/budget_views/tsu_port_budget_slow.lib
@@ -168,6 +181,12 @@ export TOP_STRIP_ADJUSTMENT = 0.3
 # wires jog through the channel on the horizontal layers, and with the stock
 # quarter held back the channel overflowed by 8,500 cells.
 export TOP_GRT_ADJUSTMENT = 0.0
+# Global routing without timing. Ranked by slack, the far pair's wires left
+# M7 over the near pair for the spine and the drop strips whenever the
+# partition's views moved a few ps, and the strips at the hub end overflowed
+# in 2 to 24 cells from run to run; without it the route had no overflow and
+# the flat timing covered every functional budget (release 2.0 trials).
+export TOP_GRT_CRITICAL_NETS = 0
 # Worst setup or hold slack at global route below which detailed routing is
 # not started. Port paths are judged here against the budget views, which keep
 # 10 ps of margin and count the global route's wires. In run t12y scan_en stood
