@@ -1,6 +1,7 @@
 // Deadline SRAM of the proofs: read data free in every step.
 module tsu_sram_256x64 (
     input         clk,
+    input         scan_en,
     input         ce,
     input         we,
     input  [7:0]  addr,
