@@ -399,3 +399,112 @@ specification or the design, so each went through the same table.
      - The change is judged on detailed routing; the plan gives the run that had no global
        overflow and failed in detailed routing.
      - runs t12j (failed detailed routing) and t12y, release-3 (no router violation)
+
+Review of the power-recovery revision (release 2.0)
+---------------------------------------------------
+
+Release 2.0 gates the SRAM clocks, folds ECO 1 into the sources and ECO 2 into the top's grid, and
+hardens both levels again under revision 2 with the testbench of release 1.3 locked. The change to
+the clock structure was reviewed independently, from the requirements, the plan of release 1.3 and
+the revision's plan. Rows V1 to V6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A gate drives the SRAM clock pin (25 fF) alone. An ICGx1 gives about 150 to 190 ps and a
+       300 ps slew at the slow corner, past the tree's 60 ps aim and the SRAM's clock table, and
+       hung on a register leaf it costs every SRAM input 69 to 81 ps of hold at the fast corner.
+       The tree scripts looked for a register leaf on the macro's clock net and stopped once a
+       gate stood there.
+     - high
+     - Each SRAM gate is an ICGx8DC placed at the macro's clock pin. Its clock pin, not the
+       macro's, is taken off the clock for the tree and then joins the input net of a register
+       leaf driver at the tree's common depth, whose driver becomes a BUFx12, so the gate stands
+       where a leaf driver stands (plan, Power recovery).
+     - the tree report of the partition flow (``SRAM CLOCK`` lines: insertion against the
+       registers, enable setup at the gate, hold at the SRAM inputs), sign-off's clock slew and
+       slack checks, run release-6
+   * - V2
+     - The lock holds ``tb/`` but not the bench runs or the power window: a design file entry can
+       drop a run or pass a plusarg that shortens a case, the partition's design file listed 10
+       runs against release 1.3's 12, and a power window on the idle tail would give about
+       13 mW whatever the enables.
+     - medium
+     - Both levels run release 1.3's twelve runs with its plusargs, and the power check takes the
+       whole workload run with no window.
+     - ``design.json`` and ``designs/tsu_port.json`` (twelve runs each); release record lists
+       both, run release-6
+   * - V3
+     - A revision 3 of the shift budgets would be a second rebudget; the specification allows
+       exactly one and the partition must sign off under revision 2.
+     - high
+     - None taken: revision 2 stays frozen, the shift rows stay in ``signoff/pending`` with their
+       new figures, and every functional row must be covered again.
+     - ``make budget-check`` against revision 2, run release-6
+   * - V4
+     - Power goals of 18.5 and 78.5 mW are kind: the workload gives about 25% enabled cycles on
+       the deadline banks and 90% on the completion ring, about 17.4 mW a partition and
+       73.7 mW at the top, so a completion gate held open (about 17.6 mW) or 4 mW more top logic
+       would pass.
+     - medium
+     - Goals at the derived figures plus 2% (17.7 and 75.0 mW), the top's own share at most
+       4.3 mW, and a count check that each gate's enabled cycles are at most 1.05 times its
+       accesses.
+     - ``make gate-count`` (fails on a 256x64 gate that drops reads and on a 256x128 gate held
+       open, ``make gate-count-bad``); power goals in both sign-off configurations;
+       ``make power-groups`` with the own share (fails on its case); run release-6
+   * - V5
+     - Releases 1.1 and 1.2 differ from the locked testbench by release 1.3's new cases as well
+       as ECO 1's, so "ECO 1 is the only difference" is wrong; and a routed top has given 916 to
+       1,181 landing faults, so a hard ceiling of 1,004 has no lever.
+     - low
+     - The README states the difference as release 1.3's testbench; a landing count above 1,004
+       is read by cause in the pending row.
+     - README; ``signoff/pending``
+   * - V6
+     - With the SRAM clock gated, the macro's read data hold between accesses, so the SRAM
+       model's unknown output on idle cycles no longer shows a read sampled one cycle late.
+     - medium
+     - The wrappers take a simulation option, ``TSU_SRAM_IDLE_X``, that makes read data unknown
+       except in the cycle after a read; every bench run passes with it.
+     - ``make sim-idle-x`` (all sign-off runs and four more); ``make sim-idle-x-bad`` (the
+       completion read-out and a deadline bank's sweep check, each one cycle late, fail); run
+       release-6
+
+Two causes found while hardening the revision went through the same table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V7
+     - A gate hung on the input net of the nearest leaf driver took a level-1 net of the tree
+       when the nearest leaf hung high, and clocked its macro about 100 ps ahead of its
+       registers. The view's earliest insertion fell by 27 ps, the top's budget views moved
+       with it, and ``smp_valid`` at ``u_port3`` came 17.4 ps short of its functional budget.
+     - high
+     - Gates join only nets at the depth that most leaf drivers' inputs have.
+     - ``SRAM CLOCK`` lines (macros 302 to 313 ps against registers 255 to 304 ps); budget check,
+       run release-6
+   * - V8
+     - The top's budget views set the partition's port timing about the midway point of its
+       earliest and latest register's insertion, which follows the tree's extremes (27 ps either
+       way between two builds) while the budgets count from the mean (3 ps). With timing-driven
+       global routing the top's hub then overflowed in 2 to 24 cells from run to run.
+     - high
+     - The views take the mean from the partition's own timing less release 1.3's offset, and
+       the top's global route runs without timing.
+     - trials in runs/release_2_0_trials.rst; top global route without overflow and every
+       functional budget covered, run release-6
