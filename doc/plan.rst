@@ -915,6 +915,13 @@ that a report called for: the top's crossings check). From this commit on, a cha
 reason from a sign-off report, a review finding or a failing test, named in its commit message and
 in the design review record. Testbench, constraints and layout scripts are not frozen.
 
+Release 2.0 changes rtl/ twice, with the power split of release 1.3 as the reason: ECO 1's
+dropped-completion count is folded into the sources (``port_cmpl`` and the ID in ``top_regs``,
+with the model), so that they describe release 1.3's function directly, and each SRAM wrapper
+gates its macro's clock (Power recovery above). ECO 2 is folded into the top's floorplan. The ECO
+scripts, patches and configurations left the main line with it: releases 1.2 and 1.3 build from
+their own commits, and the two sections below describe the ECOs as they were made.
+
 ECO 1: dropped-completion count
 -------------------------------
 
