@@ -173,3 +173,25 @@ sim-idle-x-bad:
 
 # SWEEP CHECK ONE CYCLE LATE
 	$(call idle_x_mutant,sweep_check_late,test=ring,$(IDLE_X_SWEEP_ERROR))
+
+# COMPLETION RING WRITING ON READS
+# Mutant 24 of the top's sign-off draw holds u_port1's ring write enable at 1.
+# Sign-off's SRAM model returns the old word on a write, so the ring, which
+# reads each entry once after it is written, shows nothing at the ports. The
+# project's model, locked with the testbench, gives unknown read data on a
+# write. Passes only when the completions run fails with the mutant, on the
+# first error given, and passes without it.
+RING_MUTANT_DIR = build/sim-ring-mutant
+RING_MUTANT_ERROR = ERROR cycle 2373: traffic did not settle
+
+.PHONY: ring-write-mutant
+ring-write-mutant:
+	rm -rf $(RING_MUTANT_DIR)/*.log
+	mkdir -p $(RING_MUTANT_DIR)
+	$(call SIM_SRAM,.,$(RING_MUTANT_DIR)/cache,) +test=completions +period_ns=$(SIM_PERIOD_NS) \
+	  > $(RING_MUTANT_DIR)/none.log 2>&1
+	tail -n 1 $(RING_MUTANT_DIR)/none.log | grep -qx 'BENCH PASS'
+	$(call SIM_SRAM,.,$(RING_MUTANT_DIR)/cache-mutant,tests/cases/ring_write_on_read.sv --top ring_write_on_read) \
+	  +test=completions +period_ns=$(SIM_PERIOD_NS) > $(RING_MUTANT_DIR)/mutant.log 2>&1; true
+	tail -n 1 $(RING_MUTANT_DIR)/mutant.log | grep -qx 'BENCH FAIL'
+	grep -m 1 '^ERROR' $(RING_MUTANT_DIR)/mutant.log | grep -x '$(RING_MUTANT_ERROR)'
