@@ -52,7 +52,7 @@ SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) signoff-top
-	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants
+	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants ring-write-mutant
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
 	$(MAKE) -k band-check band-check-bad budget-check landing-top handoff handoff-readback handoff-bad \

@@ -80,6 +80,7 @@ sources() {
     step model-selftest python3 -m model.tsu_model --selftest
     step gate-count make gate-count
     step gate-count-bad make gate-count-bad
+    step ring-write-mutant make ring-write-mutant
 }
 
 # FUNCTION (bench, coverage and mutants, both levels)
