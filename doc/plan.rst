@@ -792,12 +792,19 @@ the goals: the completion ring's would give about 17.6 mW a partition.
 
 Rest of the clock network. ``make clock-gating`` traces every register's clock to a gate or to the
 clock port on each level's routed DEF and gives the share behind a gate by unit, with the ungated
-registers by name (runs/release_2_0.rst has the tables). We gate no further. The ungated
-registers are the time bus input (``now``, loaded every cycle), the release and scheduler output
-stages and the sweep counters, which change in most cycles, and single valid, count and state
-bits. An ICGx1 takes about 0.3 uW with its enable low, about as much as a register takes on
-average (0.26 uW in the partition), so a gate pays only for a group of registers that stays idle
-in most cycles, and none of these groups does.
+registers by name; runs/release_2_0.rst has the tables and each group's power on the workload. In
+the partition 91.8% of the registers sit behind a gate. Its ungated registers take 0.56 mW: the
+time bus input (``now``, loaded every cycle), the release and scheduler output stages and the sweep
+counters, which change in most cycles, and single valid, count and state bits. An ICGx1 takes
+about 0.3 uW with its enable low, about as much as a register takes on average (0.26 uW in the
+partition), so a gate pays only for a group of registers that stays idle in most cycles, and none
+of these groups does. At the top 46.3% of the registers sit behind a gate, and the ungated ones
+take 2.03 mW of its 4.14 mW own share. The time bus stages and the timer's time registers change
+every cycle. The servo's 865 ungated registers (0.94 mW), the event counters (128 registers,
+0.14 mW) and the AHB crossing's registers (0.16 mW) change only on a sample, an event or a
+transfer, so gates there would gain more than they cost, up to about 1.2 mW at the top. This
+revision leaves them ungated: the top's own share is within its 4.3 mW goal, and each such change
+reopens the top's RTL and sign-off. They are listed for the next revision.
 
 Budgets
 -------
