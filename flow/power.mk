@@ -9,6 +9,9 @@ POWER_LEVELS ?= tsu_port tsu_top
 # change; a larger share would hide added top logic behind the partitions' saving.
 POWER_OWN_MAX_tsu_top = 4.3
 power_own_args = $(if $(POWER_OWN_MAX_$(1)),--own-max-mw $(POWER_OWN_MAX_$(1)))
+# The top takes each partition's power from the partition's own sign-off run.
+POWER_BLOCKS_tsu_top = tsu_port=$(POWER_BUILD)/signoff/tsu_port/report.json
+power_block_args = $(foreach block,$(POWER_BLOCKS_$(1)),--block-report $(block))
 POWER_BUILD ?= build
 POWER_DIR = build/power
 POWER_CASE = tests/cases/power_groups
@@ -18,7 +21,7 @@ POWER_CASE = tests/cases/power_groups
 power-groups:
 	mkdir -p $(POWER_DIR)
 	$(foreach level,$(POWER_LEVELS),python3 scripts/power_groups.py --signoff $(POWER_BUILD)/signoff/$(level) \
-	  --config signoff/$(level).toml --build $(POWER_BUILD) $(call power_own_args,$(level)) \
+	  --config signoff/$(level).toml --build $(POWER_BUILD) $(call power_own_args,$(level)) $(call power_block_args,$(level)) \
 	  > $(POWER_DIR)/$(level).rst || { cat $(POWER_DIR)/$(level).rst; exit 1; }; cat $(POWER_DIR)/$(level).rst;)
 
 # The small case passes whole, and fails with its instance table cut short
