@@ -165,8 +165,9 @@ width: over both columns, the spine and both side margins.
 The chip's buses may use every M6 track inside the bands, across the whole die. They must not drop
 vias inside the partition's outline, because the partition's M5 straps cross the bands, nor in the
 side margins, where the top's M5 straps and M4 to M5 stacks cross them. Up to release 1.2 the side
-margins' rows took their supply through M6 at the band heights; ECO 2 feeds them through M5 straps
-across each band instead (design plan, ECO 2), and ``make eco2-band-check`` shows the bands free.
+margins' rows took their supply through M6 at the band heights; ECO 2 fed them through M5 straps
+across each band instead (design plan, ECO 2), and from release 2.0 the top's own grid does so.
+``make band-check`` shows the bands free.
 
 Supply
 ------
@@ -424,7 +425,7 @@ Release 1.2 adds the dropped-completion count to the completion status and reads
    * - budget check report
      - new: take again (same rows open as in release 1.1)
 
-``make eco-handoff`` collects the release 1.2 views into ``build/eco/handoff`` in the same layout
+In release 1.2's commit, ``make eco-handoff`` collects the release 1.2 views into ``build/eco/handoff`` in the same layout
 as ``make handoff`` does for release 1.1, with a manifest, and ``make eco-handoff-readback`` reads
 them back with the same checks. The partition's scan chain 7 holds six more flops (734); the other
 chains, the scan ports and their order are as before.
@@ -486,7 +487,7 @@ constraints and the partition are release 1.2's.
    * - budget check report
      - new: take again (the same rows open as in release 1.2)
 
-``make eco2-handoff`` collects the release 1.3 views into ``build/eco2/handoff`` in the same layout
+In release 1.3's commit, ``make eco2-handoff`` collects the release 1.3 views into ``build/eco2/handoff`` in the same layout
 as the earlier releases, with a manifest, and ``make eco2-handoff-readback`` reads them back with
 the same checks.
 
@@ -521,6 +522,69 @@ the same checks.
 
 The figures are release 1.2's: the nets that ECO 2 routed again lie on no path that sets a
 worst slack. The LEF and GDS read-backs pass as for release 1.2.
+
+Release 2.0
+-----------
+
+Release 2.0 gates each SRAM's clock and is hardened again from RTL at both levels (design plan,
+Power recovery), so every view is new. What chip integration relies on stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.0 against release 1.3
+   * - partition outline, pins, pin order, pin layers and depths, supply pins and bands
+     - unchanged (the floorplan check and the LEF read-back check them against the pin plan)
+   * - top ports, pin sides, die, partition positions and orientations
+     - unchanged (the top's floorplan check)
+   * - constraints of both levels and modes, revision 2 port budgets
+     - unchanged
+   * - function at the ports and registers, ID 0x5453_0002
+     - unchanged (release 1.3's testbench, locked, passes on the RTL and both netlists)
+   * - partition GDS, LEF, DEF, netlist, SPEF and Liberty views
+     - new: take again
+   * - top GDS with the partitions merged, DEF, netlist and SPEF
+     - new: take again
+   * - budget check report
+     - new: take again (the same shift rows open as in release 1.3)
+
+The SRAM clock gates are inside the partition, behind its clock pin, so the chip sees no new pin
+or mode. In the shift mode ``scan_en`` holds every SRAM gate open, as it holds the other gates.
+The power that integration budgets for the subsystem falls from 101.8 mW to 73.4 mW on the
+workload (run release-6), with the specification's fixed SRAM figures included.
+
+``make handoff`` and ``make handoff-readback`` collect and read back the release 2.0 views as for
+release 1.1; the ECO variants of these targets left with the ECOs.
+
+.. list-table:: Read-back of release 2.0 (run release-6)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - faults
+   * - functional, SS
+     - 22.3
+     - 29.1
+     - 0
+   * - functional, FF
+     - 260.1
+     - 9.9
+     - 0
+   * - shift, SS
+     - 950.8
+     - 29.1
+     - 0
+   * - shift, FF
+     - 1,057.6
+     - 9.9
+     - 0
+
+The LEF read-back found 421 pins on the spine edge and 150 on the outer edge, with none reaching
+past its drawn shape, and the GDS read-back the four partitions at the top DEF's places and
+orientations. The top's sign-off gives +38.2 ps setup at SS and +9.8 ps hold at FF on its own
+extraction.
 
 Known limits
 ------------

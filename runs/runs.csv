@@ -69,3 +69,13 @@ release-5a,both (ECO 2),trial make signoff in a fresh clone of aa82035 (JOBS=8; 
 release-5,tsu_port_eco,make signoff from a fresh clone of caab908 (JOBS=8; 95 min): ECO 1 partition (extracted SS setup and FF hold; SIGNOFF PASS),7.4,0.0,8.3,,0,5111.6,36382,release_1_3.rst
 release-5,tsu_top_eco2,make signoff from a fresh clone of caab908: ECO 2 top (top registers; SS setup and FF hold; SIGNOFF PASS),30.7,0.0,10.0,,0,3035.8,21156,release_1_3.rst
 release-5,both (ECO 2),flat timing (functional) and budget check (36 shift rows short) and landing check (1004 pins and outlines),20.8,0.0,9.4,,,,,release_1_3.rst
+t20p3,tsu_port,trial: SRAM gates on the nearest leaf driver's input net; sign-off (all checks pass but the run record; 17.312 mW),5.6,0.0,7.8,,0,,,release_2_0_trials.rst
+t20t1,tsu_top,trial on t20p3's views: end of top flow against the budget views; flat: smp_valid at u_port3 17.4 ps short,-31.4,-285.5,10.0,0,0,,20495,release_2_0_trials.rst
+t20t2,tsu_top,trial on t20p4's views (gates at the common depth): global route stopped on overflow (18 cells),-29.3,-415.3,26.1,18,,,,release_2_0_trials.rst
+t20t3,tsu_top,trial: views about the mean less release 1.3's offset: global route stopped on overflow (2 cells),-13.1,-144.8,25.9,2,,,,release_2_0_trials.rst
+t20t4,tsu_top,trial: strip regions snapped to whole global-route cells: stopped (55 cells),-25.0,-87.0,26.2,55,,,,release_2_0_trials.rst
+t20t5,tsu_top,trial: spine edge of the strip regions snapped: stopped (24 cells),-25.2,-152.6,26.7,24,,,,release_2_0_trials.rst
+t20t6,tsu_top,trial: global route without timing: end of top flow against the budget views; flat: every functional budget covered (2.7 ps),-17.9,-62.5,27.9,0,0,,20741,release_2_0_trials.rst
+release-6,tsu_port,make signoff from a fresh clone of eb05da8 (JOBS=8; 107 min): partition (extracted SS setup and FF hold; SIGNOFF PASS; 17.327 mW),12.1,0.0,7.3,0,0,5134.3,36757,release_2_0.rst
+release-6,tsu_top,make signoff from a fresh clone of eb05da8: top (top registers; SS setup and FF hold; SIGNOFF PASS; 73.444 mW),38.2,0.0,9.8,0,0,2935.9,20737,release_2_0.rst
+release-6,both,flat timing (functional) and budget check (34 shift rows short) and landing check (1097 pins and outlines),22.3,0.0,7.8,,,,,release_2_0.rst

@@ -2,18 +2,18 @@ name,figure,value
 tsu_port,bench_release_latency_cycles,5
 tsu_port,bench_release_mps,425.17
 tsu_port,bench_timebus_skew_cycles,0
-tsu_port,cell_area_um2,5106.91
+tsu_port,cell_area_um2,5134.26
 tsu_port,core_area_um2,16685.6
 tsu_port,die_area_um2,17250.6
 tsu_port,excepted_endpoints,0
 tsu_port,exceptions,2
-tsu_port,hold_slack_ns,0.008299
+tsu_port,hold_slack_ns,0.007264
 tsu_port,period_ns,1.176
-tsu_port,power_mw,24.4026
-tsu_port,setup_slack_ns,0.008424
-tsu_port,synth_cells,29805
-tsu_port,timed_endpoints,30607
-tsu_port,wire_length_um,258717
+tsu_port,power_mw,17.3273
+tsu_port,setup_slack_ns,0.012112
+tsu_port,synth_cells,29823
+tsu_port,timed_endpoints,30664
+tsu_port,wire_length_um,255837
 tsu_port_eco,bench_release_latency_cycles,5
 tsu_port_eco,bench_release_mps,425.17
 tsu_port_eco,bench_timebus_skew_cycles,0
@@ -32,19 +32,19 @@ tsu_port_eco,wire_length_um,259051
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
-tsu_top,cell_area_um2,3035.83
+tsu_top,cell_area_um2,2935.89
 tsu_top,core_area_um2,88941.3
 tsu_top,die_area_um2,88941.3
 tsu_top,excepted_endpoints,568
 tsu_top,exceptions,17
-tsu_top,hold_slack_ns,0.010011
+tsu_top,hold_slack_ns,0.009784
 tsu_top,max_delays_ns,7.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,101.744
-tsu_top,setup_slack_ns,0.030719
-tsu_top,synth_cells,12320
+tsu_top,power_mw,73.4442
+tsu_top,setup_slack_ns,0.038238
+tsu_top,synth_cells,12433
 tsu_top,timed_endpoints,21563
-tsu_top,wire_length_um,298155
+tsu_top,wire_length_um,280598
 tsu_top_eco,bench_release_latency_cycles,5
 tsu_top_eco,bench_release_mps,425.17
 tsu_top_eco,bench_timebus_skew_cycles,0
