@@ -4,6 +4,7 @@ module top_ahb (
     input         rst_fabric_n,
     input         clk_core,
     input         rst_core_n,
+    input         scan_en,
     input         ahb_hsel,
     input  [15:0] ahb_haddr,
     input  [1:0]  ahb_htrans,
@@ -37,6 +38,7 @@ module top_ahb (
     top_ahb_fabric u_fabric (
         .clk           (clk_fabric),
         .rst_n         (rst_fabric_n),
+        .scan_en       (scan_en),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
@@ -59,6 +61,7 @@ module top_ahb (
     top_ahb_core u_core (
         .clk        (clk_core),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .req        (req),
         .held_addr  (held_addr),
         .held_write (held_write),

@@ -2,6 +2,7 @@
 module top_ahb_core (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         req,
     input  [15:2] held_addr,
     input         held_write,
@@ -74,12 +75,21 @@ module top_ahb_core (
         end
     end
 
-    always @(posedge clk) begin
+    wire        access_clk;
+
+    tsu_clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk) begin
         if (!rst_n) begin
             write_reg <= 1'b0;
             addr_reg <= 14'd0;
             wdata_reg <= 32'd0;
-        end else if (start) begin
+        end else begin
             write_reg <= held_write;
             addr_reg <= held_addr;
             wdata_reg <= held_wdata;
@@ -88,13 +98,20 @@ module top_ahb_core (
 
     // READ DATA
     // No reset: a core reset must not change the data of a read that the
-    // fabric side may be taking after it saw the acknowledge.
+    // fabric side may be taking after it saw the acknowledge. For the same
+    // reason its clock gate has no reset term.
     reg  [31:0] rdata_reg;
+    wire        rdata_clk;
 
-    always @(posedge clk) begin
-        if (rsp_valid) begin
-            rdata_reg <= rsp_rdata;
-        end
+    tsu_clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (rsp_valid),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk) begin
+        rdata_reg <= rsp_rdata;
     end
 
     assign ack = ack_reg;

@@ -2,6 +2,7 @@
 module top_ahb_fabric (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         ahb_hsel,
     input  [15:0] ahb_haddr,
     input  [1:0]  ahb_htrans,
@@ -72,11 +73,20 @@ module top_ahb_fabric (
     assign take = (state == S_IDLE) & ahb_hsel & ahb_htrans[1] & ahb_hready;
     assign bad = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00);
 
-    always @(posedge clk) begin
+    wire       phase_clk;
+
+    tsu_clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (take | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (phase_clk)
+    );
+
+    always @(posedge phase_clk) begin
         if (!rst_n) begin
             phase_addr <= 14'd0;
             phase_write <= 1'b0;
-        end else if (take) begin
+        end else begin
             phase_addr <= ahb_haddr[15:2];
             phase_write <= ahb_hwrite;
         end
@@ -90,7 +100,6 @@ module top_ahb_fabric (
             state <= S_IDLE;
             ready_reg <= 1'b1;
             resp_reg <= 1'b0;
-            rdata_reg <= 32'd0;
             req_reg <= 1'b0;
         end else begin
             case (state)
@@ -119,7 +128,6 @@ module top_ahb_fabric (
                 S_REQ: begin
                     if (ack_sync) begin
                         req_reg <= 1'b0;
-                        rdata_reg <= held_rdata;
                         ready_reg <= 1'b1;
                         state <= S_IDLE;
                     end else if (!core_up_sync) begin
@@ -137,22 +145,50 @@ module top_ahb_fabric (
         end
     end
 
+    // READ DATA
+    wire        answer;
+    wire        answer_clk;
+
+    assign answer = (state == S_REQ) & ack_sync;
+
+    tsu_clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (answer | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clk)
+    );
+
+    always @(posedge answer_clk) begin
+        if (!rst_n) begin
+            rdata_reg <= 32'd0;
+        end else begin
+            rdata_reg <= held_rdata;
+        end
+    end
+
     // HELD REGISTERS
     // No reset: a fabric reset must not change the address or data of a
-    // request that the core side may still be performing.
+    // request that the core side may still be performing. For the same
+    // reason their clock gate has no reset term.
     reg  [15:2] held_addr_reg;
     reg         held_write_reg;
     reg  [31:0] held_wdata_reg;
     wire        launch;
+    wire        held_clk;
 
     assign launch = (state == S_WAIT) & settled & core_up_sync & ~ack_sync;
 
-    always @(posedge clk) begin
-        if (launch) begin
-            held_addr_reg <= phase_addr;
-            held_write_reg <= phase_write;
-            held_wdata_reg <= ahb_hwdata;
-        end
+    tsu_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_addr_reg <= phase_addr;
+        held_write_reg <= phase_write;
+        held_wdata_reg <= ahb_hwdata;
     end
 
     assign ahb_hreadyout = ready_reg;

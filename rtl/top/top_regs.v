@@ -379,25 +379,46 @@ module top_regs (
 
     generate
         for (p = 0; p < 4; p = p + 1) begin : g_count
-            reg [15:0] desc;
-            reg [15:0] cmpl;
+            reg  [15:0] desc;
+            reg  [15:0] cmpl;
+            wire        desc_load;
+            wire        cmpl_load;
+            wire        desc_clk;
+            wire        cmpl_clk;
 
-            always @(posedge clk) begin
+            assign desc_load = desc_clear[p] | (desc_event[p] & (desc != 16'hFFFF));
+            assign cmpl_load = cmpl_clear[p] | (cmpl_event[p] & (cmpl != 16'hFFFF));
+
+            tsu_clock_gate u_desc_gate (
+                .clk         (clk),
+                .enable      (desc_load | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (desc_clk)
+            );
+
+            tsu_clock_gate u_cmpl_gate (
+                .clk         (clk),
+                .enable      (cmpl_load | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (cmpl_clk)
+            );
+
+            always @(posedge desc_clk) begin
                 if (!rst_n) begin
                     desc <= 16'd0;
                 end else if (desc_clear[p]) begin
                     desc <= {15'd0, desc_event[p]};
-                end else if (desc_event[p] && desc != 16'hFFFF) begin
+                end else begin
                     desc <= desc + 16'd1;
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge cmpl_clk) begin
                 if (!rst_n) begin
                     cmpl <= 16'd0;
                 end else if (cmpl_clear[p]) begin
                     cmpl <= {15'd0, cmpl_event[p]};
-                end else if (cmpl_event[p] && cmpl != 16'hFFFF) begin
+                end else begin
                     cmpl <= cmpl + 16'd1;
                 end
             end
@@ -412,6 +433,7 @@ module top_regs (
     reg  [31:0] read_data;
     reg         rsp_valid_reg;
     reg  [31:0] rsp_data_reg;
+    wire        rsp_clk;
 
     always @(*) begin
         read_data = 32'd0;
@@ -450,12 +472,23 @@ module top_regs (
     always @(posedge clk) begin
         if (!rst_n) begin
             rsp_valid_reg <= 1'b0;
-            rsp_data_reg <= 32'd0;
         end else begin
             rsp_valid_reg <= acc_valid;
-            if (acc_valid) begin
-                rsp_data_reg <= acc_write ? 32'd0 : read_data;
-            end
+        end
+    end
+
+    tsu_clock_gate u_rsp_gate (
+        .clk         (clk),
+        .enable      (acc_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rsp_clk)
+    );
+
+    always @(posedge rsp_clk) begin
+        if (!rst_n) begin
+            rsp_data_reg <= 32'd0;
+        end else begin
+            rsp_data_reg <= acc_write ? 32'd0 : read_data;
         end
     end
 

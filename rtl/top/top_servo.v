@@ -120,7 +120,16 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         match_clk;
+
+    tsu_clock_gate u_match_gate (
+        .clk         (clk),
+        .enable      (rec_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (match_clk)
+    );
+
+    always @(posedge match_clk) begin
         if (!rst_n) begin
             m_kind <= 1'b0;
             m_a_sec <= 16'd0;
@@ -153,7 +162,16 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         diff_clk;
+
+    tsu_clock_gate u_diff_gate (
+        .clk         (clk),
+        .enable      (m_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (diff_clk)
+    );
+
+    always @(posedge diff_clk) begin
         if (!rst_n) begin
             d_kind <= 1'b0;
             d_sec <= 16'd0;
@@ -222,7 +240,16 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         scale_clk;
+
+    tsu_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (d_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk)
+    );
+
+    always @(posedge scale_clk) begin
         if (!rst_n) begin
             s_kind <= 1'b0;
             s_time <= 32'd0;
@@ -259,7 +286,16 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         corr_clk;
+
+    tsu_clock_gate u_corr_gate (
+        .clk         (clk),
+        .enable      (s_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (corr_clk)
+    );
+
+    always @(posedge corr_clk) begin
         if (!rst_n) begin
             c_kind <= 1'b0;
             c_value <= 32'd0;
@@ -298,13 +334,30 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         ms_clk;
+    wire         sm_clk;
+
+    tsu_clock_gate u_ms_gate (
+        .clk         (clk),
+        .enable      (take_ms | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (ms_clk)
+    );
+
+    tsu_clock_gate u_sm_gate (
+        .clk         (clk),
+        .enable      (take_sm | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sm_clk)
+    );
+
+    always @(posedge ms_clk) begin
         if (!rst_n) begin
             ms_reg <= 32'd0;
             ms_seen <= 1'b0;
             offset_reg <= 32'd0;
             count_offset_reg <= 16'd0;
-        end else if (take_ms) begin
+        end else begin
             ms_reg <= c_value;
             ms_seen <= 1'b1;
             offset_reg <= offset_sat;
@@ -312,11 +365,11 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sm_clk) begin
         if (!rst_n) begin
             delay_reg <= 32'd0;
             count_delay_reg <= 16'd0;
-        end else if (take_sm) begin
+        end else begin
             delay_reg <= delay_sum[32:1];
             count_delay_reg <= count_delay_reg + 16'd1;
         end
@@ -348,13 +401,26 @@ module top_servo (
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            integral_reg <= 32'd0;
             pi_start <= 1'b0;
         end else begin
             pi_start <= u_valid;
-            if (u_valid) begin
-                integral_reg <= integral_sat;
-            end
+        end
+    end
+
+    wire         integral_clk;
+
+    tsu_clock_gate u_integral_gate (
+        .clk         (clk),
+        .enable      (u_valid | clear | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (integral_clk)
+    );
+
+    always @(posedge integral_clk) begin
+        if (!rst_n || clear) begin
+            integral_reg <= 32'd0;
+        end else begin
+            integral_reg <= integral_sat;
         end
     end
 
@@ -367,6 +433,7 @@ module top_servo (
     top_servo_mult u_mult_p (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
         .start   (pi_start),
         .cancel  (clear),
         .value   (offset_reg),
@@ -378,6 +445,7 @@ module top_servo (
     top_servo_mult u_mult_i (
         .clk     (clk),
         .rst_n   (rst_n),
+        .scan_en (scan_en),
         .start   (pi_start),
         .cancel  (clear),
         .value   (integral_reg),
@@ -403,25 +471,56 @@ module top_servo (
         end
     end
 
-    always @(posedge clk) begin
+    wire         rate_load;
+    wire         rate_clk;
+
+    assign rate_load = p_done & i_done;
+
+    tsu_clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_load | clear | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+    );
+
+    always @(posedge rate_clk) begin
         if (!rst_n || clear) begin
             rate_reg <= 17'd0;
-        end else if (p_done & i_done) begin
+        end else begin
             rate_reg <= rate_sat;
         end
     end
 
     // STEERING
     // The magnitude is registered apart from the rate so that the phase
-    // accumulator's add starts from a register.
+    // accumulator's add starts from a register. It follows the rate one cycle
+    // later, so it is loaded only in the cycle after the rate register was
+    // loaded, cleared or reset.
     reg  [15:0]  magnitude;
     reg          slow_down;
+    reg          rate_fresh;
     reg  [15:0]  phase;
     reg          inc_reg;
     reg          dec_reg;
     wire [16:0]  phase_sum;
+    wire         magnitude_clk;
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            rate_fresh <= 1'b1;
+        end else begin
+            rate_fresh <= clear | rate_load;
+        end
+    end
+
+    tsu_clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (rate_fresh | clear | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (magnitude_clk)
+    );
+
+    always @(posedge magnitude_clk) begin
         if (!rst_n || clear) begin
             magnitude <= 16'd0;
             slow_down <= 1'b0;

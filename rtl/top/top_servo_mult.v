@@ -2,6 +2,7 @@
 module top_servo_mult (
     input         clk,
     input         rst_n,
+    input         scan_en,
     input         start,
     input         cancel,
     input  [31:0] value,
@@ -19,17 +20,39 @@ module top_servo_mult (
     reg  [1:0]  count;
     reg         busy;
     reg         done_reg;
+    wire        operand_clk;
+    wire        gain_clk;
 
-    always @(posedge clk) begin
+    tsu_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
         if (!rst_n) begin
             x1_reg <= 34'd0;
             x3_reg <= 34'd0;
-            gain_reg <= 16'd0;
-        end else if (start) begin
+        end else begin
             x1_reg <= {{2{value[31]}}, value};
             x3_reg <= {{2{value[31]}}, value} + {value[31], value, 1'b0};
+        end
+    end
+
+    tsu_clock_gate u_gain_gate (
+        .clk         (clk),
+        .enable      (start | busy | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gain_clk)
+    );
+
+    always @(posedge gain_clk) begin
+        if (!rst_n) begin
+            gain_reg <= 16'd0;
+        end else if (start) begin
             gain_reg <= gain;
-        end else if (busy) begin
+        end else begin
             gain_reg <= {gain_reg[11:0], 4'd0};
         end
     end
@@ -85,10 +108,19 @@ module top_servo_mult (
     assign save_sum = acc_shifted ^ high_term ^ low_term;
     assign save_carry = {(acc_shifted[46:0] & high_term[46:0]) | (acc_shifted[46:0] & low_term[46:0]) | (high_term[46:0] & low_term[46:0]), 1'b0};
 
-    always @(posedge clk) begin
+    wire        acc_clk;
+
+    tsu_clock_gate u_acc_gate (
+        .clk         (clk),
+        .enable      (busy | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (acc_clk)
+    );
+
+    always @(posedge acc_clk) begin
         if (!rst_n) begin
             acc <= 48'd0;
-        end else if (busy) begin
+        end else begin
             acc <= save_sum + save_carry;
         end
     end

@@ -120,6 +120,7 @@ module tsu_top (
         .rst_fabric_n  (rst_fabric_pipe_n),
         .clk_core      (clk_core),
         .rst_core_n    (rst_ahb_n),
+        .scan_en       (scan_en),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
