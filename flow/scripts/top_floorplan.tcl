@@ -58,7 +58,11 @@ set spine_x1 $right_x
 set die_width [snap_up [expr {$right_x + $port_width + $left_x}] 0.054]
 
 set hub_height [expr {$own_area / $::env(TOP_HUB_UTILIZATION) / $die_width}]
-set near_y [snap_up $hub_height $y_grid]
+if {$hub_height > $::env(TOP_HUB_HEIGHT)} {
+  error [format "top cells need a hub strip of %.2f um at %.2f utilization, over %.2f um" \
+    $hub_height $::env(TOP_HUB_UTILIZATION) $::env(TOP_HUB_HEIGHT)]
+}
+set near_y [snap_up $::env(TOP_HUB_HEIGHT) $y_grid]
 set far_y [snap_down [expr {$near_y + $port_height + $::env(TOP_CHANNEL_WIDTH)}] $y_grid]
 set die_height [snap_up [expr {$far_y + $port_height + $::env(TOP_FAR_MARGIN)}] 0.27]
 

@@ -93,7 +93,10 @@ export TOP_PARTITION_HALO = 0.5
 # spine
 export TOP_HOST_PIN_SPAN = 24.0
 export TOP_HUB_PIN_SPAN = 30.0
-# The hub strip holds the top's own logic at this utilization
+# The hub strip keeps the outline of release 2.0, which the budgets and pin
+# plan were made on. The top's own logic must fit it at this utilization at
+# most, or the floorplan stops.
+export TOP_HUB_HEIGHT = 33.6
 export TOP_HUB_UTILIZATION = 0.25
 # Reserved M6 bands: the partition's count and share of its height. Each band
 # is centred at (i + 0.5) / count of the partition's height, with its edges
