@@ -508,3 +508,61 @@ Two causes found while hardening the revision went through the same table:
        the top's global route runs without timing.
      - trials in runs/release_2_0_trials.rst; top global route without overflow and every
        functional budget covered, run release-6
+
+Review of the top's clock gating (release 2.1)
+----------------------------------------------
+
+Release 2.1 gates the top's registers that load only on an event (the servo's pipeline,
+multipliers and filter state, the register file's drop counters and read data, and the AHB
+crossing's sampled and held registers), keeps the partition of release 2.0, and hardens the top
+again without the two workarounds of release 2.0's top flow. The change was reviewed from the
+requirements and the revision's plan before design work. Rows W1 to W4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Every flop has a synchronous reset, and a gate that opens only on a sample, event, write
+       or transfer stays closed through a reset. At power-up the PI integrator and the rate
+       stay unknown, so once the servo is enabled the steering bus, the timer, the time bus and
+       every partition's ``now`` go unknown. After a core reset alone in mid-traffic a drop
+       counter that read 5 still reads 5.
+     - high
+     - Each gate's enable is its group's load condition or its domain's reset, with
+       ``test_enable`` on ``scan_en``. The interface specification states that every gated
+       register takes its reset value in each reset. The registers that have no reset by
+       design (the crossing's held and read-data registers) keep gates without a reset term.
+     - hold assertions in every bench run (``make gate-hold``, failing case ``gate-hold-bad``);
+       four-state runs after reset and after a core reset alone with their failing cases; run
+       release-7
+   * - W2
+     - A mutant that widens a new gate's enable only loads registers whose value is unused until
+       their valid bit is set, so the locked testbench cannot see it.
+     - low
+     - Each gate takes the load signal of its registers' description, so a narrowed load is seen
+       by the bench. A widened enable is caught by the enabled-cycle count instead.
+     - ``make gate-count`` with the top's gates; ``gate-count-bad`` holds one new gate open;
+       run release-7
+   * - W3
+     - At the hub end the near pair's wires leave the spine almost full, so a far-pair bus that
+       timing-driven global routing moves into the spine there overflows it by about 84 tracks.
+     - medium
+     - A flow script selects the far pair's wires at the hub end by query and holds them to M7
+       over the near pair. The flow reports the spine's demand at the hub end with the far-pair
+       nets in it and stops when the demand exceeds the spine's tracks.
+     - the global route's spine report and its failing case; two global routes from the same
+       inputs give the same overflow; run release-7
+   * - W4
+     - ``make signoff`` rebuilds the partition too, so a release of the top alone still carries
+       a second partition build whose figures could differ from release 2.0's.
+     - low
+     - The release run rebuilds and signs off the partition from release 2.0's unchanged RTL,
+       scripts and constraints, and the record compares its figures and hand-off files with
+       release 2.0's.
+     - partition rebuild against release 2.0 in runs/release_2_1.rst, run release-7

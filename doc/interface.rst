@@ -183,6 +183,11 @@ synchronously.
 The lengths cover the two synchronizer stages, the reset pipeline to the partitions, the partition's
 deepest pipeline and one request or acknowledge through the other domain's synchronizer.
 
+A register behind a clock gate takes its reset value in every reset of its domain, exactly as an
+ungated one does: each gate opens while its domain's reset is asserted. Only the registers that
+have no reset by design (the AHB crossing's held address, direction and write data, and the core
+side's read data) keep their value through a reset, gated or not.
+
 No port accepts a transfer while the logic behind it is in reset. Outputs follow a reset through
 its synchronizer and pipeline, so they change 2 to 3 ``clk_core`` edges after ``rst_core_n`` falls.
 From then on, and until the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,

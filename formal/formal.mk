@@ -240,16 +240,18 @@ FORMAL_ARMED_SOURCES := \
 	rtl/top/top_ahb.v \
 	rtl/top/top_ahb_fabric.v \
 	rtl/top/top_ahb_core.v \
-	rtl/common/tsu_sync.v
+	rtl/common/tsu_sync.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
 
 define formal_armed_prepare
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@cp $(FORMAL_ARMED_SOURCES) $(1)/
-	@sed -e '2s/^module top_ahb (/module top_ahb_mutant (/' -e '59s/top_ahb_core u_core (/top_ahb_core_mutant u_core (/' \
+	@sed -e '2s/^module top_ahb (/module top_ahb_mutant (/' -e '61s/top_ahb_core u_core (/top_ahb_core_mutant u_core (/' \
 	  rtl/top/top_ahb.v > $(1)/top_ahb_mutant.v
 	@sed -e '2s/^module top_ahb_core (/module top_ahb_core_mutant (/' \
-	  -e "40s/if (settle\[1\] && !req_sync) begin/if (1'b1) begin/" \
+	  -e "41s/if (settle\[1\] && !req_sync) begin/if (1'b1) begin/" \
 	  rtl/top/top_ahb_core.v > $(1)/top_ahb_core_mutant.v
 	@if [ $$(diff rtl/top/top_ahb.v $(1)/top_ahb_mutant.v | grep -c '^>') -ne 2 ] \
 	  || [ $$(diff rtl/top/top_ahb_core.v $(1)/top_ahb_core_mutant.v | grep -c '^>') -ne 2 ]; then \

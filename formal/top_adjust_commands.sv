@@ -32,6 +32,7 @@ module top_adjust_commands (
     top_ahb_core u_core (
         .clk        (clk),
         .rst_n      (rst_ahb_n),
+        .scan_en    (1'b0),
         .req        (req),
         .held_addr  (held_addr),
         .held_write (held_write),

@@ -9,3 +9,5 @@ top_ahb_fabric.v
 top_ahb_core.v
 top_ahb_core_mutant.v
 tsu_sync.v
+tsu_clock_gate.v
+ICGx1_ASAP7_75t_R.v
