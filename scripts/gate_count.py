@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from top_gates import GATE_LINE, HOLD_LINE, NO_RESET, read_lines, top_gates
+
 PORTS = 4
 BANKS = 4
 KIND_NAMES = {"256x64": "deadline bank", "256x128": "completion ring"}
@@ -121,8 +123,48 @@ def report(counts, expected):
             + "\n\nTotals per macro kind\n---------------------\n\n" + rst_table(kind_header, kind_rows) + "\n")
 
 
+def check_top_gates(path, scope, faults):
+    """Hold each of the top's gates to its load condition's cycles, with the reset's where it has the term."""
+    gates = read_lines(path, "CLOCK_GATE", GATE_LINE, faults)
+    holds = read_lines(path, "GATE_HOLD", HOLD_LINE, faults)
+    expected = [f"{scope}.{gate}" for gate in top_gates()]
+    if not any(gate in gates or gate in holds for gate in expected):
+        faults.append(f"FAULT no line for any of the top's {len(expected)} clock gates")
+        return {}, {}
+
+    for gate in expected:
+        count = gates.get(gate)
+        hold = holds.get(gate)
+        if count is None or hold is None:
+            faults.append(f"FAULT {gate}: no {'CLOCK_GATE' if count is None else 'GATE_HOLD'} line")
+            continue
+        if count["total"] != hold["total"]:
+            faults.append(f"FAULT {gate}: {count['total']} cycles counted at the gate, {hold['total']} at its registers")
+        if hold["failed"] > 0:
+            faults.append(f"FAULT {gate}: registers differ from the ungated description in {hold['failed']} cycles")
+        if count["enabled"] != hold["expected"]:
+            faults.append(f"FAULT {gate}: {count['enabled']} enabled cycles, {hold['expected']} expected "
+                          f"({hold['load']} load cycles, {hold['reset_cycles']} reset cycles)")
+    return gates, holds
+
+
+def top_report(gates, holds, scope):
+    header = ["gate", "load cycles", "reset cycles", "enabled cycles", "total cycles", "enabled share (%)"]
+    rows = []
+    for gate in top_gates():
+        count = gates.get(f"{scope}.{gate}")
+        hold = holds.get(f"{scope}.{gate}")
+        if count is None or hold is None:
+            rows.append([gate, "-", "-", "-", "-", "-"])
+            continue
+        rows.append([gate, hold["load"], hold["reset_cycles"] if gate not in NO_RESET else "no term",
+                     count["enabled"], count["total"], share(count["enabled"], count["total"])])
+    return ("\nTop clock gates on event-driven registers\n-----------------------------------------\n\n"
+            + rst_table(header, rows) + "\n")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Judge the SRAM clock gate counts of a bench run.")
+    parser = argparse.ArgumentParser(description="Judge the SRAM and top clock gate counts of a bench run.")
     parser.add_argument("log", help="simulation log with the monitor's lines")
     parser.add_argument("--scope", default="tsu_tb.dut", help="hierarchical name of tsu_top in the bench")
     parser.add_argument("--ratio-limit", type=float, default=1.05,
@@ -139,7 +181,8 @@ def main():
         return 1
 
     check(counts, expected, args.ratio_limit, faults)
-    table = report(counts, expected)
+    gates, holds = check_top_gates(args.log, args.scope, faults)
+    table = report(counts, expected) + top_report(gates, holds, args.scope)
     print(table)
     if args.table:
         with open(args.table, "w") as output:
@@ -150,7 +193,7 @@ def main():
     if faults:
         print(f"gate count: FAIL, {len(faults)} faults")
         return 1
-    print(f"gate count: PASS, {len(counts)} macros")
+    print(f"gate count: PASS, {len(counts)} macros, {len(top_gates())} top clock gates")
     return 0
 
 

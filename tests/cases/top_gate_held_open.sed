@@ -1,0 +1,1 @@
+s/\.enable      (m_valid | ~rst_n),/.enable      (1'b1),/
