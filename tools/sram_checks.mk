@@ -10,10 +10,12 @@ SRAM_BENCH_DESIGN = design.json
 
 # SRAM CLOCK GATE COUNT
 GATE_DIR = build/gate
-GATE_MONITOR = tests/checks/sram_gate_count.sv tests/checks/sram_gate_bind.sv
+GATE_MONITOR = tests/checks/sram_gate_count.sv tests/checks/sram_gate_bind.sv tests/checks/clock_gate_count.sv \
+  tests/checks/top_gate_hold.sv tests/checks/top_gate_hold_bind.sv
 GATE_SCOPE_PORT = tsu_tb\.dut\.u_port$$port
 GATE_BANK_FAULT = FAULT $(GATE_SCOPE_PORT)\.u_enqueue\.g_bank\[$$bank\]\.u_bank\.u_sram: [1-9][0-9]* accesses found the gate closed
 GATE_RING_FAULT = FAULT $(GATE_SCOPE_PORT)\.u_cmpl\.u_ring: [0-9]+ enabled cycles exceed 1\.05 times [0-9]+ accesses
+GATE_DIFF_FAULT = FAULT tsu_tb\.dut\.u_servo\.u_diff_gate: [0-9]+ enabled cycles, [0-9]+ expected \([0-9]+ load cycles, [0-9]+ reset cycles\)
 GATE_ASSERTION = ^ERROR: .*/rtl/common/tsu_sram_256x64\.v:[0-9]+: SRAM access with its clock gate closed$$
 
 # The monitor prints after the bench's verdict, so BENCH PASS is looked for
@@ -62,7 +64,10 @@ gate-count-bad:
 	for port in 0 1 2 3; do for bank in 0 1 2 3; do \
 	  grep -xE "$(GATE_BANK_FAULT)" $(GATE_BAD_DIR)/reads_dropped/gate_count.txt || exit 1; \
 	done; done
-	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/reads_dropped/gate_count.txt) = 16
+# The banks' unknown read data reaches the descriptor drop pulses, so each
+# descriptor drop counter's hold check fails as well.
+	test $$(grep '^FAULT' $(GATE_BAD_DIR)/reads_dropped/gate_count.txt \
+	  | grep -cv 'u_regs\.g_count\[[0-3]\]\.u_desc_gate: registers differ from the ungated description') = 16
 
 # 256x128 GATE HELD OPEN
 	mkdir -p $(GATE_BAD_DIR)/held_open
@@ -78,6 +83,20 @@ gate-count-bad:
 	done
 	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/held_open/gate_count.txt) = 4
 
+# A TOP GATE HELD OPEN
+# The servo's difference stage gate is enabled in every cycle. Its registers
+# may still match the ungated description, so only the count is judged.
+	mkdir -p $(GATE_BAD_DIR)/top_held_open
+	cp -r rtl $(GATE_BAD_DIR)/top_held_open/
+	sed -i -f tests/cases/top_gate_held_open.sed $(GATE_BAD_DIR)/top_held_open/rtl/top/top_servo.v
+	! cmp -s rtl/top/top_servo.v $(GATE_BAD_DIR)/top_held_open/rtl/top/top_servo.v
+	$(call gate_run,$(GATE_BAD_DIR)/top_held_open) > $(GATE_BAD_DIR)/top_held_open/workload.log 2>&1
+	$(call gate_bench_passed,$(GATE_BAD_DIR)/top_held_open/workload.log)
+	python3 scripts/gate_count.py $(GATE_BAD_DIR)/top_held_open/workload.log \
+	  > $(GATE_BAD_DIR)/top_held_open/gate_count.txt; test $$? = 1
+	grep -xE "$(GATE_DIFF_FAULT)" $(GATE_BAD_DIR)/top_held_open/gate_count.txt
+	! grep '^FAULT' $(GATE_BAD_DIR)/top_held_open/gate_count.txt | grep -v 'u_servo\.u_diff_gate: '
+
 # MONITOR LINES MISSING OR BROKEN
 	python3 scripts/gate_count.py tests/cases/gate_count_broken.log > $(GATE_BAD_DIR)/broken_lines.txt; test $$? = 1
 	grep -xF 'FAULT line 12 does not parse: SRAM_GATE macro=tsu_tb.dut.u_port2.u_cmpl.u_ring kind=256x128 total=16004 enabled=14314 missed=0' $(GATE_BAD_DIR)/broken_lines.txt
@@ -85,7 +104,8 @@ gate-count-bad:
 	grep -xF 'FAULT tsu_tb.dut.u_port1.u_enqueue.g_bank[0].u_bank.u_sram: no access' $(GATE_BAD_DIR)/broken_lines.txt
 	grep -xF 'FAULT tsu_tb.dut.u_port2.u_cmpl.u_ring: no line' $(GATE_BAD_DIR)/broken_lines.txt
 	grep -xF 'FAULT tsu_tb.dut.u_port3.u_enqueue.g_bank[3].u_bank.u_sram: no line' $(GATE_BAD_DIR)/broken_lines.txt
-	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/broken_lines.txt) = 5
+	grep -xF "FAULT no line for any of the top's 29 clock gates" $(GATE_BAD_DIR)/broken_lines.txt
+	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/broken_lines.txt) = 6
 
 # UNKNOWN SRAM READ DATA WHILE IDLE
 # Every run of the sign-off bench, and the project's other four-state runs, built
