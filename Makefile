@@ -16,8 +16,11 @@ help:
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
 	@echo "signoff      release 2.0: every level from a clean checkout to GDS, its sign-off and the project's checks"
 	@echo "signoff-port, signoff-top  one level to GDS and its sign-off"
-	@echo "gate-count   enabled cycles of each SRAM clock gate against its accesses (gate-count-bad: failing cases)"
+	@echo "gate-count   enabled cycles of each SRAM gate against its accesses, and of each top gate on event-driven registers against its loads (gate-count-bad: failing cases)"
 	@echo "sim-idle-x   the bench with SRAM read data unknown while idle (sim-idle-x-bad: late-read mutants)"
+	@echo "gate-hold    the top's gated registers against their ungated description in every bench run (gate-hold-bad)"
+	@echo "xcheck-servo the servo enabled after reset with no output or read data unknown (xcheck-servo-bad)"
+	@echo "reset-read   each event and servo counter read first after a core reset in mid-traffic (reset-read-bad)"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
@@ -37,22 +40,24 @@ ci:
 
 # SIGN-OFF OF RELEASE 2.0
 # Both levels are built from a clean checkout to GDS and signed off: the
-# partition first, since the top's check of its levels reads the partition's
-# run on the same GDS. The project's own checks follow: scan shift through
-# every chain (in each level's target), the unknown-output simulation, the
-# long servo loop, the SRAM gates' enabled cycles and the bench with idle SRAM
-# data unknown, the drop count's mutants, the proofs of the mutants that no
-# bench case can catch, the floorplan, abstract and band checks, flat timing
-# with the frozen budgets checked against every instance, the landing of the
-# top's wires on the partition pins, the hand-off views with their read-back,
-# the power by group and the registers behind a clock gate. The last of these
-# run on past a failure, so that one run reports all of them.
+# partition first, since the top's check of its levels reads the partition's run
+# on the same GDS. The project's own checks follow: scan shift through every
+# chain (in each level's target), the unknown-output simulation, the long servo
+# loop, the SRAM gates' and the top gates' enabled cycles and the bench with
+# idle SRAM data unknown, the top gates' hold checks, the servo run from reset
+# and the first reads after a core reset, the drop count's mutants, the proofs
+# of the mutants that no bench case can catch, the floorplan, abstract and band
+# checks, flat timing with the frozen budgets checked against every instance,
+# the landing of the top's wires on the partition pins, the hand-off views with
+# their read-back, the power by group and the registers behind a clock gate. The
+# last of these run on past a failure, so that one run reports all of them.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) signoff-top
 	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants ring-write-mutant
+	$(MAKE) gate-hold gate-hold-bad xcheck-servo xcheck-servo-bad reset-read reset-read-bad
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
 	$(MAKE) -k band-check band-check-bad budget-check landing-top handoff handoff-readback handoff-bad \
