@@ -802,9 +802,120 @@ of these groups does. At the top 46.3% of the registers sit behind a gate, and t
 take 2.03 mW of its 4.14 mW own share. The time bus stages and the timer's time registers change
 every cycle. The servo's 865 ungated registers (0.94 mW), the event counters (128 registers,
 0.14 mW) and the AHB crossing's registers (0.16 mW) change only on a sample, an event or a
-transfer, so gates there would gain more than they cost, up to about 1.2 mW at the top. This
-revision leaves them ungated: the top's own share is within its 4.3 mW goal, and each such change
-reopens the top's RTL and sign-off. They are listed for the next revision.
+transfer, so gates there would gain more than they cost, up to about 1.2 mW at the top. Release
+2.0 left them ungated, and release 2.1 gates them (below).
+
+Top clock gates (release 2.1)
+-----------------------------
+
+Release 2.1 gates the top's registers that load only on a sample, an event or a transfer. Each
+group of registers that loads in the same cycles gets one ``tsu_clock_gate``, enabled by the load
+condition that its registers' description uses, or by its domain's synchronous reset, with
+``test_enable`` on ``scan_en``. A group whose registers load in different cycles is split. The
+reset term is needed because every flop has a synchronous reset: a gate that opened only on a load
+would hold the servo's integrator and rate unknown after power-up, and keep a drop counter's count
+through a core reset. The crossing's held registers and the core side's read data have no reset by
+design (a reset of one side must not change a transfer that the other side is taking), so their
+gates have no reset term.
+
+.. list-table:: New gates at the top
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - load condition
+   * - ``u_servo``
+     - ``u_match_gate``, ``u_diff_gate``, ``u_scale_gate``, ``u_corr_gate``
+     - 145, 98, 81, 33
+     - the previous stage's valid (``rec_valid``, ``m_valid``, ``d_valid``, ``s_valid``)
+   * - ``u_servo``
+     - ``u_ms_gate``, ``u_sm_gate``
+     - 81, 48
+     - an offset sample (``take_ms``), a delay sample (``take_sm``)
+   * - ``u_servo``
+     - ``u_integral_gate``, ``u_rate_gate``
+     - 32, 17
+     - an update (``u_valid``) or a clear, both products done or a clear
+   * - ``u_servo``
+     - ``u_magnitude_gate``
+     - 17
+     - the cycle after the rate was loaded, cleared or reset (``rate_fresh``), or a clear
+   * - ``u_servo.u_mult_p``, ``u_servo.u_mult_i``
+     - ``u_operand_gate``, ``u_gain_gate``, ``u_acc_gate``
+     - 68, 16, 48 each
+     - ``start``; ``start`` or ``busy``; ``busy``
+   * - ``u_regs``
+     - ``g_count[p].u_desc_gate``, ``g_count[p].u_cmpl_gate``
+     - 16 each
+     - a clearing write, or an event below saturation
+   * - ``u_regs``
+     - ``u_rsp_gate``
+     - 32
+     - an access (``acc_valid``)
+   * - ``u_ahb.u_core``
+     - ``u_access_gate``, ``u_rdata_gate``
+     - 47, 32
+     - the access start; the response (no reset term)
+   * - ``u_ahb.u_fabric``
+     - ``u_phase_gate``, ``u_answer_gate``, ``u_held_gate``
+     - 15, 32, 47
+     - the address phase taken; the acknowledge seen; the request launched (no reset term)
+
+The steering magnitude followed the rate every cycle. It now loads only in the cycle after the
+rate register changes, through one new flop (``rate_fresh``) that is set in reset and after a clear
+or a rate load, so it holds the same value in every cycle as before. The request, acknowledge and
+synchronizer flops of the crossing stay ungated, and each of the crossing's gates is clocked and
+enabled in one domain.
+
+Expected power. Sign-off's power check takes the whole workload run, 16,004 ``clk_core`` and 9,410
+``clk_fabric`` cycles. The workload makes no AHB access and sends no event sample or parser record,
+so ``make gate-count`` finds every new gate enabled only in the 17 reset cycles of the core side or
+the 9 of the fabric side, and the two gates without a reset term never (0.1% and 0%). In release
+2.0's power table (run release-6) the 1,149 registers behind the new gates take 1.201 mW, all but
+3 uW of it the internal power of their clock pins, which a closed gate stops. The clock tree's leaf
+drivers of release 2.0 take 0.480 mW in switching and 0.176 mW internal; shared out by the sinks
+on each leaf net, 0.286 and 0.097 mW of it drive the clock pins that now sit behind the gates. The
+29 gates take 0.29 uW each, as the top's existing ICGx1 gates do in the same table.
+
+.. list-table:: Expected change of the top's own share on the workload (mW)
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - expected
+   * - registers behind the new gates (enabled 0.1%)
+     - 1.201
+     - 0.004
+   * - leaf drivers' share for those registers
+     - 0.383
+     - 0.000
+   * - 29 new gates
+     - 0
+     - 0.008
+   * - rest of the top's own share
+     - 2.551
+     - 2.551
+   * - own share
+     - 4.135
+     - 2.563
+
+The upper levels of the tree, which lose about a third of their sinks, and the enable multiplexers
+that the gates replace are left at release 2.0's figures, so the expected share errs high. With
+the partition unchanged at 17.327 mW, ``tsu_top`` is expected at 4 x 17.327 + 2.563 = 71.87 mW.
+The goals are the lower of the requirement and the expected figure with its margin: the own share
+at most 2.69 mW (2.563 mW plus 5%, below 3.5 mW) in ``make power-groups``, and ``power_mw`` at most
+72.8 mW for ``tsu_top`` (four partitions at 17.327 mW and 3.5 mW, below 71.87 mW plus 2%). The
+partition keeps its 17.7 mW goal. Because the workload never opens these gates, the count check
+holds each gate to exactly its load and reset cycles. A single gate held open adds 0.01 to 0.2 mW,
+within the goals' margins, so a widened enable shows in the count and not in the power.
+
+Checks. For each new gate, an assertion in every bench run holds that its registers keep their
+value in every cycle in which the gate is closed, reset included (``make gate-hold``). Two
+four-state runs show that no control output or read data is unknown after reset with the servo
+running and every counter read, and that a counter read in the first access after a core reset
+alone returns its reset value. ``make gate-count`` counts each gate's enabled cycles on the
+workload. Each check has a failing case with an enable that lacks its reset term or is held open.
 
 Budgets
 -------
@@ -928,6 +1039,10 @@ with the model), so that they describe release 1.3's function directly, and each
 gates its macro's clock (Power recovery above). ECO 2 is folded into the top's floorplan. The ECO
 scripts, patches and configurations left the main line with it: releases 1.2 and 1.3 build from
 their own commits, and the two sections below describe the ECOs as they were made.
+
+Release 2.1 changes the top's RTL once, with release 2.0's review of the clock network as the
+reason: the clock gates of the top's event-driven registers (Top clock gates above). The
+partition's RTL is release 2.0's.
 
 ECO 1: dropped-completion count
 -------------------------------
