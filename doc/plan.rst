@@ -841,6 +841,10 @@ gates have no reset term.
      - ``u_magnitude_gate``
      - 17
      - the cycle after the rate was loaded, cleared or reset (``rate_fresh``), or a clear
+   * - ``u_servo``
+     - ``u_phase_gate``
+     - 16
+     - the servo enabled, or a clear
    * - ``u_servo.u_mult_p``, ``u_servo.u_mult_i``
      - ``u_operand_gate``, ``u_gain_gate``, ``u_acc_gate``
      - 68, 16, 48 each
@@ -849,6 +853,10 @@ gates have no reset term.
      - ``g_count[p].u_desc_gate``, ``g_count[p].u_cmpl_gate``
      - 16 each
      - a clearing write, or an event below saturation
+   * - ``u_regs``
+     - ``u_step_ns_gate``, ``u_wr_addr_gate``
+     - 8, 8
+     - a write of ``STEP_NS``; a partition register write
    * - ``u_regs``
      - ``u_rsp_gate``
      - 32
@@ -872,11 +880,11 @@ Expected power. Sign-off's power check takes the whole workload run, 16,004 ``cl
 ``clk_fabric`` cycles. The workload makes no AHB access and sends no event sample or parser record,
 so ``make gate-count`` finds every new gate enabled only in the 17 reset cycles of the core side or
 the 9 of the fabric side, and the two gates without a reset term never (0.1% and 0%). In release
-2.0's power table (run release-6) the 1,149 registers behind the new gates take 1.201 mW, all but
+2.0's power table (run release-6) the 1,181 registers behind the new gates take 1.236 mW, all but
 3 uW of it the internal power of their clock pins, which a closed gate stops. The clock tree's leaf
 drivers of release 2.0 take 0.480 mW in switching and 0.176 mW internal; shared out by the sinks
-on each leaf net, 0.286 and 0.097 mW of it drive the clock pins that now sit behind the gates. The
-29 gates take 0.29 uW each, as the top's existing ICGx1 gates do in the same table.
+on each leaf net, 0.295 and 0.101 mW of it drive the clock pins that now sit behind the gates. The
+32 gates take 0.29 uW each, as the top's existing ICGx1 gates do in the same table.
 
 .. list-table:: Expected change of the top's own share on the workload (mW)
    :header-rows: 1
@@ -885,30 +893,40 @@ on each leaf net, 0.286 and 0.097 mW of it drive the clock pins that now sit beh
      - release 2.0
      - expected
    * - registers behind the new gates (enabled 0.1%)
-     - 1.201
+     - 1.236
      - 0.004
    * - leaf drivers' share for those registers
-     - 0.383
+     - 0.396
      - 0.000
-   * - 29 new gates
+   * - 32 new gates
      - 0
-     - 0.008
+     - 0.009
    * - rest of the top's own share
-     - 2.551
-     - 2.551
+     - 2.503
+     - 2.503
    * - own share
      - 4.135
-     - 2.563
+     - 2.516
 
 The upper levels of the tree, which lose about a third of their sinks, and the enable multiplexers
 that the gates replace are left at release 2.0's figures, so the expected share errs high. With
-the partition unchanged at 17.327 mW, ``tsu_top`` is expected at 4 x 17.327 + 2.563 = 71.87 mW.
+the partition unchanged at 17.327 mW, ``tsu_top`` is expected at 4 x 17.327 + 2.516 = 71.82 mW.
 The goals are the lower of the requirement and the expected figure with its margin: the own share
-at most 2.69 mW (2.563 mW plus 5%, below 3.5 mW) in ``make power-groups``, and ``power_mw`` at most
-72.8 mW for ``tsu_top`` (four partitions at 17.327 mW and 3.5 mW, below 71.87 mW plus 2%). The
+at most 2.64 mW (2.516 mW plus 5%, below 3.5 mW) in ``make power-groups``, and ``power_mw`` at most
+72.8 mW for ``tsu_top`` (four partitions at 17.327 mW and 3.5 mW, below 71.82 mW plus 2%). The
 partition keeps its 17.7 mW goal. Because the workload never opens these gates, the count check
 holds each gate to exactly its load and reset cycles. A single gate held open adds 0.01 to 0.2 mW,
 within the goals' margins, so a widened enable shows in the count and not in the power.
+
+What stays ungated. The timer's time and the time bus stages change in every cycle, and the
+synchronizers, the crossing's request and acknowledge flops and the reset pipeline must run. The
+rest are single valid, pulse and state bits, which load in every cycle by their description, and
+groups of 3 to 6 registers that hold in most cycles: the sample stores' valid bits and pointers
+(two groups of 6) and the servo control bits of ``CTRL`` (3). A gate costs about 0.3 uW, a top
+register about 1 uW on the workload, but the gate's enable must also settle ahead of the gate's
+earlier clock and each gate adds a branch to the tree. Below 8 registers a group would save at most
+6 uW, 0.2% of the own share, and we leave those ungated. ``make clock-gating`` lists every ungated
+register by name.
 
 Checks. For each new gate, an assertion in every bench run holds that its registers keep their
 value in every cycle in which the gate is closed, reset included (``make gate-hold``). Two

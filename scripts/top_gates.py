@@ -1,7 +1,7 @@
 import re
 
 SERVO_GATES = ["u_match_gate", "u_diff_gate", "u_scale_gate", "u_corr_gate", "u_ms_gate", "u_sm_gate",
-               "u_integral_gate", "u_rate_gate", "u_magnitude_gate"]
+               "u_integral_gate", "u_rate_gate", "u_magnitude_gate", "u_phase_gate"]
 MULT_GATES = ["u_operand_gate", "u_gain_gate", "u_acc_gate"]
 
 # gates without a reset term, whose registers have no reset by design
@@ -20,7 +20,7 @@ def top_gates():
         gates += [f"u_servo.{mult}.{gate}" for gate in MULT_GATES]
     for port in range(4):
         gates += [f"u_regs.g_count[{port}].u_desc_gate", f"u_regs.g_count[{port}].u_cmpl_gate"]
-    gates += ["u_regs.u_rsp_gate", "u_ahb.u_core.u_access_gate", "u_ahb.u_core.u_rdata_gate",
+    gates += ["u_regs.u_step_ns_gate", "u_regs.u_wr_addr_gate", "u_regs.u_rsp_gate", "u_ahb.u_core.u_access_gate", "u_ahb.u_core.u_rdata_gate",
               "u_ahb.u_fabric.u_phase_gate", "u_ahb.u_fabric.u_answer_gate", "u_ahb.u_fabric.u_held_gate"]
     return gates
 

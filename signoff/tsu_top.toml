@@ -28,7 +28,7 @@ gds = "build/port/tsu_port.gds"
 lib = { slow = "build/port/views/tsu_port_slow.lib", typical = "build/port/views/tsu_port_typical.lib", fast = "build/port/views/tsu_port_fast.lib" }
 
 # Power on the locked workload at most four partitions at their signed-off
-# 17.327 mW and 3.5 mW (72.8 mW), below the 71.87 mW derived in the plan with
+# 17.327 mW and 3.5 mW (72.8 mW), below the 71.82 mW derived in the plan with
 # the top's clock gates plus 2%
 [[goal]]
 figure = "power_mw"

@@ -141,13 +141,21 @@ module top_regs (
     reg  [29:0] time_ns_reg;
     reg  [31:0] adj_ns_reg;
     wire        step_ns_write;
+    wire        step_ns_clk;
 
     assign step_ns_write = write & (word == W_STEP_NS);
 
-    always @(posedge clk) begin
+    tsu_clock_gate u_step_ns_gate (
+        .clk         (clk),
+        .enable      (step_ns_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (step_ns_clk)
+    );
+
+    always @(posedge step_ns_clk) begin
         if (!rst_n) begin
             step_ns_reg <= 8'd1;
-        end else if (step_ns_write) begin
+        end else begin
             step_ns_reg <= acc_wdata[7:0];
         end
     end
@@ -288,16 +296,28 @@ module top_regs (
     reg  [7:0]  wr_addr_reg;
     reg  [31:0] wr_data_reg;
     wire [511:0] copy;
+    wire        wr_addr_clk;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             wr_valid_reg <= 4'd0;
-            wr_addr_reg <= 8'd0;
         end else begin
             wr_valid_reg <= port_write;
-            if (|port_write) begin
-                wr_addr_reg <= {6'd0, word[1:0]};
-            end
+        end
+    end
+
+    tsu_clock_gate u_wr_addr_gate (
+        .clk         (clk),
+        .enable      ((|port_write) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (wr_addr_clk)
+    );
+
+    always @(posedge wr_addr_clk) begin
+        if (!rst_n) begin
+            wr_addr_reg <= 8'd0;
+        end else begin
+            wr_addr_reg <= {6'd0, word[1:0]};
         end
     end
 

@@ -536,13 +536,28 @@ module top_servo (
 
     assign phase_sum = {1'b0, phase} + {1'b0, magnitude};
 
-    always @(posedge clk) begin
+    wire         phase_clk;
+
+    tsu_clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (enable | clear | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (phase_clk)
+    );
+
+    always @(posedge phase_clk) begin
         if (!rst_n || clear) begin
             phase <= 16'd0;
+        end else begin
+            phase <= phase_sum[15:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
             inc_reg <= 1'b0;
             dec_reg <= 1'b0;
         end else if (enable) begin
-            phase <= phase_sum[15:0];
             inc_reg <= phase_sum[16] & ~slow_down;
             dec_reg <= phase_sum[16] & slow_down;
         end else begin

@@ -160,7 +160,10 @@ module top_servo_gate_hold (
     input  [16:0]  rate_reg,
     input  [16:0]  rate_sat,
     input  [15:0]  magnitude,
-    input          slow_down
+    input          slow_down,
+    input          enable,
+    input  [15:0]  phase,
+    input  [16:0]  phase_sum
 );
 
     // MATCH
@@ -285,6 +288,18 @@ module top_servo_gate_hold (
         .value       ({slow_down, magnitude})
     );
 
+    // PHASE ACCUMULATOR
+    gate_hold_check #(.WIDTH(16), .GATE("u_phase_gate")) u_phase (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .load        (enable | clear),
+        .count_load  (enable | clear),
+        .reset_value ('0),
+        .next_value  (clear ? 16'd0 : phase_sum[15:0]),
+        .value       (phase)
+    );
+
 endmodule
 
 // SERVO MULTIPLIERS
@@ -353,8 +368,38 @@ module top_regs_gate_hold (
     input         acc_valid,
     input         acc_write,
     input  [31:0] read_data,
-    input  [31:0] rsp_data_reg
+    input  [31:0] rsp_data_reg,
+    input         step_ns_write,
+    input  [31:0] acc_wdata,
+    input  [7:0]  step_ns_reg,
+    input  [3:0]  port_write,
+    input  [15:2] acc_addr,
+    input  [7:0]  wr_addr_reg
 );
+
+    // STEP NANOSECONDS
+    gate_hold_check #(.WIDTH(8), .GATE("u_step_ns_gate")) u_step_ns (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .load        (step_ns_write),
+        .count_load  (step_ns_write),
+        .reset_value (8'd1),
+        .next_value  (acc_wdata[7:0]),
+        .value       (step_ns_reg)
+    );
+
+    // PARTITION WRITE ADDRESS
+    gate_hold_check #(.WIDTH(8), .GATE("u_wr_addr_gate")) u_wr_addr (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .load        (|port_write),
+        .count_load  (|port_write),
+        .reset_value ('0),
+        .next_value  ({6'd0, acc_addr[3:2]}),
+        .value       (wr_addr_reg)
+    );
 
     // DROP COUNTERS
     // A clear in the cycle of a pulse leaves the count at 1, and a full count
