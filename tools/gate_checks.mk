@@ -23,7 +23,7 @@ $(GATE_RESET_BAD)/rtl/top/top_servo.v: tests/cases/gate_reset_term_dropped.sed $
 
 # Every sign-off bench run and both runs of the own bench, with the hold
 # check bound into each gated module. A run passes when the simulator exits 0,
-# the bench passes and every one of the 29 gates was checked without a miss.
+# the bench passes and every one of the 32 gates was checked without a miss.
 gate-hold:
 	rm -rf $(GATE_HOLD_DIR)/runs $(GATE_HOLD_DIR)/results.txt
 	mkdir -p $(GATE_HOLD_DIR)/runs

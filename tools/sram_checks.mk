@@ -104,7 +104,7 @@ gate-count-bad:
 	grep -xF 'FAULT tsu_tb.dut.u_port1.u_enqueue.g_bank[0].u_bank.u_sram: no access' $(GATE_BAD_DIR)/broken_lines.txt
 	grep -xF 'FAULT tsu_tb.dut.u_port2.u_cmpl.u_ring: no line' $(GATE_BAD_DIR)/broken_lines.txt
 	grep -xF 'FAULT tsu_tb.dut.u_port3.u_enqueue.g_bank[3].u_bank.u_sram: no line' $(GATE_BAD_DIR)/broken_lines.txt
-	grep -xF "FAULT no line for any of the top's 29 clock gates" $(GATE_BAD_DIR)/broken_lines.txt
+	grep -xF "FAULT no line for any of the top's 32 clock gates" $(GATE_BAD_DIR)/broken_lines.txt
 	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/broken_lines.txt) = 6
 
 # UNKNOWN SRAM READ DATA WHILE IDLE
