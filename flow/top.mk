@@ -116,22 +116,21 @@ $(FLAT_BUILD)/port/%/ports.tsv: $(FLAT_BUILD)/port/%/summary.txt
 $(TOP_STAMPS)/budget_views: top-stamp-force $(TOP_PORT_LIB_SLOW) $(TOP_PORT_LIB_FAST) signoff/tsu_port.toml \
     signoff/tsu_port.limits.toml signoff/tsu_top.limits.toml scripts/budget_view.py $(TOP_PORT_MEAN_SLOW) \
     $(TOP_PORT_MEAN_FAST)
-	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_MARGIN TOP_BUDGET_HOLD_MARGIN \
-	  TOP_BUDGET_HOLD_LEAST TOP_BUDGET_HOLD_LEAST_PORTS TOP_BUDGET_INSERTION_OFFSET_SLOW TOP_BUDGET_INSERTION_OFFSET_FAST))
+	$(call top_stamp,$(filter-out top-stamp-force,$^),$(call top_settings,TOP_BUDGET_DERATE \
+	  TOP_BUDGET_HOLD_LEAST TOP_BUDGET_HOLD_LEAST_PORTS))
 
 $(TOP_PORT_BUDGET_SLOW) $(TOP_PORT_BUDGET_PORTS) &: $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
 	python3 scripts/budget_view.py --corner slow --view $(TOP_PORT_LIB_SLOW) --budgets signoff/tsu_port.toml \
-	  --margin $(TOP_BUDGET_MARGIN) --output $(TOP_PORT_BUDGET_SLOW) \
-	  --insertion-from $(TOP_PORT_MEAN_SLOW) --insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_SLOW) \
-	  --hold-insertion-from $(TOP_PORT_MEAN_FAST) --hold-insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_FAST) \
-	  --top-limits signoff/tsu_top.limits.toml --hold-view $(TOP_PORT_LIB_FAST) --ports $(TOP_PORT_BUDGET_PORTS)
+	  --derate $(TOP_BUDGET_DERATE) --output $(TOP_PORT_BUDGET_SLOW) \
+	  --insertion-from $(TOP_PORT_MEAN_SLOW) --hold-insertion-from $(TOP_PORT_MEAN_FAST) \
+	  --top-limits signoff/tsu_top.limits.toml --ports $(TOP_PORT_BUDGET_PORTS)
 
 $(TOP_PORT_BUDGET_FAST): $(TOP_STAMPS)/budget_views
 	mkdir -p $(dir $@)
 	python3 scripts/budget_view.py --corner fast --view $(TOP_PORT_LIB_FAST) --budgets signoff/tsu_port.toml \
-	  --insertion-from $(TOP_PORT_MEAN_FAST) --insertion-offset $(TOP_BUDGET_INSERTION_OFFSET_FAST) \
-	  --hold-least $(TOP_BUDGET_HOLD_LEAST) --hold-least-ports $(TOP_BUDGET_HOLD_LEAST_PORTS) --margin $(TOP_BUDGET_HOLD_MARGIN) --output $@
+	  --insertion-from $(TOP_PORT_MEAN_FAST) --hold-least $(TOP_BUDGET_HOLD_LEAST) \
+	  --hold-least-ports $(TOP_BUDGET_HOLD_LEAST_PORTS) --derate $(TOP_BUDGET_DERATE) --output $@
 
 # PLACEMENT WITH SCAN STITCHING
 place-top: $(TOP_PLACED)

@@ -103,20 +103,9 @@ def table_value(templates, template, values, first, second):
     return interpolate(indexes[0], column, first)
 
 
-def clock_insertion(text, templates, slew):
-    """Mean of the earliest and latest register's insertion delay behind the clock pin."""
-    delays = []
-    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
-        found = re.search(kind + r';\s*cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]*)"', text)
-        if not found:
-            raise ViewError(f"no {kind} arc in the view")
-        delays.append(table_value(templates, found.group(1), numbers(found.group(2)), slew, 0.0))
-    return sum(delays) / 2.0
-
-
-def mean_insertion(path, offset):
+def mean_insertion(path):
     """The registers' mean clock arrival of the partition's own timing session
-    (the column mean of its port table), less offset."""
+    (the column mean of its port table)."""
     lines = Path(path).read_text().splitlines()
     if not lines:
         raise ViewError(f"{path}: empty")
@@ -132,7 +121,7 @@ def mean_insertion(path, offset):
         means.add(float(fields[column]))
     if len(means) != 1:
         raise ViewError(f"{path}: {len(means)} different means")
-    return means.pop() - offset
+    return means.pop()
 
 
 TABLE = re.compile(r"(\b(?:rise_constraint|fall_constraint|cell_rise|cell_fall)\s*\((\w+)\)\s*\{\s*values\s*\()"
@@ -158,14 +147,11 @@ def shift_tables(group, templates, target, first, second):
 
 # VIEW AT THE BUDGETS
 def budget_view(text, budgets, corner, period, setup_uncertainty, hold_uncertainty, margin,
-                clock_slew, data_slew, load, hold_budgets=None, hold_margin=None, insertion=None):
+                clock_slew, data_slew, load, insertion, hold_budgets=None, hold_margin=None):
     """hold_budgets, where given, is a list of (budgets, hold uncertainty) of
     every mode whose least delays the fast view takes: an input's hold is then
-    set at the strictest of them. insertion, where given, replaces the view's
-    own midway insertion."""
+    set at the strictest of them."""
     templates = read_templates(text)
-    if insertion is None:
-        insertion = clock_insertion(text, templates, clock_slew)
     out = []
     position = 0
     moved = {"input": 0, "output": 0}
@@ -220,7 +206,7 @@ def budget_view(text, budgets, corner, period, setup_uncertainty, hold_uncertain
             position = end
             moved[direction.group(1)] += 1
     out.append(text[position:])
-    return "".join(out), insertion, moved, unbudgeted
+    return "".join(out), moved, unbudgeted
 
 
 # TOP PORTS
@@ -252,23 +238,27 @@ def main():
                              "which the fast view also keeps")
     parser.add_argument("--hold-least-ports", nargs="+", default=["*"],
                         help="inputs, as patterns, that --hold-least applies to")
-    parser.add_argument("--margin", type=float, required=True, help="ps taken from the top's share")
-    parser.add_argument("--hold-margin", type=float,
-                        help="at the slow corner, also set the inputs' hold at their least delays with this margin (ps)")
+    parser.add_argument("--derate", type=float, required=True,
+                        help="on-chip variation derate of the clock paths; the margin taken from the top's share is "
+                             "the late less the early derate times the insertion")
+    parser.add_argument("--hold-margin", action="store_true",
+                        help="at the slow corner, also set the inputs' hold at their least delays, with the fast "
+                             "corner's margin")
     parser.add_argument("--clock-slew", type=float, default=20.0)
     parser.add_argument("--data-slew", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=5.0, help="fF outside the pin, as in the partition's own timing")
     parser.add_argument("--output", required=True)
     parser.add_argument("--ports", help="Tcl table of the top's port delays and the insertion")
-    parser.add_argument("--hold-view", help="the partition's fast view, for the table's hold insertion")
-    parser.add_argument("--insertion-from", help="port table of the partition's own timing at this corner, whose "
-                        "mean clock arrival less --insertion-offset is taken as the insertion")
-    parser.add_argument("--insertion-offset", type=float, default=0.0)
-    parser.add_argument("--hold-insertion-from", help="the same at the fast corner, for the table's hold insertion")
-    parser.add_argument("--hold-insertion-offset", type=float, default=0.0)
+    parser.add_argument("--insertion-from", required=True,
+                        help="port table of the partition's own timing at this corner, whose mean clock arrival is "
+                             "taken as the insertion")
+    parser.add_argument("--hold-insertion-from", help="the same at the fast corner, for the table's hold insertion "
+                        "and the slow view's hold margin")
     args = parser.parse_args()
-    if args.ports and not (args.top_limits and args.hold_view):
-        parser.error("--ports needs --top-limits and --hold-view")
+    if args.ports and not (args.top_limits and args.hold_insertion_from):
+        parser.error("--ports needs --top-limits and --hold-insertion-from")
+    if args.hold_margin and not args.hold_insertion_from:
+        parser.error("--hold-margin needs --hold-insertion-from")
     try:
         text = Path(args.view).read_text()
         budgets = read_budgets(args.budgets, args.mode)
@@ -279,19 +269,14 @@ def main():
             least_budgets = [(pattern, "input", 1000.0 * float(least_ns), None)
                              for pattern in args.hold_least_ports]
             hold_budgets.append((least_budgets, read_clock(args.budgets, mode, "clk_core")[2]))
-        insertion = None
-        if args.insertion_from:
-            insertion = mean_insertion(args.insertion_from, args.insertion_offset)
-        view, insertion, moved, unbudgeted = budget_view(
-            text, budgets, args.corner, period, setup_uncertainty, hold_uncertainty, args.margin,
-            args.clock_slew, args.data_slew, args.load, hold_budgets, args.hold_margin, insertion)
+        insertion = mean_insertion(args.insertion_from)
+        margin = 2.0 * args.derate * insertion
+        hold_insertion = mean_insertion(args.hold_insertion_from) if args.hold_insertion_from else None
+        hold_margin = 2.0 * args.derate * hold_insertion if args.hold_margin else None
+        view, moved, unbudgeted = budget_view(
+            text, budgets, args.corner, period, setup_uncertainty, hold_uncertainty, margin,
+            args.clock_slew, args.data_slew, args.load, insertion, hold_budgets, hold_margin)
         delays = top_port_delays(args.top_limits, args.mode) if args.ports else []
-        if args.ports:
-            if args.hold_insertion_from:
-                hold_insertion = mean_insertion(args.hold_insertion_from, args.hold_insertion_offset)
-            else:
-                hold_text = Path(args.hold_view).read_text()
-                hold_insertion = clock_insertion(hold_text, read_templates(hold_text), args.clock_slew)
     except (OSError, ViewError, KeyError, ValueError) as error:
         print(f"budget view: {error}", file=sys.stderr)
         return 1
@@ -302,14 +287,15 @@ def main():
     source = f"generated by scripts/budget_view.py from {args.view} and {args.budgets}"
     Path(args.output).write_text(f"/* {source} */\n" + view)
     if args.ports:
-        table = [f"# generated by scripts/budget_view.py from {args.view}, {args.hold_view} and {args.top_limits}",
+        table = [f"# generated by scripts/budget_view.py from {args.insertion_from}, {args.hold_insertion_from} "
+                 f"and {args.top_limits}",
                  f"set top_budget_insertion {insertion:.1f}", f"set top_budget_hold_insertion {hold_insertion:.1f}",
                  "set top_budget_port_delays {"]
         table += [f"  {{{pattern}}} {direction} {least:.1f} {latest:.1f}" for pattern, direction, least, latest in delays]
         table.append("}")
         Path(args.ports).write_text("\n".join(table) + "\n")
     print(f"budget view {args.corner}: insertion {insertion:.1f} ps, {moved['input']} inputs and "
-          f"{moved['output']} outputs at their budgets, margin {args.margin:.0f} ps")
+          f"{moved['output']} outputs at their budgets, margin {margin:.1f} ps")
     if unbudgeted:
         print(f"budget view {args.corner}: without a budget, left as built: {' '.join(unbudgeted)}")
     return 0

@@ -16,14 +16,8 @@ export TOP_PORT_GDS ?= build/port/tsu_port.gds
 # inputs' setup and the outputs' latest delay to the latest budgets, the fast
 # view moves the inputs' hold to the least budgets. The outputs' earliest delay
 # stays as built: at the least budgets it would ask for hold delay on every MAC
-# and RX record port, where the latest budgets leave the top 70 ps in all. Each
-# margin is taken from the top's share and covers the clock credit that the
-# budget check adds. The fast view's margin also covers the slow corner's least
-# delays: holding the slow view's hold at the least budgets as well cost the
-# MAC inputs 90 ps of setup (trial t12sh). At 18 ps it padded mac_rx_sof at
-# u_port2 0.5 ps past its functional latest delay (trial t12r18), and at 5 ps the
-# shift least delays of mac_rx_sof and mac_rx_event at u_port0 stayed 13 to
-# 27 ps short (trial t12y).
+# and RX record port, where the latest budgets leave the top 70 ps in all. The
+# fast view's hold checks also stand for the slow corner's least delays.
 # The fast view keeps the stricter least delay of the functional budget and
 # the shift mode's, which the partition's shift constraints give every data
 # input (0 ps). The top's ports have the same least delay in both modes, and a
@@ -33,20 +27,13 @@ export TOP_PORT_GDS ?= build/port/tsu_port.gds
 export TOP_BUDGET_HOLD_LEAST = shift=0
 export TOP_BUDGET_HOLD_LEAST_PORTS = mac_* rxrec_* desc_* cmpl_* smp_* reg_wr_* tb_time* rst_n scan_in*
 # The views are set about the partition registers' mean clock arrival in the
-# partition's own timing, which the budgets count from, less a fixed offset.
-# The margins above and below were set in trials against views that took the
-# midway point of the earliest and latest register's insertion from the
-# partition's Liberty view. In release 1.3 that point lay 38.8 ps (slow) and
-# 17.0 ps (fast) before the mean (226.9 against 265.7 ps, 139.0 against
-# 156.0 ps), and every functional budget held with 9.4 ps or more. The midway
-# point follows the tree's extreme registers: with the SRAM clock gates it
-# moved by 27 ps either way between two partition builds whose mean moved by
-# 3 ps, and moved the top's share of every port with it (release 2.0 trials).
-# The offsets keep release 1.3's targets on the stable mean.
-export TOP_BUDGET_INSERTION_OFFSET_SLOW = 38.8
-export TOP_BUDGET_INSERTION_OFFSET_FAST = 17.0
-export TOP_BUDGET_MARGIN = 10
-export TOP_BUDGET_HOLD_MARGIN = 14
+# partition's own timing of the same build, the reference that the budgets
+# count from. Each corner's margin is taken from the top's share for the clock
+# credit that the budget check adds: the late less the early derate of the
+# clock paths (the specification's 5% on-chip variation) times that mean
+# arrival, since the partition's own timing can share no more of the clock path
+# with its reference register than the insertion.
+export TOP_BUDGET_DERATE = 0.05
 export TOP_PORT_BUDGET_SLOW = $(TOP_BUILD)/budget_views/tsu_port_budget_slow.lib
 export TOP_PORT_BUDGET_FAST = $(TOP_BUILD)/budget_views/tsu_port_budget_fast.lib
 export TOP_PORT_BUDGET_PORTS = $(TOP_BUILD)/budget_views/port_delays.tcl
