@@ -47,10 +47,11 @@ ci:
 # idle SRAM data unknown, the top gates' hold checks, the servo run from reset
 # and the first reads after a core reset, the drop count's mutants, the proofs
 # of the mutants that no bench case can catch, the floorplan, abstract and band
-# checks, flat timing with the frozen budgets checked against every instance,
-# the landing of the top's wires on the partition pins, the hand-off views with
-# their read-back, the power by group and the registers behind a clock gate. The
-# last of these run on past a failure, so that one run reports all of them.
+# checks, the hub-end check's failing case, flat timing with the frozen budgets
+# checked against every instance, the landing of the top's wires on the
+# partition pins, the hand-off views with their read-back, the power by group
+# and the registers behind a clock gate. The last of these run on past a
+# failure, so that one run reports all of them.
 # Each level's figures go to runs/signoff.csv; SIGNOFF_RECORD= leaves it alone.
 SIGNOFF_RECORD ?= --record
 signoff:
@@ -60,7 +61,7 @@ signoff:
 	$(MAKE) gate-hold gate-hold-bad xcheck-servo xcheck-servo-bad reset-read reset-read-bad
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top
-	$(MAKE) -k band-check band-check-bad budget-check landing-top handoff handoff-readback handoff-bad \
+	$(MAKE) -k band-check band-check-bad hub-check-bad budget-check landing-top handoff handoff-readback handoff-bad \
 	  handoff-readback-bad power-groups power-groups-bad clock-gating clock-gating-bad
 
 signoff-port:

@@ -36,7 +36,8 @@ TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitio
   top_pdn.tcl top_pdn_bands.tcl top_scan_swap.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)
 TOP_CTS_SCRIPTS = $(addprefix flow/scripts/,top_cts.tcl top_clock.tcl top_reports.tcl)
-TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_grt_layers.tcl top_congestion.tcl top_reports.tcl)
+TOP_GRT_SCRIPTS = $(addprefix flow/scripts/,top_grt.tcl top_grt_layers.tcl top_far_pair.tcl top_congestion.tcl \
+  top_reports.tcl)
 TOP_ROUTE_SCRIPTS = $(addprefix flow/scripts/,top_route.tcl top_grt_layers.tcl top_reports.tcl)
 TOP_FINAL_SCRIPTS = $(addprefix flow/scripts/,top_final.tcl top_clock.tcl top_reports.tcl top_power_sources.tcl)
 TOP_ECO_SCRIPTS = $(addprefix flow/scripts/,top_eco.tcl top_grt_layers.tcl top_clock.tcl top_reports.tcl)
@@ -50,7 +51,7 @@ TOP_FLOORPLAN_VARS = $(TOP_SYNTH_VARS) TOP_SLOTS TOP_SPINE_WIDTH TOP_CHANNEL_WID
 TOP_PLACE_VARS = TOP_SCAN_CHAINS TOP_SCAN_NO_END TOP_PLACE_DENSITY TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER
 TOP_CTS_VARS = TOP_LIBS_FAST TOP_CLOCK_SLEW TOP_CLOCK_BUFFERS TOP_CLOCK_DELAY_CELL \
   TOP_CLOCK_BALANCE_TOLERANCE TOP_HOLD_MARGIN
-TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT TOP_STRIP_ADJUSTMENT TOP_GRT_CRITICAL_NETS
+TOP_GRT_VARS = TOP_GRT_SLACK_FLOOR TOP_DROP_STRIP_WIDTH TOP_GRT_ADJUSTMENT TOP_STRIP_ADJUSTMENT
 TOP_ROUTE_VARS = TOP_ROUTE_MINUTES TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
 TOP_FINAL_VARS = TOP_FILL_CELLS TOP_BUMP_PAD TOP_BUMP_PAD_POINTS
 TOP_ECO_VARS = TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN TOP_GRT_ADJUSTMENT TOP_DROP_STRIP_WIDTH TOP_STRIP_ADJUSTMENT
@@ -161,7 +162,20 @@ $(TOP_STAMPS)/grt: top-stamp-force $(TOP_CTS) $(TOP_GRT_SCRIPTS) $(TOP_READ_SCRI
 
 $(TOP_GRT): $(TOP_STAMPS)/grt
 	$(call top_run,top_grt,5_1_grt)
-	grep -E "^(Congestion|Overflow|Slack)" $(TOP_BUILD)/5_1_grt.log
+	grep -E "^(Far pair|Hub end|Congestion|Overflow|Slack)" $(TOP_BUILD)/5_1_grt.log
+
+# Passes only if the hub-end check of the global route stops on a copy of the
+# last route's guides with one probe net for each M3 track added across the
+# hub end in the spine, on M3 alone.
+TOP_HUB_BAD = $(TOP_BUILD)/hub_check_bad
+.PHONY: hub-check-bad
+hub-check-bad: $(TOP_GRT)
+	mkdir -p $(TOP_HUB_BAD)
+	HUB_DB=$(TOP_GRT) HUB_GUIDE=$(TOP_BUILD)/5_1_final.guide HUB_FAR_NETS=$(TOP_BUILD)/5_1_far_pair_nets.txt \
+	HUB_OUT=$(TOP_HUB_BAD) $(PNR_EXE) -exit -threads 1 tests/cases/hub_check_over.tcl > $(TOP_HUB_BAD)/check.log 2>&1; \
+	  test $$? != 0
+	grep "^Hub end: spine demand M3 " $(TOP_HUB_BAD)/check.log
+	grep -E "spine over its tracks at the hub end: M3 [0-9]+ of [0-9]+$$" $(TOP_HUB_BAD)/check.log
 
 # DETAILED ROUTE
 route-top: $(TOP_ROUTED)

@@ -1,8 +1,10 @@
 # Wires across the spine, counted from the global route's guides: at the hub
 # end and at the channel, the nets that cross a horizontal cut on each upright
 # layer inside the spine, in the M7 strips over the partitions' spine edges,
-# and on M7 over the partitions outside those strips, against the tracks there.
-proc top_report_congestion {guide_file report_file strip_width} {
+# and on M7 over the partitions outside those strips, against the tracks there,
+# with the far pair's nets among them. Returns the spine's layers whose wires
+# at the hub end exceed their tracks.
+proc top_report_congestion {guide_file report_file strip_width far_names} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
@@ -42,6 +44,10 @@ proc top_report_congestion {guide_file report_file strip_width} {
     over $outer_left [expr {$spine_left - $strip}] {M7} \
     over [expr {$spine_right + $strip}] $outer_right {M7}]
 
+  set far [dict create]
+  foreach name $far_names {
+    dict set far $name 1
+  }
   set crossing [dict create]
   set file [open $guide_file]
   set net ""
@@ -70,16 +76,23 @@ proc top_report_congestion {guide_file report_file strip_width} {
   close $file
 
   set report [open $report_file w]
-  puts $report [format "%-8s %-7s %-5s %7s %7s %6s" cut area layer wires tracks use]
+  puts $report [format "%-8s %-7s %-5s %7s %7s %6s %9s" cut area layer wires tracks use "far pair"]
+  set over {}
+  set demand {}
   foreach {cut y} $cuts {
     set totals [dict create]
     foreach {area from to layers} $areas {
       foreach layer $layers {
         set pitch [[$tech findLayer $layer] getPitch]
         set tracks [expr {($to - $from) / $pitch}]
-        set wires [expr {[dict exists $crossing $cut,$area,$layer] ? [dict size [dict get $crossing $cut,$area,$layer]] : 0}]
+        set nets {}
+        if {[dict exists $crossing $cut,$area,$layer]} {
+          set nets [dict keys [dict get $crossing $cut,$area,$layer]]
+        }
+        set far_wires [llength [lmap net $nets { expr {[dict exists $far $net] ? $net : [continue]} }]]
         dict incr totals $area,$layer,tracks $tracks
-        dict incr totals $area,$layer,wires $wires
+        dict incr totals $area,$layer,wires [llength $nets]
+        dict incr totals $area,$layer,far $far_wires
       }
     }
     foreach area {spine strips over} {
@@ -89,11 +102,29 @@ proc top_report_congestion {guide_file report_file strip_width} {
         }
         set tracks [dict get $totals $area,$layer,tracks]
         set wires [dict get $totals $area,$layer,wires]
-        set line [format "%-8s %-7s %-5s %7d %7d %5.0f%%" $cut $area $layer $wires $tracks [expr {100.0 * $wires / max($tracks, 1)}]]
+        set far_wires [dict get $totals $area,$layer,far]
+        set line [format "%-8s %-7s %-5s %7d %7d %5.0f%% %9d" $cut $area $layer $wires $tracks \
+          [expr {100.0 * $wires / max($tracks, 1)}] $far_wires]
         puts $report $line
         puts "Congestion $line"
+        if {$cut eq "hub" && $area eq "spine"} {
+          lappend demand "$layer $wires of $tracks ($far_wires far pair)"
+          if {$wires > $tracks} {
+            lappend over "$layer $wires of $tracks"
+          }
+        }
       }
     }
   }
   close $report
+  puts "Hub end: spine demand [join $demand {, }]"
+  return $over
+}
+
+# The flow stops where the spine's demand at the hub end exceeds its tracks.
+proc top_check_hub_end {guide_file report_file strip_width far_names} {
+  set over [top_report_congestion $guide_file $report_file $strip_width $far_names]
+  if {[llength $over]} {
+    error "spine over its tracks at the hub end: [join $over {, }]"
+  }
 }

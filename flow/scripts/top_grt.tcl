@@ -11,10 +11,10 @@ file delete $out/5_1_congestion.rpt
 # Clocks on M4 and up. The partitions' reserved M6 bands are routing
 # obstructions from the floorplan on.
 source flow/scripts/top_grt_layers.tcl
-global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion \
-  -critical_nets_percentage $::env(TOP_GRT_CRITICAL_NETS)
+source flow/scripts/top_far_pair.tcl
+global_route -congestion_report_file $out/5_1_congestion.rpt -allow_congestion
 write_guides $out/5_1_route.guide
-top_report_congestion $out/5_1_route.guide $out/5_1_spine_use.rpt $::env(TOP_DROP_STRIP_WIDTH)
+top_report_congestion $out/5_1_route.guide $out/5_1_spine_use.rpt $::env(TOP_DROP_STRIP_WIDTH) $far_pair_names
 
 # BALANCE AND REPAIR ON GLOBAL-ROUTE PARASITICS
 # The clock wires come out longer than the tree's estimate, so the chains
@@ -59,6 +59,12 @@ top_report_clock fast $::env(TOP_PORT_LIB_FAST)
 report_design_area
 write_db $out/5_1_grt.odb
 
+# The spine's demand at the hub end on the last route, with the far pair's nets
+write_guides $out/5_1_final.guide
+set file [open $out/5_1_far_pair_nets.txt w]
+puts $file [join $far_pair_names \n]
+close $file
+
 set overflow 0
 if {[file exists $out/5_1_congestion.rpt]} {
   set overflow [regexp -all {violation type} [read [open $out/5_1_congestion.rpt]]]
@@ -75,3 +81,4 @@ foreach corner {slow fast} {
 if {$overflow} {
   error "global route overflows in $overflow cells"
 }
+top_check_hub_end $out/5_1_final.guide $out/5_1_spine_use_final.rpt $::env(TOP_DROP_STRIP_WIDTH) $far_pair_names

@@ -171,15 +171,9 @@ export TOP_STRIP_ADJUSTMENT = 0.3
 # wires jog through the channel on the horizontal layers, and with the stock
 # quarter held back the channel overflowed by 8,500 cells.
 export TOP_GRT_ADJUSTMENT = 0.0
-# Global routing without timing. Ranked by slack, the far pair's wires left
-# M7 over the near pair for the spine and the drop strips whenever the
-# partition's views moved a few ps, and the strips at the hub end overflowed
-# in 2 to 24 cells from run to run; without it the route had no overflow and
-# the flat timing covered every functional budget (release 2.0 trials).
-export TOP_GRT_CRITICAL_NETS = 0
 # Worst setup or hold slack at global route below which detailed routing is
 # not started. Port paths are judged here against the budget views, which keep
-# 10 ps of margin and count the global route's wires. In run t12y scan_en stood
+# the derived margin and count the global route's wires. In run t12y scan_en stood
 # at -49.6 ps here, the routed top at -27.4 ps through the same views, and flat
 # timing covered every functional budget.
 export TOP_GRT_SLACK_FLOOR = -60
