@@ -595,6 +595,23 @@ above, and it sets no adjustment elsewhere on M2 to M7. A global route with no o
 enough on its own: the change was judged on detailed routing, where run t12j, with no global
 overflow, left 23,545 violations after five passes.
 
+Far pair at the hub end. The repairs at placement put the far pair's repeaters into the spine
+islands beside the near pair. A wire that ends there can only run up the spine or the drop strips,
+which the near pair's own wires already fill, and with the global route timed the strips at the
+hub end overflowed (trial t21t1: 20 cells, with 46 wires on M7 over the near pair).
+``flow/scripts/top_far_pair.tcl`` therefore finds the far pair's nets by query before the global
+route. A far-pair net crosses the hub end, and its chain of buffers and inverters ends on a far
+partition or on a cell beyond the near pair and on no near partition. The chains' buffers that
+stand beside the near pair are taken out, so that each such wire runs from the hub past the near
+pair and the router can take it up M7 over the near pair. Inverters stay, since taking one out
+would invert the signal. The global route runs with timing (the router's default).
+
+After the last route the flow counts, at the hub end, the nets that cross each upright layer of the
+spine, with the far pair's nets among them, and stops where a layer's wires exceed its tracks. The
+same count is reported for the strips and for M7 over the partitions. ``make hub-check-bad`` adds
+one probe net for each M3 track across the hub end of the spine to a copy of the last route's
+guides and must see the flow's check stop on M3 alone.
+
 What the trials showed. The closed abstract was first judged at global route and then on detailed
 routing (runs t12a to t12z, recorded in the run record "Top on the closed abstract"). With the first
 floorplan's pins (alternating M4 and M6, 8 um deep) the router overflowed by 226 to 1,696 cells.
@@ -953,10 +970,34 @@ budget, or than the shift mode's least delay of 0 ps where that is later: the to
 same least delay in both modes, and ``mac_rx_sof`` (-40 ps functional) would otherwise get no hold
 delay for the shift mode. The outputs keep their own early delays, because the least budgets would
 ask for hold delay on every MAC and RX record port, where the latest budgets leave the top 70 ps in
-all. A margin of 10 ps (14 ps for hold, which also stands for the slow corner's least delays) is
-taken from the top's share to cover the clock credit that the budget check adds. The ports that serve one partition count their delays from that partition's registers in the
+all. The ports that serve one partition count their delays from that partition's registers in the
 top's flow, as flat timing does, rather than from the reference register that the top picks alone,
 which stood up to 47 ps from the partitions' registers.
+
+Reference and margin of the views. Both views count from the mean clock arrival at the partition's
+registers in the partition's own timing of the same build (the functional sessions of the flat
+timing's partition runs), which is the reference that the revision 2 budgets count from. No figure
+of another build enters. A margin is taken from the top's share at each corner for the clock credit
+that the budget check adds to every flat figure. The credit is what the partition's own timing gains
+on a port's path from the clock path that the port's register shares with its reference register.
+That shared path lies inside the partition's tree, so it is at most the mean insertion :math:`m`,
+and on it the late and early derates of the specification's 5% on-chip variation differ by
+:math:`0.10\,m`. The margin is therefore
+
+.. math::
+
+   M = (1.05 - 0.95)\,m
+
+which on the partition of trial t21t2 is 26.2 ps at the slow corner (:math:`m` = 262.2 ps) and
+15.2 ps at the fast corner (:math:`m` = 152.2 ps). The fast view's margin also stands for the slow
+corner's least delays. The largest credit of a functional row in t21t2's budget check was 16.5 ps
+(``tb_time``), within the bound.
+
+Release 2.0 set the views 38.8 ps (slow) and 17.0 ps (fast) before the mean, a difference carried
+from release 1.3, with margins of 10 and 14 ps. Because an input's setup check counts the insertion
+one way and an output's delay the other, that asked 48.8 ps of the inputs' latest delays and gave
+the outputs' latest delays 28.8 ps beyond their budgets, and gave the least delays 3 ps below
+theirs. The views at the mean ask the derived margin of every port alike.
 
 We chose this over a check on the finished top alone because the repairs then work on the budgets
 directly. With the partition's own views the top saw hundreds of picoseconds of slack on every port

@@ -79,3 +79,8 @@ t20t6,tsu_top,trial: global route without timing: end of top flow against the bu
 release-6,tsu_port,make signoff from a fresh clone of eb05da8 (JOBS=8; 107 min): partition (extracted SS setup and FF hold; SIGNOFF PASS; 17.327 mW),12.1,0.0,7.3,0,0,5134.3,36757,release_2_0.rst
 release-6,tsu_top,make signoff from a fresh clone of eb05da8: top (top registers; SS setup and FF hold; SIGNOFF PASS; 73.444 mW),38.2,0.0,9.8,0,0,2935.9,20737,release_2_0.rst
 release-6,both,flat timing (functional) and budget check (34 shift rows short) and landing check (1097 pins and outlines),22.3,0.0,7.8,,,,,release_2_0.rst
+t21p1,tsu_port,trial: partition from RTL (PORT_THREADS=4); its own timing on the flow's extraction (SS setup and FF hold),9.7,0.0,7.8,,,,,release_2_1_trials.rst
+t21t1,tsu_top,trial: views at the mean of the same build with the derived margin; global route with timing: stopped on overflow (20 cells),-54.4,-1093.0,2.2,20,,,,release_2_1_trials.rst
+t21t2,tsu_top,trial: far-pair buffers beside the near pair taken out before a timed global route: end of top flow against the budget views,-36.9,-352.7,9.1,0,0,,21553,release_2_1_trials.rst
+t21t2,both,flat timing (functional) and budget check (34 shift rows short; every functional budget covered; 5.4 ps at the tightest),12.5,0.0,7.8,,,,,release_2_1_trials.rst
+t21t2r,tsu_top,trial: global route of t21t2 run twice from the same inputs: same overflow and guides,-47.9,-448.8,7.3,0,,,,release_2_1_trials.rst
