@@ -139,5 +139,23 @@ foreach net [$block getNets] {
     lappend far_pair_names [$net getName]
   }
 }
+
+# DRIVERS OF THE LONG WIRES
+# Each such net now runs 140 um or more on M7, and without a strong driver the
+# time bus reached its far stage with 640 ps of slew at the slow corner (trial
+# t21t2). A buffer at the driver takes the whole wire.
+set drivers 0
+foreach name $far_pair_names {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "tsu_port"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(TOP_FAR_PAIR_DRIVER) -net [get_nets $name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name far_pair_drive \
+    -net_name far_pair_drive
+  incr drivers
+}
+detailed_placement
 puts "Far pair: [llength $far_pair_nets] nets across the hub end, [llength $removed] buffers beside the near pair\
-  taken out, [llength $far_pair_names] nets from the hub past the near pair"
+  taken out, [llength $far_pair_names] nets from the hub past the near pair, $drivers drivers added"

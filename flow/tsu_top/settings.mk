@@ -171,6 +171,8 @@ export TOP_STRIP_ADJUSTMENT = 0.3
 # wires jog through the channel on the horizontal layers, and with the stock
 # quarter held back the channel overflowed by 8,500 cells.
 export TOP_GRT_ADJUSTMENT = 0.0
+# Buffer that drives each of the far pair's wires past the near pair
+export TOP_FAR_PAIR_DRIVER = BUFx12f_ASAP7_75t_L
 # Worst setup or hold slack at global route below which detailed routing is
 # not started. Port paths are judged here against the budget views, which keep
 # the derived margin and count the global route's wires. In run t12y scan_en stood
