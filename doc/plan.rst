@@ -604,7 +604,11 @@ route. A far-pair net crosses the hub end, and its chain of buffers and inverter
 partition or on a cell beyond the near pair and on no near partition. The chains' buffers that
 stand beside the near pair are taken out, so that each such wire runs from the hub past the near
 pair and the router can take it up M7 over the near pair. Inverters stay, since taking one out
-would invert the signal. The global route runs with timing (the router's default).
+would invert the signal. Each such net then runs 140 um or more, so a BUFx12f is put at its driver
+(``TOP_FAR_PAIR_DRIVER``): without it the time bus reached the far pair's stage P with 640 ps of
+slew at the slow corner against the 320 ps limit (trial t21t2). The global route runs with timing
+(the router's default). Cutting the spine's capacity beside the near pair instead, for all nets,
+pushed the near pair's own wires into the strips (trial t21t3: 357 cells over).
 
 After the last route the flow counts, at the hub end, the nets that cross each upright layer of the
 spine, with the far pair's nets among them, and stops where a layer's wires exceed its tracks. The
@@ -988,10 +992,17 @@ and on it the late and early derates of the specification's 5% on-chip variation
 
    M = (1.05 - 0.95)\,m
 
-which on the partition of trial t21t2 is 26.2 ps at the slow corner (:math:`m` = 262.2 ps) and
-15.2 ps at the fast corner (:math:`m` = 152.2 ps). The fast view's margin also stands for the slow
-corner's least delays. The largest credit of a functional row in t21t2's budget check was 16.5 ps
-(``tb_time``), within the bound.
+which on the partition of trials t21t2 and t21t4 is 26.2 ps at the slow corner (:math:`m` = 262.2
+ps) and 15.2 ps at the fast corner (:math:`m` = 152.2 ps). The fast view's margin also stands for
+the slow corner's least delays. The largest credit of a functional row in t21t2's budget check was
+16.5 ps (``tb_time``), within the bound.
+
+The margins close the window of ``mac_rx_sof``. Its latest budget (620 ps) leaves the top 90 ps
+behind the MAC port's 530 ps, and its least delay in the shift mode (0 ps) asks for hold delay at
+the fast corner. Through the views the top sees setup short by 35 to 49 ps on these paths while
+hold just meets, because both margins and the repairs' own hold margins stand between the two
+checks. Flat timing, which reads the real credits, covered the latest budget by 5.4 ps in t21t2
+and missed it by 6.5 ps at ``u_port3`` in t21t4, where the same flow placed other hold buffers.
 
 Release 2.0 set the views 38.8 ps (slow) and 17.0 ps (fast) before the mean, a difference carried
 from release 1.3, with margins of 10 and 14 ps. Because an input's setup check counts the insertion

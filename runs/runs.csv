@@ -84,3 +84,9 @@ t21t1,tsu_top,trial: views at the mean of the same build with the derived margin
 t21t2,tsu_top,trial: far-pair buffers beside the near pair taken out before a timed global route: end of top flow against the budget views,-36.9,-352.7,9.1,0,0,,21553,release_2_1_trials.rst
 t21t2,both,flat timing (functional) and budget check (34 shift rows short; every functional budget covered; 5.4 ps at the tightest),12.5,0.0,7.8,,,,,release_2_1_trials.rst
 t21t2r,tsu_top,trial: global route of t21t2 run twice from the same inputs: same overflow and guides,-47.9,-448.8,7.3,0,,,,release_2_1_trials.rst
+t21t2s,tsu_top,trial: sign-off slack and electrical on t21t2 (SS setup and FF hold; electrical fails: 32 slew misses on the far pair's long wires),20.8,0.0,10.1,,,,,release_2_1_trials.rst
+t21t3,tsu_top,trial: spine beside the near pair held back by 0.2 on M3 M5 M7 for every net: global route stopped on overflow (357 cells),-51.8,-598.8,10.0,357,,,,release_2_1_trials.rst
+t21t4,tsu_top,trial: a BUFx12f at the driver of each far-pair net: end of top flow against the budget views,-48.6,-354.5,1.7,0,0,,20563,release_2_1_trials.rst
+t21t4,both,flat timing (functional) and budget check (34 shift rows short; mac_rx_sof at u_port3 6.5 ps short),6.4,0.0,7.8,,,,,release_2_1_trials.rst
+t21t4r,tsu_top,trial: global route of t21t4 run twice from the same inputs: same overflow and guides,-54.2,-1213.6,2.2,0,,,,release_2_1_trials.rst
+t21t4s,tsu_top,trial: sign-off slack clocks and electrical on t21t4 (SS setup and FF hold; all three pass),16.1,0.0,10.1,,,,,release_2_1_trials.rst
