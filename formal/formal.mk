@@ -271,6 +271,53 @@ formal-top-armed-bad: formal-tool
 	$(call formal_armed_prepare,$(FORMAL_OUT)/armed_bad)
 	$(call formal_task_run,$(FORMAL_OUT)/armed_bad,top_armed,armed_short_reset,FAIL)
 
+# COMPLETION RING, TOP MUTANT 24
+# The write enable of u_port1's ring macro held at 1, so that every read also
+# writes. Under sign-off's SRAM model, whose read data on a write are the word
+# stored before it, the ring shows nothing at the completion unit's ports;
+# with the read data of a write free, as the project's model gives them, the
+# proof fails.
+FORMAL_RING_SOURCES := \
+	formal/port_cmpl_equiv.sby \
+	formal/port_cmpl_files.f \
+	formal/port_cmpl_compare.sv \
+	formal/port_cmpl_equiv.v \
+	formal/port_formal_clock.v \
+	formal/port_ring_sram.v \
+	rtl/port/port_cmpl.v \
+	rtl/common/tsu_sram_256x128.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+define formal_ring_prepare
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp $(FORMAL_RING_SOURCES) $(1)/
+	@sed -e '2s/^module tsu_sram_256x128 (/module tsu_sram_256x128_mutant (/' \
+	  -e "33s/\.we_in   (we),/.we_in   (1'b1),/" \
+	  rtl/common/tsu_sram_256x128.v > $(1)/tsu_sram_256x128_mutant.v
+	@sed -e '2s/^module port_cmpl (/module port_cmpl_mutant (/' -e '93s/tsu_sram_256x128 u_ring (/tsu_sram_256x128_mutant u_ring (/' \
+	  rtl/port/port_cmpl.v > $(1)/port_cmpl_mutant.v
+	@if [ $$(diff rtl/common/tsu_sram_256x128.v $(1)/tsu_sram_256x128_mutant.v | grep -c '^>') -ne 2 ] \
+	  || [ $$(diff rtl/port/port_cmpl.v $(1)/port_cmpl_mutant.v | grep -c '^>') -ne 2 ]; then \
+	  echo "ring mutant: FAIL, the line to mutate was not found"; exit 1; fi
+endef
+
+.PHONY: formal-ring-write formal-ring-write-bad
+
+# reach_ring asserts that the watched entries of the copies never differ and
+# must fail, which shows that the mutant does write over read entries
+formal-ring-write: formal-tool
+	$(call formal_ring_prepare,$(FORMAL_OUT)/ring_write)
+	$(call formal_ring_prepare,$(FORMAL_OUT)/ring_write_reach)
+	$(call formal_task_run,$(FORMAL_OUT)/ring_write,port_cmpl_equiv,ring_write,PASS)
+	$(call formal_task_run,$(FORMAL_OUT)/ring_write_reach,port_cmpl_equiv,reach_ring,FAIL)
+
+formal-ring-write-bad: formal-tool
+	$(call formal_ring_prepare,$(FORMAL_OUT)/ring_write_bad)
+	$(call formal_task_run,$(FORMAL_OUT)/ring_write_bad,port_cmpl_equiv,ring_write_project_sram,FAIL)
+
 # ALL PROOFS
-formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue formal-top-armed
-formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad formal-top-armed-bad
+formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue formal-top-armed formal-ring-write
+formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad formal-top-armed-bad \
+  formal-ring-write-bad
