@@ -94,6 +94,14 @@ if {$::env(FLAT_MODE) eq "shift"} {
   }
   set_case_analysis 1 $enables
   puts "FLAT shift: scan enable held at [llength $enables] scan flops"
+
+  # The constraints time the scan enable against the core clock, and the
+  # fabric side's clock gates would then take it as a crossing under the
+  # handshake's bound. Sign-off holds it constant in the shift mode, where it
+  # is set before the clocks start, so these paths are left out here too.
+  if {[llength [get_clocks -quiet clk_fabric]]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_fabric]
+  }
 }
 
 # The partitions' SRAMs have a typical view only. The top's constraints have
