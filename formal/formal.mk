@@ -317,7 +317,52 @@ formal-ring-write-bad: formal-tool
 	$(call formal_ring_prepare,$(FORMAL_OUT)/ring_write_bad)
 	$(call formal_task_run,$(FORMAL_OUT)/ring_write_bad,port_cmpl_equiv,ring_write_project_sram,FAIL)
 
+# TIMER SECONDS CANDIDATE, TOP MUTANT 12 OF THE SEED 2 DRAW
+# Bit 16 of sec_reg stuck at 0 where sec_low takes it, in an ADJUST that
+# carries a second. That input is never selected, because such an ADJUST never
+# rolls down. The two timers are compared with every input free after the
+# first reset; the same bit stuck on the other input of that select, which a
+# negative ADJUST uses, must make the proof fail.
+FORMAL_TIMER_SOURCES := \
+	formal/top_timer_sec.sby \
+	formal/top_timer_sec.sv \
+	formal/top_formal_clock.v \
+	rtl/top/top_timer.v \
+	rtl/common/tsu_clock_gate.v \
+	tb/models/ICGx1_ASAP7_75t_R.v
+
+# run one task of the timer proof in formal/, with its work folder under
+# $(FORMAL_OUT); $(1) proof file without .sby, $(2) task, $(3) PASS or FAIL expected
+define formal_timer_run
+	@mkdir -p $(FORMAL_OUT)
+	@for file in $(FORMAL_TIMER_SOURCES); do test -s $$file || { echo "$(2): FAIL, $$file is missing"; exit 1; }; done
+	@start=$$(date +%s); \
+	(cd formal && timeout $(FORMAL_TIMEOUT) sby -f -d $(abspath $(FORMAL_OUT))/$(1)_$(2) $(1).sby $(2)) \
+	  > $(FORMAL_OUT)/$(1)_$(2).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	log=$(FORMAL_OUT)/$(1)_$(2)/logfile.txt; \
+	if [ $$status -eq 124 ]; then echo "$(2): FAIL, time-out after $(FORMAL_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE ($(3), rc=' $$log; then \
+	  grep -E 'summary|DONE' $$log | tail -n 6; \
+	  echo "$(2): FAIL, the task did not end in $(3) (exit $$status), see $$log"; exit 1; fi; \
+	grep -q 'Add input constant 0 at top_timer_sec\.sec_low_mux0\.[AB]\[16\]' $(FORMAL_OUT)/$(1)_$(2)/model/design.log \
+	  || { echo "$(2): FAIL, the stuck bit was not applied"; exit 1; }; \
+	engine=$$(grep -o 'engine_0 (.*) returned [A-Za-z]*' $$log | head -n 1); \
+	failed=$$(grep -o 'failed assertion .* step [0-9]*' $$log | head -n 1); \
+	covers=$$(grep -c 'reached cover statement' $$log); \
+	echo "$(2): PASS, ended in $(3) as expected, $$engine, $$covers covers reached $$failed (wall $$seconds s)"
+endef
+
+.PHONY: formal-top-timer formal-top-timer-bad
+
+formal-top-timer: formal-tool
+	$(call formal_timer_run,top_timer_sec,sec_low,PASS)
+	$(call formal_timer_run,top_timer_sec,reach_sec_low,PASS)
+
+formal-top-timer-bad: formal-tool
+	$(call formal_timer_run,top_timer_sec,sec_minus1_bad,FAIL)
+
 # ALL PROOFS
-formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue formal-top-armed formal-ring-write
+formal: formal-mutants formal-top-adjust formal-stamp formal-enqueue formal-top-armed formal-ring-write formal-top-timer
 formal-bad: formal-mutants-bad formal-top-adjust-bad formal-stamp-bad formal-enqueue-bad formal-top-armed-bad \
-  formal-ring-write-bad
+  formal-ring-write-bad formal-top-timer-bad
