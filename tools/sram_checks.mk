@@ -16,6 +16,7 @@ GATE_SCOPE_PORT = tsu_tb\.dut\.u_port$$port
 GATE_BANK_FAULT = FAULT $(GATE_SCOPE_PORT)\.u_enqueue\.g_bank\[$$bank\]\.u_bank\.u_sram: [1-9][0-9]* accesses found the gate closed
 GATE_RING_FAULT = FAULT $(GATE_SCOPE_PORT)\.u_cmpl\.u_ring: [0-9]+ enabled cycles exceed 1\.05 times [0-9]+ accesses
 GATE_DIFF_FAULT = FAULT tsu_tb\.dut\.u_servo\.u_diff_gate: [0-9]+ enabled cycles, [0-9]+ expected \([0-9]+ load cycles, [0-9]+ reset cycles\)
+GATE_OPERAND_FAULT = FAULT tsu_tb\.dut\.u_servo\.u_mult_p\.u_operand_gate: [0-9]+ enabled cycles, [0-9]+ expected \([0-9]+ load cycles, [0-9]+ reset cycles\)
 GATE_ASSERTION = ^ERROR: .*/rtl/common/tsu_sram_256x64\.v:[0-9]+: SRAM access with its clock gate closed$$
 
 # The monitor prints after the bench's verdict, so BENCH PASS is looked for
@@ -96,6 +97,23 @@ gate-count-bad:
 	  > $(GATE_BAD_DIR)/top_held_open/gate_count.txt; test $$? = 1
 	grep -xE "$(GATE_DIFF_FAULT)" $(GATE_BAD_DIR)/top_held_open/gate_count.txt
 	! grep '^FAULT' $(GATE_BAD_DIR)/top_held_open/gate_count.txt | grep -v 'u_servo\.u_diff_gate: '
+
+# THE P PRODUCT'S OPERAND GATE HELD OPEN
+# Mutant 110 of the top's seed 3 draw: the reset term of u_mult_p's operand gate
+# stuck at 1, so the gate is open in every cycle. A parameter that only u_mult_p
+# sets applies it to that instance alone, as in the draw. The bench passes and
+# only this gate's count fails.
+	mkdir -p $(GATE_BAD_DIR)/mult_held_open
+	cp -r rtl $(GATE_BAD_DIR)/mult_held_open/
+	sed -i -f tests/cases/top_mult_gate_held_open.sed $(GATE_BAD_DIR)/mult_held_open/rtl/top/top_servo_mult.v \
+	  $(GATE_BAD_DIR)/mult_held_open/rtl/top/top_servo.v
+	test $$(diff -r rtl $(GATE_BAD_DIR)/mult_held_open/rtl | grep -c '^>') = 3
+	$(call gate_run,$(GATE_BAD_DIR)/mult_held_open) > $(GATE_BAD_DIR)/mult_held_open/workload.log 2>&1
+	$(call gate_bench_passed,$(GATE_BAD_DIR)/mult_held_open/workload.log)
+	python3 scripts/gate_count.py $(GATE_BAD_DIR)/mult_held_open/workload.log \
+	  > $(GATE_BAD_DIR)/mult_held_open/gate_count.txt; test $$? = 1
+	grep -xE "$(GATE_OPERAND_FAULT)" $(GATE_BAD_DIR)/mult_held_open/gate_count.txt
+	test $$(grep -c '^FAULT' $(GATE_BAD_DIR)/mult_held_open/gate_count.txt) = 1
 
 # MONITOR LINES MISSING OR BROKEN
 	python3 scripts/gate_count.py tests/cases/gate_count_broken.log > $(GATE_BAD_DIR)/broken_lines.txt; test $$? = 1
