@@ -192,7 +192,8 @@ No port accepts a transfer while the logic behind it is in reset. Outputs follow
 its synchronizer and pipeline, so they change 2 to 3 ``clk_core`` edges after ``rst_core_n`` falls.
 From then on, and until the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,
 ``mac{p}_rel_valid``, ``rxrec{p}_valid`` and ``psr_ready`` are 0 and frame starts are ignored.
-During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken.
+During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken, and
+``ahb_hrdata`` is 0 from then until the next transfer is answered.
 The fabric reset runs through its synchronizer and one pipeline stage, so the fabric side leaves
 reset on the third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises. The AHB-Lite master
 starts no transfer before that edge,
