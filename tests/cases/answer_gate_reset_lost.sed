@@ -1,0 +1,1 @@
+156s/^        \.enable      (answer | ~rst_n),$/        .enable      (answer | ~1'b1),/

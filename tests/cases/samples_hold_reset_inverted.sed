@@ -1,0 +1,1 @@
+33s/^        if (!rst_n) begin$/        if (rst_n) begin/
