@@ -338,4 +338,148 @@ Open
 * Catches in the long runs depend on their timing, as mutant 95 showed. The new servo, registers
   and completions cases sit inside their runs and moved the timing after them; the seed 1 draws
   show no lost catch, but draws with other seeds could.
-* Top draws with seed 2, and draws with seeds other than 1, 2 and 3, were not run.
+* The top was drawn with seed 2 only on the RTL with the 32 top clock gates (below). Draws with
+  seeds other than 1, 2 and 3 were not run.
+
+Draws of the top with its clock gates
+-------------------------------------
+
+Release 2.1 added 32 clock gates to the top's RTL (commit da109d3), so we drew the top's mutants
+again with seeds 2 and 3, on that RTL and the locked testbench (runs draw-top-s2 and
+draw-top-s3)::
+
+    signoff run signoff/tsu_top.toml --only lock,design,bench,mutants --seed 2 -j 2
+    signoff run signoff/tsu_top.toml --only lock,design,bench,mutants --seed 3 -j 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seed
+     - all: caught of 30, proved, set aside
+     - control: caught of 20, proved, set aside
+     - survivors
+     - mutants check
+   * - draw-top-s2
+     - 2
+     - 26, 3, 0
+     - 20, 2, 0
+     - 9, 12, 16, 21
+     - pass (86.7%, 100%)
+   * - draw-top-s3
+     - 3
+     - 29, 1, 0
+     - 19, 2, 0
+     - 25; 110
+     - pass (96.7%, 95.0%)
+
+Three of the six survivors change what is seen at the ports, and the locked testbench does not
+reach them. Mutant 9 sits in ``u_port0``, while the testbench sends RX and TX samples in one cycle
+only on port 2. Mutant 16 shows only in the first three cycles of a second, which no release of the
+testbench falls in. Mutant 21 shows on ``ahb_hrdata`` after a fabric reset, outside any read, where
+the interface specification said nothing. We added one sentence there (``ahb_hrdata`` is 0 from a
+fabric reset until the next transfer is answered), which is what the design does. The own bench
+``tests/checks/top_port_cases_tb.sv`` has one case for each, written from the specification and
+run by ``make port-cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - module
+     - change
+     - closed by
+   * - top seed 2, 9
+     - ``port_samples`` (``u_port0``)
+     - ``hold_valid`` takes its reset value in every cycle outside reset, so a TX sample that meets
+       an RX sample is lost
+     - ``make port-cases``, run ``samples``: RX and TX event frames in one cycle on each port with
+       the servo on that port; the delay must come from the TX sample and the offset from the RX
+       sample
+   * - top seed 2, 12
+     - ``top_timer``
+     - ``sec_reg[16]`` stuck at 0 in ``sec_low``, the roll-down of an ADJUST that carries a second
+     - proof ``make formal-top-timer``: such an ADJUST never rolls down, so no output of the timer
+       changes; the same bit on the select's other input fails (``make formal-top-timer-bad``)
+   * - top seed 2, 16
+     - ``top_timebus``
+     - ``step3_up_reg[14]`` stuck at 0: the time bus misses the rollover of the seconds in the first
+       three cycles of each second
+     - ``make port-cases``, run ``boundary``: deadlines 0 and 1 ns into a second on every port,
+       released in cycle k+4 or k+5 after the first cycle k whose time reaches them
+   * - top seed 2, 21
+     - ``top_ahb_fabric``
+     - the reset term of ``u_answer_gate`` lost: the fabric side's read data keep the last read
+       through a fabric reset
+     - ``make port-cases``, run ``fabric_rdata``: ``ahb_hrdata`` 0 from the second ``clk_fabric``
+       edge of a fabric reset until the next read, which is made on the first edge that the
+       fabric side takes
+   * - top seed 3, 25
+     - ``top_ahb_core``
+     - ``armed`` set in the first cycle after the core side's reset
+     - the same mutant as in draws-1b (line 42 of the current RTL), and the same proof, ``make
+       formal-top-armed``, which already takes the crossing's clock gates; run again on this RTL
+       (``armed`` passes in 125 s, ``reach_armed`` fails as it must in step 123, 770 s)
+   * - top seed 3, 110
+     - ``top_servo_mult`` (``u_mult_p``)
+     - the operand gate's reset term stuck at 1, so the gate is open in every cycle
+     - ``make gate-count``: the gate's enabled cycles must equal its loads and reset cycles;
+       ``make gate-count-bad`` applies the change to ``u_mult_p`` alone and passes only when the
+       count fails for that gate (16,004 enabled cycles against 17) and no other
+
+Each new case was first run on the draw's own mutated sources: the draw's netlist of ``tsu_top``
+with every mutant behind its select, built with the own bench in place of the testbench, with the
+draw's Verilator options, and run with each mutant in turn. Without a mutant every run passes, and
+each run fails only on its own mutant::
+
+    mutant 9  samples:      ERROR cycle 266: port 0: 0 path delays computed, expected 1 (the TX sample of the pair lost)
+    mutant 16 boundary:     ERROR cycle 1839: round 0: port 0 released in cycle k+7 for a deadline of
+                            0 ns into second 1515847937 first reached in cycle k, expected k+4 or k+5
+    mutant 21 fabric_rdata: ERROR cycle 85: ahb_hrdata 54530002 after a fabric reset, expected 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the draw's sources
+     - no mutant
+     - mutant 9
+     - mutant 16
+     - mutant 21
+   * - ``samples``
+     - pass
+     - fail (3 errors)
+     - pass
+     - pass
+   * - ``boundary``
+     - pass
+     - pass
+     - fail (12 errors)
+     - pass
+   * - ``fabric_rdata``
+     - pass
+     - pass
+     - pass
+     - fail (40 errors, the cap)
+
+On the design the boundary run reaches each deadline in cycle k and releases it in cycle k+5 on
+all four ports; with mutant 16 the release comes in cycle k+7 or k+8. ``make port-cases-bad`` runs
+each case in the simulator on a copy of the RTL with its change made by a sed script of
+``tests/cases``, and passes only on the first error given. The copy for mutant 9 changes
+``port_samples`` itself, so all four ports lose the held sample, where the draw has it in
+``u_port0`` alone.
+
+Still open
+~~~~~~~~~~
+
+* The draws were not repeated. The new cases are an own bench and are not among sign-off's
+  bench runs, so sign-off's mutants check still lists the same survivors on these seeds.
+* Mutant 110 is answered by the enabled-cycle count, which judges power and not ports. With the gate
+  open, ``u_mult_p`` takes a new offset in the middle of a multiply. In a probe on the RTL, two
+  origin records as close as ``psr_ready`` allows restart the multiply before it is done, so that
+  product is never used. The same probe on the draw's sources (records 4 to 8 cycles apart,
+  offsets of -1,000 and 700 ns and of 9,000 and -7,000 ns, then 400 TX completions on port 1 for
+  each spacing) gave the same completions with and without the mutant. The probe is not kept and
+  no proof was made, so a port effect is not ruled out.
+* Mutant 21 is caught only because the specification now gives ``ahb_hrdata`` outside a read. A
+  master that reads ``ahb_hrdata`` only in a read's data phase, as AHB-Lite requires, sees no
+  difference.
