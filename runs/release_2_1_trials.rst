@@ -189,3 +189,41 @@ route and ``M3 607 of 324`` on t21t4's.
 
 Not run on the trials: the top's sign-off beyond slack, clocks and electrical (DRC, LVS, the
 static drop, power and the run record), scan shift, the landing check and the hand-off. The top RTL's new clock gates were not part of these builds.
+
+Trials with the gated top RTL
+-----------------------------
+
+These ran in the working tree's build folder with ``PORT_THREADS=4`` and ``TOP_THREADS=4``, on
+the top RTL with its new clock gates.
+
+* t21g1 (29 gates, release 2.0's top flow). The top's cells fell from 2,214.5 to 2,166.8 um2, the
+  floorplan sized the hub strip from them and the die came out 0.54 um shorter (336.42 um). The M6
+  band grid then stopped: ``VDD column at 261.200 um has 22 rows without a V5 cut in the band, but
+  23 cuts were taken out there``. The hub strip now keeps release 2.0's 33.6 um, so that the
+  outline stays the frozen one (88,941.3 um2), and the floorplan stops if the top's cells need more.
+* t21g3 (29 gates, release 2.0's top flow, global-route floor lowered to -80 ps for this trial
+  only). The global route ended at -63.0 ps through the budget views (``desc0_valid`` to
+  ``u_port0``, one long wire behind a BUFx6f). Routed, sign-off's power check alone gave the top's
+  own share at 2.492 mW on the workload, against 2.563 mW derived before it. Its clock-gating
+  table put 79.3% of the top's registers behind a gate and showed three more groups idle on the
+  workload (the servo's phase accumulator, ``STEP_NS`` and the partition write address), which
+  were then gated.
+* t21g4 (32 gates, the flow of t21t4). No overflow, hub end spine M3 171 of 324 (45 far pair), M5
+  117 of 243 (50), M7 76 of 182 (20); global route -51.2 ps setup and +2.5 ps hold through the
+  views. Flat timing covered every functional budget (``mac_rx_sof`` at ``u_port2``, 6.7 ps to
+  spare) but failed in the shift mode:
+
+  ::
+
+     worst all setup -3561.6 hold 20.9 tns -10684.3
+     Startpoint: scan_en (input port clocked by clk_core)
+     Endpoint: u_ahb.u_fabric.u_phase_gate.u_icg (rising edge-triggered flip-flop clocked by clk_fabric)
+
+  The flat timing frees the scan enable in the shift mode, so that the gates pass clock edges, and
+  the fabric side's new gates then took it as a crossing under the handshake's 1,176 ps bound.
+  Sign-off holds the scan enable constant in that mode. A false path in the shift constraints was
+  tried first, and sign-off's exceptions check failed it as matching no path. The flat timing now
+  leaves these paths out itself, and the budget check then had the 34 shift rows of release 2.0
+  uncovered and no negative flat slack. Sign-off on t21g4, all checks but DRC, antennas, frozen,
+  power, levels and the bench group, passed (setup +38.0 ps, hold +10.5 ps in the first of
+  those runs). The release run rebuilt the same top: its global route gave the same figures.

@@ -90,3 +90,7 @@ t21t4,tsu_top,trial: a BUFx12f at the driver of each far-pair net: end of top fl
 t21t4,both,flat timing (functional) and budget check (34 shift rows short; mac_rx_sof at u_port3 6.5 ps short),6.4,0.0,7.8,,,,,release_2_1_trials.rst
 t21t4r,tsu_top,trial: global route of t21t4 run twice from the same inputs: same overflow and guides,-54.2,-1213.6,2.2,0,,,,release_2_1_trials.rst
 t21t4s,tsu_top,trial: sign-off slack clocks and electrical on t21t4 (SS setup and FF hold; all three pass),16.1,0.0,10.1,,,,,release_2_1_trials.rst
+t21g1,tsu_top,trial: gated top RTL (29 gates) with release 2.0's flow: floorplan stopped (die 0.54 um shorter from the smaller cell area; band grid column check),,,,,,,,release_2_1_trials.rst
+t21g3,tsu_top,trial: gated top RTL (29 gates) with release 2.0's flow and the global-route floor at -80 ps: global route against the budget views; own share 2.492 mW by sign-off's power check,-63.0,-635.8,1.2,0,,,,release_2_1_trials.rst
+t21g4,tsu_top,trial: gated top RTL (32 gates) with the flow of t21t4: global route against the budget views,-51.2,-422.4,2.5,0,,,,release_2_1_trials.rst
+t21g4,both,flat timing (functional) and budget check (34 shift rows short; every functional budget covered; 6.7 ps at the tightest; shift flat slack -3561.6 ps before the flat script left out the scan enable's paths to the fabric gates),6.7,,,,,,,release_2_1_trials.rst
