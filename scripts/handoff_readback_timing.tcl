@@ -85,6 +85,13 @@ if {[string match *_shift.sdc $::env(READBACK_SDC)]} {
   }
   set_case_analysis 1 $enables
   puts "READBACK shift: scan enable held at [llength $enables] scan flops"
+
+  # As in the flat timing, the scan enable's paths to the fabric side's clock
+  # gates are left out: sign-off holds it constant in the shift mode, and the
+  # constraints would otherwise take them as a crossing.
+  if {[llength [get_clocks -quiet clk_fabric]]} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_fabric]
+  }
 }
 
 # The loads and drivers that the constraints set are timed only once the
