@@ -540,7 +540,7 @@ requirements and the revision's plan before design work. Rows W1 to W4 are its f
        design (the crossing's held and read-data registers) keep gates without a reset term.
      - hold assertions in every bench run (``make gate-hold``, failing case ``gate-hold-bad``);
        four-state runs after reset and after a core reset alone with their failing cases; run
-       release-7
+       release-8
    * - W2
      - A mutant that widens a new gate's enable only loads registers whose value is unused until
        their valid bit is set, so the locked testbench cannot see it.
@@ -548,7 +548,7 @@ requirements and the revision's plan before design work. Rows W1 to W4 are its f
      - Each gate takes the load signal of its registers' description, so a narrowed load is seen
        by the bench. A widened enable is caught by the enabled-cycle count instead.
      - ``make gate-count`` with the top's gates; ``gate-count-bad`` holds one new gate open;
-       run release-7
+       run release-8
    * - W3
      - At the hub end the near pair's wires leave the spine almost full, so a far-pair bus that
        timing-driven global routing moves into the spine there overflows it by about 84 tracks.
@@ -557,7 +557,7 @@ requirements and the revision's plan before design work. Rows W1 to W4 are its f
        over the near pair. The flow reports the spine's demand at the hub end with the far-pair
        nets in it and stops when the demand exceeds the spine's tracks.
      - the global route's spine report and its failing case; two global routes from the same
-       inputs give the same overflow; run release-7
+       inputs give the same overflow; run release-8
    * - W4
      - ``make signoff`` rebuilds the partition too, so a release of the top alone still carries
        a second partition build whose figures could differ from release 2.0's.
@@ -565,4 +565,4 @@ requirements and the revision's plan before design work. Rows W1 to W4 are its f
      - The release run rebuilds and signs off the partition from release 2.0's unchanged RTL,
        scripts and constraints, and the record compares its figures and hand-off files with
        release 2.0's.
-     - partition rebuild against release 2.0 in runs/release_2_1.rst, run release-7
+     - partition rebuild against release 2.0 in runs/release_2_1.rst, run release-8

@@ -586,6 +586,58 @@ past its drawn shape, and the GDS read-back the four partitions at the top DEF's
 orientations. The top's sign-off gives +38.2 ps setup at SS and +9.8 ps hold at FF on its own
 extraction.
 
+Release 2.1
+-----------
+
+Release 2.1 gates the top's event-driven registers (design plan, Top clock gates) and hardens the
+top again. The partition is release 2.0's build, rebuilt from the same sources: its views, netlist,
+SPEF, DEF and GDS geometry are the same files (runs/release_2_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.1 against release 2.0
+   * - partition views, netlist, SPEF, DEF, GDS and its budget views
+     - unchanged
+   * - top ports, pin sides, die, partition positions and orientations, constraints of both modes
+     - unchanged
+   * - function at the ports and registers, ID 0x5453_0002
+     - unchanged, with ``ahb_hrdata`` at 0 from a fabric reset until the next transfer is answered,
+       which the design already did and the interface specification now states
+   * - top GDS with the partitions merged, DEF, netlist and SPEF
+     - new: take again
+   * - budget check report
+     - new: take again (the same 34 shift rows open)
+
+The power that integration budgets for the subsystem falls from 73.4 mW to 71.9 mW on the workload
+(run release-8). The top's new gates sit in the core and fabric domains, each clocked and enabled in
+one domain, and ``scan_en`` holds them open in the shift mode.
+
+.. list-table:: Read-back of release 2.1 (run release-8)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - faults
+   * - functional, SS
+     - 31.6
+     - 31.1
+     - 0
+   * - functional, FF
+     - 246.5
+     - 10.2
+     - 0
+   * - shift, SS
+     - 852.2
+     - 31.1
+     - 0
+   * - shift, FF
+     - 997.5
+     - 10.2
+     - 0
+
 Known limits
 ------------
 
@@ -600,6 +652,10 @@ Known limits
   of the gate's view without that condition. Flat timing and the read-back move the scan enable's
   case from the port to the scan flops' own enables, which selects the same shift paths and leaves
   no endpoint unconstrained. The chip's own shift timing on the kit's view must do the same.
+  With the scan enable freed there, its paths to the fabric side's clock gates (release 2.1) are
+  timed against the core clock at the shift mode's port delay and would fall under the
+  handshake's crossing bound; both scripts leave them out, as sign-off holds the scan enable
+  constant in that mode.
 * The top's SPEF is the flow's own extraction, which flat timing and the budget check also read.
   Sign-off extracts the top again with the cut resistances set. On the same views its parasitics
   give 33.3 ps of worst setup slack at SS where the handed-off SPEF gives 43.9 ps (run handoff-1).

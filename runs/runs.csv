@@ -94,3 +94,10 @@ t21g1,tsu_top,trial: gated top RTL (29 gates) with release 2.0's flow: floorplan
 t21g3,tsu_top,trial: gated top RTL (29 gates) with release 2.0's flow and the global-route floor at -80 ps: global route against the budget views; own share 2.492 mW by sign-off's power check,-63.0,-635.8,1.2,0,,,,release_2_1_trials.rst
 t21g4,tsu_top,trial: gated top RTL (32 gates) with the flow of t21t4: global route against the budget views,-51.2,-422.4,2.5,0,,,,release_2_1_trials.rst
 t21g4,both,flat timing (functional) and budget check (34 shift rows short; every functional budget covered; 6.7 ps at the tightest; shift flat slack -3561.6 ps before the flat script left out the scan enable's paths to the fabric gates),6.7,,,,,,,release_2_1_trials.rst
+release-7,tsu_port,make signoff from a fresh clone of 91bf625 (JOBS=8; 104 min): partition (extracted SS setup and FF hold; SIGNOFF PASS; 17.327 mW),12.1,0.0,7.3,0,0,5134.3,36757,release_2_1.rst
+release-7,tsu_top,make signoff from a fresh clone of 91bf625: top (top registers; SS setup and FF hold; SIGNOFF PASS; 71.877 mW),38.0,0.0,10.5,0,0,3128.6,21693,release_2_1.rst
+release-7,both,flat timing (functional) and budget check (34 shift rows short) and landing check (875 pins and outlines); hand-off read-back failed in the shift mode (scan enable to the fabric gates timed as a crossing),30.0,0.0,7.8,,,,,release_2_1.rst
+release-7r,tsu_top,global route of release-7 run again from a copy of its build: same overflow and guides,-51.2,-422.4,2.5,0,,,,release_2_1.rst
+release-8,tsu_port,make signoff from a fresh clone of ff0f48b (JOBS=8; 106 min): partition (extracted SS setup and FF hold; SIGNOFF PASS; 17.327 mW),12.1,0.0,7.3,0,0,5134.3,36757,release_2_1.rst
+release-8,tsu_top,make signoff from a fresh clone of ff0f48b: top (top registers; SS setup and FF hold; SIGNOFF PASS; 71.877 mW),38.0,0.0,10.5,0,0,3128.6,21693,release_2_1.rst
+release-8,both,flat timing (functional) and budget check (34 shift rows short) and landing check (875 pins and outlines),30.0,0.0,7.8,,,,,release_2_1.rst

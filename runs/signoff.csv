@@ -32,19 +32,19 @@ tsu_port_eco,wire_length_um,259051
 tsu_top,bench_release_latency_cycles,5
 tsu_top,bench_release_mps,425.17
 tsu_top,bench_timebus_skew_cycles,0
-tsu_top,cell_area_um2,2935.89
+tsu_top,cell_area_um2,3128.65
 tsu_top,core_area_um2,88941.3
 tsu_top,die_area_um2,88941.3
-tsu_top,excepted_endpoints,568
+tsu_top,excepted_endpoints,574
 tsu_top,exceptions,17
-tsu_top,hold_slack_ns,0.009784
+tsu_top,hold_slack_ns,0.010533
 tsu_top,max_delays_ns,7.176
 tsu_top,period_ns,1.176
-tsu_top,power_mw,73.4442
-tsu_top,setup_slack_ns,0.038238
-tsu_top,synth_cells,12433
-tsu_top,timed_endpoints,21563
-tsu_top,wire_length_um,280598
+tsu_top,power_mw,71.8766
+tsu_top,setup_slack_ns,0.037999
+tsu_top,synth_cells,11928
+tsu_top,timed_endpoints,21652
+tsu_top,wire_length_um,290885
 tsu_top_eco,bench_release_latency_cycles,5
 tsu_top_eco,bench_release_mps,425.17
 tsu_top_eco,bench_timebus_skew_cycles,0
