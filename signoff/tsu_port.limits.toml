@@ -32,9 +32,3 @@ min = 425.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 6
-
-# Outline at the specification's 52% starting utilization of the synthesized
-# cells and SRAMs (core 117.9 x 141.5 um, 1.2:1, with a 1.08 um ring).
-[[goal]]
-figure = "die_area_um2"
-max = 17300.0

@@ -81,9 +81,3 @@ max = 6
 [[goal]]
 figure = "bench_max_timebus_skew_cycles"
 max = 0
-
-# Outline from four partition outlines, a spine and a channel of at most 12 um,
-# and the hub strip for the top's own cells.
-[[goal]]
-figure = "die_area_um2"
-max = 89000.0

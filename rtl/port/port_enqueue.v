@@ -83,9 +83,16 @@ module port_enqueue #(
     assign port_busy = port_count != 2'd0;
     assign port_word = port_oldest ? slot_data[127:64] : slot_data[63:0];
     assign port_number = port_word[63:59];
-    assign port_in_range = port_queue != {QUEUES{1'b0}};
 
     genvar q;
+    generate
+        if (QUEUES < 32) begin : g_range_check
+            assign port_in_range = port_queue != {QUEUES{1'b0}};
+        end else begin : g_all_in_range
+            assign port_in_range = 1'b1;
+        end
+    endgenerate
+
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : g_port_queue
             assign port_queue[q] = port_busy & (port_number == q);

@@ -1,6 +1,6 @@
 // Partition of one Ethernet port with its frame stamps, completion ring and launch-time scheduler.
 module tsu_port #(
-    parameter QUEUES = 24
+    parameter QUEUES = 32
 ) (
     input          clk_core,
     input          rst_n,
