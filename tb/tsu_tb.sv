@@ -3,8 +3,9 @@
 module tsu_tb;
 
   localparam int PORTS = 4;
-  localparam int QUEUES = 24;
+  localparam int QUEUES = 32;
   localparam int QUEUE_IDS = 32;           // queue numbers are 5 bits wide
+  localparam int BANK_QUEUES = QUEUES / 4; // bank b holds queues BANK_QUEUES * b and up
   localparam int QUEUE_DEPTH = 34;
   localparam int RING = 256;
   localparam int DROP_COUNT_MAX = 63;
@@ -1363,7 +1364,7 @@ module tsu_tb;
     wait_quiet(2000);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
-      feed_queue[p] = 5 + 6 * p;
+      feed_queue[p] = BANK_QUEUES * p + BANK_QUEUES - 1;
       feed_on[p] = 1;
     end
     wait_cycles(400);
@@ -1402,15 +1403,19 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) wait_released(p, 400);
       wait_cycles(17);
     end
-    // an entry already in flops behind a released one, and an entry refilled from the ring
+    // an entry already in flops behind a released one, and an entry refilled from the ring,
+    // in queue 9 and then in a queue of the last bank
     /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) begin
-      target = cyc + 200;
+    for (int pass = 0; pass < 2; pass++) begin
       /*verilator unroll_disable*/
-      for (int i = 0; i < 6; i++) send_desc(p, 9, 3'b000, 16'(16'h300 + i), now40(target + 40 * i));
+      for (int p = 0; p < PORTS; p++) begin
+        target = cyc + 200;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 6; i++) send_desc(p, pass == 0 ? 9 : QUEUES - 1 - p, 3'b000, 16'(16'h300 + 16 * pass + i), now40(target + 40 * i));
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
     end
-    /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
     latency_track = 0;
 
     // Every queue releases back to back: four entries in each queue, the queues' deadlines
@@ -1602,7 +1607,7 @@ module tsu_tb;
       base[p] = desc_accepted[p];
       first[p] = -1;
       /*verilator unroll_disable*/
-      for (int i = 0; i < BURST; i++) send_desc(p, (i + 6 * p) % QUEUES, 3'(i), 16'(16'h0E00 + i), now40(cyc + 400));
+      for (int i = 0; i < BURST; i++) send_desc(p, (i + BANK_QUEUES * p) % QUEUES, 3'(i), 16'(16'h0E00 + i), now40(cyc + 400));
     end
     // transfers are counted at the falling edge, so the rising edge sees each one once
     n = 0;
@@ -1670,6 +1675,37 @@ module tsu_tb;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++)
       if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases missing", p, rel_expect[p].size()));
+
+    // Ties across the banks. The queues of one residue modulo 4 share the deadline of their
+    // first entries, and the queues of one bank that of their second entries, so the last
+    // bank's queues tie with queues of every other bank and then among themselves. Each queue
+    // takes two entries while disabled, offered from the highest queue down.
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'h0);
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int q = QUEUES - 1; q >= 0; q--) begin
+        send_desc(p, q, 3'b000, 16'(16'h1200 + 2 * q), units_deadline(t - (wide_t'(7 * ((q + p) % 4)) << 32)));
+        send_desc(p, q, 3'b001, 16'(16'h1201 + 2 * q), units_deadline(t + (wide_t'(3 * ((q / BANK_QUEUES + p) % 4)) << 32)));
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    wait_cycles(20);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      observe_entries(p);
+      expect_drain(p, 32'hFFFF_FFFF);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++)
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases on equal deadlines missing", p, rel_expect[p].size()));
 
     // full queue and a disabled queue do not block the port
     set_queue_enable(1, 32'hFFFF_FBFF);
@@ -1773,20 +1809,45 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
 
     // queue numbers at or above QUEUES are taken and dropped while other queues keep flowing
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 12; i++) begin
-      send_desc(2, i % 3 == 0 ? QUEUES + i / 2 : 2 * i, 3'b000, 16'(16'h5000 + i), now40(cyc + 4 * i));
+    if (QUEUES < QUEUE_IDS) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 12; i++) begin
+        send_desc(2, i % 3 == 0 ? QUEUES + i / 2 : 2 * i, 3'b000, 16'(16'h5000 + i), now40(cyc + 4 * i));
+      end
+      wait_desc_sent(2);
+      wait_released(2, 400);
+      reg_expect(16'h210, 32'd4, "descriptor drop counter after queues at or above QUEUES");
+    end else begin
+      // every queue number is valid, so a full queue of the last bank drops instead
+      full_queue_drops();
     end
-    wait_desc_sent(2);
-    wait_released(2, 400);
-    reg_expect(16'h210, 32'd4, "descriptor drop counter after queues at or above QUEUES");
     lone_heads_sticky();
     next_entries_sticky();
     refill_overdue();
   endtask
 
-  // Refills of entries that became overdue in the ring. Queue 6b+1 of every bank b and
-  // queue 23 take 14 entries each (12 in the ring) while disabled, about 100 s late,
+  // Drops from a full queue of the last bank, held full while disabled, between descriptors
+  // for the bank's other queues, which keep flowing. Each drop is counted once.
+  task automatic full_queue_drops();
+    localparam int FULL = QUEUES - 4;
+    set_queue_enable(2, ~(32'h1 << FULL));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < QUEUE_DEPTH; i++) send_desc(2, FULL, 3'(i), 16'(16'h5100 + i), now40(cyc));
+    wait_desc_sent(2);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      send_desc(2, i % 3 == 0 ? FULL : QUEUES - 1 - i, 3'b000, 16'(16'h5000 + i), now40(cyc + 4 * i));
+    end
+    wait_desc_sent(2);
+    wait_released(2, 400);
+    if (sb[2][FULL].size() != QUEUE_DEPTH) fail($sformatf("queue %0d holds %0d in the model", FULL, sb[2][FULL].size()));
+    reg_expect(16'h210, 32'd4, "descriptor drop counter after drops from a full queue of the last bank");
+    set_queue_enable(2, 32'hFFFF_FFFF);
+    wait_released(2, 400);
+  endtask
+
+  // Refills of entries that became overdue in the ring. The second queue of every bank and
+  // the last queue take 14 entries each (12 in the ring) while disabled, about 100 s late,
   // the higher queues with the earlier deadlines. The time then moves 200 s forward,
   // so that every entry is overdue before the sweep has marked the ring's rows, and
   // all five queues are enabled: every refilled entry must count as overdue in the
@@ -1795,7 +1856,10 @@ module tsu_tb;
     localparam int ENTRIES = 14;
     logic [31:0] used;
     wide_t t;
-    used = 32'h0088_2082;
+    used = '0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) used[BANK_QUEUES * b + 1] = 1'b1;
+    used[QUEUES - 1] = 1'b1;
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
     /*verilator unroll_disable*/
@@ -2038,10 +2102,21 @@ module tsu_tb;
     wait_quiet(2000);
 
     // each drop counter is cleared by its own address alone
-    /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) begin
+    if (QUEUES < QUEUE_IDS) begin
       /*verilator unroll_disable*/
-      for (int i = 0; i < p + 2; i++) send_desc(p, QUEUES + (i + p) % (QUEUE_IDS - QUEUES), 3'b000, 16'(16'h8E00 + i), now40(cyc));
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < p + 2; i++) send_desc(p, QUEUES + (i + p) % (QUEUE_IDS - QUEUES), 3'b000, 16'(16'h8E00 + i), now40(cyc));
+      end
+    end else begin
+      // every queue number is valid, so the p + 2 drops of port p come from a full queue
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~(32'h1 << (QUEUES - 1 - p)));
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < QUEUE_DEPTH + p + 2; i++) send_desc(p, QUEUES - 1 - p, 3'b000, 16'(16'h8E00 + i), now40(cyc));
+      end
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
@@ -2060,6 +2135,12 @@ module tsu_tb;
         reg_expect(16'h200 + 16'(8 * p), 32'(desc_drops_expected[p]), $sformatf("DESC_DROP%0d after clearing %s%0d", p, cleared_cmpl ? "CMPL_DROP" : "DESC_DROP", cleared_port));
         reg_expect(16'h204 + 16'(8 * p), 32'(cmpl_drops_expected[p]), $sformatf("CMPL_DROP%0d after clearing %s%0d", p, cleared_cmpl ? "CMPL_DROP" : "DESC_DROP", cleared_port));
       end
+    end
+    if (QUEUES >= QUEUE_IDS) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_released(p, 400);
     end
 
     // drop counters saturate at 65535; clearing restarts them
@@ -2787,31 +2868,47 @@ module tsu_tb;
     sweep_meets_refill();
   endtask
 
-  // Sweep against refill on a full queue. Queue 6p+2 of port p, in bank p, is kept at
+  // Sweep against refill on a full queue. The third queue of bank p on port p is kept at
   // 34 entries, all reached, and releases through a MAC that stalls at random. Every
   // refill read frees a ring row that the next enqueue write fills again, while the
-  // sweep visits the ring's rows to mark them. Descriptors for queues at or above QUEUES,
-  // dropped without a bank access, fall between the queue's own, so that the bank's
-  // free cycles and the sweep's accesses move against the refill reads. A sweep
+  // sweep visits the ring's rows to mark them. Descriptors dropped without a bank access
+  // fall between the queue's own, so that the bank's free cycles and the sweep's accesses
+  // move against the refill reads. They are for queues at or above QUEUES, or, where every
+  // queue number is valid, for a full queue of the next bank, held disabled. A sweep
   // write-back that a refill read of its row does not cancel puts the released entry
   // back over the new one.
   task automatic sweep_meets_refill();
     int stream [PORTS];
+    int full [PORTS];
     logic [15:0] handle [PORTS];
     calibrate('0);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
-      stream[p] = 6 * p + 2;
+      stream[p] = BANK_QUEUES * p + 2;
+      full[p] = BANK_QUEUES * ((p + 1) % 4) + 5;
       handle[p] = 16'h3000;
-      rel_mode[p] = 1;
     end
+    if (QUEUES >= QUEUE_IDS) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~(32'h1 << full[p]));
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < QUEUE_DEPTH; i++) send_desc(p, full[p], 3'b000, 16'(16'h3F00 + i), now40(cyc));
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) rel_mode[p] = 1;
     /*verilator unroll_disable*/
     for (int i = 0; i < SWEEP_MEET_CYCLES; i++) begin
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) begin
         if (desc_out[p].size() < 2) begin
           if (random_below(4) == 0) begin
-            send_desc(p, QUEUES + int'(random_below(QUEUE_IDS - QUEUES)), 3'b000, 16'hFFFF, now40(cyc));
+            if (QUEUES < QUEUE_IDS) send_desc(p, QUEUES + int'(random_below(QUEUE_IDS - QUEUES)), 3'b000, 16'hFFFF, now40(cyc));
+            else send_desc(p, full[p], 3'b000, 16'hFFFF, now40(cyc));
           end else if (queue_count(p, stream[p]) < QUEUE_DEPTH) begin
             send_desc(p, stream[p], 3'(handle[p]), handle[p], now40(cyc));
             handle[p]++;
@@ -2822,6 +2919,8 @@ module tsu_tb;
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) rel_mode[p] = 0;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) set_queue_enable(p, 32'hFFFF_FFFF);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
   endtask
@@ -2839,7 +2938,7 @@ module tsu_tb;
     int stream [PORTS];
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
-      stream[p] = 6 * p;
+      stream[p] = BANK_QUEUES * p;
       set_queue_enable(p, 32'h1 << stream[p]);
     end
     // a whole second in, so that the deadlines below lie after time 0
@@ -2899,10 +2998,10 @@ module tsu_tb;
     end
   endtask
 
-  // Upper rows of every bank. Queue 6b+4 keeps one entry in its ring (row 128 or above) with
-  // a deadline 500 s ahead, which the sweep visits and finds nothing to mark. Once every row
-  // has been visited, queue 6b+5, whose rows lie above those of 6b+4, takes an entry 300 s
-  // late into its ring. One sweep interval later the time moves 250 s forward, so that entry
+  // Upper rows of every bank. The next to last queue of each bank keeps one entry in its ring
+  // with a deadline 500 s ahead, which the sweep visits and finds nothing to mark. Once every
+  // row has been visited, the bank's last queue, whose rows are the bank's top 32, takes an
+  // entry 300 s late into its ring. One sweep interval later the time moves 250 s forward, so that entry
   // is more than 512 s late and only the bits that the sweep wrote let it be released.
   task automatic sweep_upper_rows();
     wide_t t;
@@ -2912,8 +3011,8 @@ module tsu_tb;
     late = '0;
     /*verilator unroll_disable*/
     for (int b = 0; b < 4; b++) begin
-      ahead[6 * b + 4] = 1'b1;
-      late[6 * b + 5] = 1'b1;
+      ahead[BANK_QUEUES * b + BANK_QUEUES - 2] = 1'b1;
+      late[BANK_QUEUES * b + BANK_QUEUES - 1] = 1'b1;
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~(ahead | late));
@@ -2926,7 +3025,7 @@ module tsu_tb;
       for (int b = 0; b < 4; b++) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < 3; i++)
-          send_desc(p, 6 * b + 4, 3'(i), 16'(16'h6400 + 16 * b + i), units_deadline(t + (wide_t'(500) * wide_t'(NS_PER_SEC) << 32)));
+          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 2, 3'(i), 16'(16'h6400 + 16 * b + i), units_deadline(t + (wide_t'(500) * wide_t'(NS_PER_SEC) << 32)));
       end
     end
     /*verilator unroll_disable*/
@@ -2940,7 +3039,7 @@ module tsu_tb;
       for (int b = 0; b < 4; b++) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < 3; i++)
-          send_desc(p, 6 * b + 5, 3'(i), 16'(16'h6500 + 16 * b + i), units_deadline(t - (wide_t'(300) * wide_t'(NS_PER_SEC) << 32)));
+          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 1, 3'(i), 16'(16'h6500 + 16 * b + i), units_deadline(t - (wide_t'(300) * wide_t'(NS_PER_SEC) << 32)));
       end
     end
     /*verilator unroll_disable*/
@@ -2970,7 +3069,7 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) wait_released(p, 400);
   endtask
 
-  // Ring rows that hold no entry. Queue 6b is the first queue of bank b. After each core reset
+  // Ring rows that hold no entry. Queue BANK_QUEUES * b is the first queue of bank b. After each core reset
   // its head (deadline 200 ns, as the timer restarts at 0) holds it, a late entry goes into ring
   // row 0, and a late descriptor for row 1 is taken at the trial's offset. Row 1 still holds the
   // previous trial's late word without marks. A sweep that also read rows holding no entry would
@@ -2997,9 +3096,9 @@ module tsu_tb;
           for (int p = 0; p < PORTS; p++) begin
             /*verilator unroll_disable*/
             for (int b = 0; b < 4; b++) begin
-              send_desc(p, 6 * b, 3'b000, handle + 16'(b), hold);
-              send_desc(p, 6 * b, 3'b000, handle + 16'(4 + b), late);
-              send_desc(p, 6 * b, 3'b000, handle + 16'(8 + b), late);
+              send_desc(p, BANK_QUEUES * b, 3'b000, handle + 16'(b), hold);
+              send_desc(p, BANK_QUEUES * b, 3'b000, handle + 16'(4 + b), late);
+              send_desc(p, BANK_QUEUES * b, 3'b000, handle + 16'(8 + b), late);
             end
           end
         end
@@ -3008,7 +3107,7 @@ module tsu_tb;
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) begin
         /*verilator unroll_disable*/
-        for (int b = 0; b < 4; b++) send_desc(p, 6 * b, 3'b000, handle + 16'(12 + b), late);
+        for (int b = 0; b < 4; b++) send_desc(p, BANK_QUEUES * b, 3'b000, handle + 16'(12 + b), late);
       end
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) wait_released(p, 400);
