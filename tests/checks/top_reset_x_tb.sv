@@ -70,11 +70,14 @@ module top_reset_x_tb;
         repeat (n) @(negedge clk_core);
     endtask
 
+    int queue_held = 0;  // entries in queue 31 of each port
+
     // Each reset is held for 20 clk_core cycles, longer than 16 of clk_core
     // and 8 of clk_fabric, and changes off every clock edge.
     task automatic core_reset();
         #0.013;
         rst_core_n = 1'b0;
+        queue_held = 0;
         repeat (20) @(posedge clk_core);
         #0.05;
         rst_core_n = 1'b1;
@@ -84,6 +87,7 @@ module top_reset_x_tb;
         #0.013;
         rst_core_n = 1'b0;
         rst_fabric_n = 1'b0;
+        queue_held = 0;
         repeat (20) @(posedge clk_core);
         #0.05;
         rst_core_n = 1'b1;
@@ -397,13 +401,23 @@ module top_reset_x_tb;
         end
     end
 
-    // descriptors to queue 31, which every port drops
+    // DESCRIPTOR DROPS
+    // Queue 31 of every port is filled with entries whose deadline lies 256 s
+    // ahead, which no run reaches, so that each descriptor after its 34th is
+    // dropped as the queue is full. A core reset empties the queue.
+    localparam int QUEUE_DEPTH = 34;
+    localparam logic [39:0] HELD_DEADLINE = {10'd256, 30'd0};
+
     task automatic drop_descriptors(input int count);
-        for (int n = 0; n < count; n++) begin
+        int total;
+
+        total = QUEUE_DEPTH - queue_held + count;
+        queue_held = QUEUE_DEPTH;
+        for (int n = 0; n < total; n++) begin
             @(negedge clk_core);
             for (int p = 0; p < PORTS; p++) begin
                 desc_valid[p] = 1'b1;
-                desc_data[p] = {5'd31, 3'b000, 16'(16'hE000 + n), 40'h0};
+                desc_data[p] = {5'd31, 3'b000, 16'(16'hE000 + n), HELD_DEADLINE};
             end
             do begin
                 @(negedge clk_core);
