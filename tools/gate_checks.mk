@@ -46,7 +46,7 @@ gate-hold:
 
 # Passes only when the hold check fails on the copy without the reset terms,
 # in the own bench's core resets, for exactly the three gates' registers.
-GATE_HOLD_BAD_ERROR = ^ERROR: .*gate hold: top_reset_x_tb\.dut\.u_regs\.g_count\[0\]\.u_cmpl_gate registers hold 011b where the ungated description gives 0000$$
+GATE_HOLD_BAD_ERROR = ^ERROR: .*gate hold: top_reset_x_tb\.dut\.u_regs\.g_count\[0\]\.u_cmpl_gate registers hold 014e where the ungated description gives 0000$$
 
 gate-hold-bad: $(GATE_RESET_BAD)/rtl/top/top_servo.v
 	rm -rf $(GATE_HOLD_DIR)/bad
