@@ -12,7 +12,7 @@ PORT_RTL ?= $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/port/*.v))
 PORT_SDC = constraints/tsu_port.sdc
 PORT_SHIFT_SDC = constraints/tsu_port_shift.sdc
 PORT_CONFIG = flow/tsu_port/config.mk
-PORT_PLACE_SCRIPTS = $(addprefix flow/scripts/,port_pre_floorplan.tcl port_floorplan.tcl scan_swap.tcl \
+PORT_PLACE_SCRIPTS = $(addprefix flow/scripts/,port_pre_floorplan.tcl scan_swap.tcl \
   port_pins.tcl port_bands.tcl port_macros.tcl port_pdn.tcl port_pdn_bands.tcl scan_stitch.tcl \
   port_place_checks.tcl port_checks.tcl port_rc.tcl)
 PORT_CTS_SCRIPTS = $(addprefix flow/scripts/,port_pre_cts.tcl port_post_cts.tcl port_clock.tcl port_sram_clock_report.tcl)

@@ -8,6 +8,9 @@ import sys
 MAC_PORTS = re.compile(r"^(mac_|rxrec_)")
 PIN_LAYERS = {"M4", "M6"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+# Partition floorplan targets of the specification
+UTILIZATION = 0.52
+ASPECT = 1.2
 
 
 # READERS
@@ -174,11 +177,19 @@ def check_outline(report, design, floorplan, macros, settings):
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
     aspect = height / width
-    report.check(1.15 <= aspect <= 1.25, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} tall (1.2 wanted)")
+    report.check(abs(aspect - ASPECT) <= 0.05, f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f} tall ({ASPECT} wanted)")
+
+    utilization = float(settings.get("PORT_CORE_UTILIZATION", "0"))
+    aspect_setting = float(settings.get("PORT_CORE_ASPECT", "0"))
+    report.check(utilization == UTILIZATION and aspect_setting == ASPECT,
+                 f"outline settings: utilization {utilization}, aspect {aspect_setting} ({UTILIZATION} and {ASPECT} wanted)")
 
     die = floorplan["die"]
-    core_area = (die[2] - die[0]) / dbu * (die[3] - die[1]) / dbu
-    rows_area = sum(row[3] * row[5] * row[6] for row in rows) / dbu / dbu
+    ring = float(settings.get("PORT_CORE_RING", "0"))
+    sides = [(core[0] - die[0]) / dbu, (core[1] - die[1]) / dbu, (die[2] - core[2]) / dbu, (die[3] - core[3]) / dbu]
+    report.check(ring > 0 and all(abs(side - ring) < 1e-3 for side in sides),
+                 f"ring round the core {', '.join(f'{side:.3f}' for side in sides)} um ({ring} wanted on every side)")
+
     cells = macro_area = 0.0
     for component in floorplan["components"]:
         master = macros.get(component["master"])
@@ -194,8 +205,9 @@ def check_outline(report, design, floorplan, macros, settings):
             cells += area
     core_box_area = width * height
     utilization = (cells + macro_area) / core_box_area
-    report.check(0.50 <= utilization <= 0.54,
-                 f"starting utilization {100 * utilization:.1f}% (cells {cells:.0f} um2, macros {macro_area:.0f} um2, core {core_box_area:.0f} um2; 52% wanted)")
+    report.check(abs(utilization - UTILIZATION) <= 0.02,
+                 f"starting utilization {100 * utilization:.1f}% (cells {cells:.0f} um2, macros {macro_area:.0f} um2, "
+                 f"core {core_box_area:.0f} um2; {100 * UTILIZATION:.0f}% wanted)")
     return core
 
 

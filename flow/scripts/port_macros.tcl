@@ -20,8 +20,9 @@ if {[llength $completion] != 1 || [llength $deadline] != 4} {
   error "expected one 256x128 and four 256x64 SRAMs, found [llength $completion] and [llength $deadline]"
 }
 
-set site_width 54
-set ::row_height 270
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set ::row_height [$site getHeight]
 proc snap {value step} { expr {int(round(double($value) / $step)) * $step} }
 
 # Port logic strip between the spine edge and the west column.

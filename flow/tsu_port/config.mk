@@ -23,13 +23,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core 117.936 x 141.48 um (2,184 sites by 524 rows), 1.2:1 tall, for 52% of
-# the synthesis at QUEUES = 24: 4,041 um2 of cells, about 4,430 after the scan
-# swap, and 4,213 um2 of SRAMs. The die adds 1.08 um all round.
-export CORE_AREA = 1.08 1.08 119.016 142.56
-export DIE_AREA = 0 0 120.096 143.64
+# The pre-floorplan hook swaps in the scan flops and sizes the outline from the
+# synthesized cells and SRAMs: the core at the starting utilization, 1.2 times
+# as tall as wide, in whole sites and rows, and a ring round it.
+export PORT_CORE_UTILIZATION = 0.52
+export PORT_CORE_ASPECT = 1.2
+export PORT_CORE_RING = 1.08
 export PRE_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_pre_floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_floorplan.tcl
 export IO_CONSTRAINTS = $(PORT_SCRIPTS)/port_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PORT_SCRIPTS)/port_macros.tcl
 export PDN_TCL = $(PORT_SCRIPTS)/port_pdn.tcl

@@ -1,2 +1,0 @@
-# SCAN FLOPS
-source $::env(PORT_SCRIPTS)/scan_swap.tcl
