@@ -63,10 +63,9 @@ proc on_track {y master} {
   error "no row puts the pins of [$master getName] on M4 tracks"
 }
 
-proc place_column {insts x orientation gap} {
+proc place_column {insts x orientation gap y} {
   global core row_height
-  set height [column_height $insts $gap]
-  set y [expr {[$core yMin] + [snap [expr {([$core dy] - $height) / 2}] $row_height]}]
+  set boxes {}
   foreach inst $insts {
     set y [on_track $y [$inst getMaster]]
     $inst setOrient $orientation
@@ -74,8 +73,10 @@ proc place_column {insts x orientation gap} {
     $inst setPlacementStatus FIRM
     puts "Placed [$inst getName] ([[$inst getMaster] getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}] $orientation"
     if {$y + [[$inst getMaster] getHeight] > [$core yMax]} { error "[$inst getName] reaches past the core" }
+    lappend boxes [list $y [expr {$y + [[$inst getMaster] getHeight]}]]
     set y [expr {[$core yMin] + int(ceil(double($y + [[$inst getMaster] getHeight] + $gap - [$core yMin]) / $row_height)) * $row_height}]
   }
+  return $boxes
 }
 
 set west_x [expr {[$core xMin] + [snap $strip $site_width]}]
@@ -84,8 +85,22 @@ set west_width [[[lindex $deadline 0] getMaster] getWidth]
 # two columns would be closer than M4's spacing rule.
 set east_x [expr {$west_x + [snap $west_width $site_width] + 4 * $site_width}]
 
-place_column [list [lindex $deadline 0] [lindex $completion 0]] $west_x R0 $stack_gap
-place_column [lrange $deadline 1 end] $east_x MY $stack_gap
+# Both columns start on one row, centred on the taller, so that the gap above
+# each column's first SRAM lines up into one channel across both columns. The
+# wires between the spine-edge logic and the scheduler cross there; with the
+# two gaps 2.16 um apart they all jogged up the one M5 track between the
+# columns, and the detailed route did not close.
+set west [list [lindex $deadline 0] [lindex $completion 0]]
+set east [lrange $deadline 1 end]
+set tallest [expr {max([column_height $west $stack_gap], [column_height $east $stack_gap])}]
+set start [expr {[$core yMin] + [snap [expr {([$core dy] - $tallest) / 2}] $row_height]}]
+set west_boxes [place_column $west $west_x R0 $stack_gap $start]
+set east_boxes [place_column $east $east_x MY $stack_gap $start]
+set channel_low [expr {max([lindex $west_boxes 0 1], [lindex $east_boxes 0 1])}]
+set channel_high [expr {min([lindex $west_boxes 1 0], [lindex $east_boxes 1 0])}]
+if {$channel_high - $channel_low < $row_height} {
+  error "the gaps above the first SRAM of each column do not line up"
+}
 
 if {$east_x + $west_width > [$core xMin] + [$core dx] / 2} {
   error "SRAM columns reach past the centre of the core"
