@@ -132,6 +132,9 @@ dict for {column rows} $columns {
       }
     }
   }
+  # A pad is in the band when its cut was taken out. A cut whose M6 enclosure
+  # alone reaches into the band goes too, so at a band edge the pad itself can
+  # lie outside the band's heights.
   set inside {}
   set below {}
   set above {}
@@ -143,11 +146,18 @@ dict for {column rows} $columns {
         set full 1
       }
     }
-    if {!$full && $y1 > $low && $y0 < $high} {
+    set taken 0
+    foreach row $rows {
+      if {[lindex $row 1] > $y0 && [lindex $row 0] < $y1} {
+        set taken 1
+      }
+    }
+    set middle [expr {($y0 + $y1) / 2}]
+    if {$taken && !$full} {
       lappend inside $pad
-    } elseif {$full && $y1 <= $low} {
+    } elseif {$full && $middle < $low} {
       lappend below $pad
-    } elseif {$full && $y0 >= $high} {
+    } elseif {$full && $middle > $high} {
       lappend above $pad
     }
   }

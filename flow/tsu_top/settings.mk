@@ -80,9 +80,11 @@ export TOP_PARTITION_HALO = 0.5
 # spine
 export TOP_HOST_PIN_SPAN = 24.0
 export TOP_HUB_PIN_SPAN = 30.0
-# The hub strip keeps the outline of release 2.0, which the budgets and pin
-# plan were made on. The top's own logic must fit it at this utilization at
-# most, or the floorplan stops.
+# The hub strip holds the top's own logic, which does not grow with the
+# partition: at this utilization it needs 31.0 um across the 278.7 um die of
+# 32 queues (32.7 um across release 2.1's 264.0 um), so the strip keeps the
+# height that the budgets and pin plan were made on. The floorplan stops if the
+# top's cells need more.
 export TOP_HUB_HEIGHT = 33.6
 export TOP_HUB_UTILIZATION = 0.25
 # Reserved M6 bands: the partition's count and share of its height. Each band
@@ -93,9 +95,10 @@ export TOP_M6_BAND_COUNT = $(shell sed -n 's/^export PORT_M6_BANDS *= *//p' $(PO
 export TOP_M6_BAND_SHARE = $(shell sed -n 's/^export PORT_M6_BAND_SHARE *= *//p' $(PORT_CONFIG_FILE))
 # Cells that stand where the spine crosses the channel, as patterns on
 # instance names: the far pair's time bus stage P and reset stage, and the
-# register file's write port to the partitions, whose pins stand 66 to 75 um up
-# the spine edge of their partition. The fence is the channel's height and
-# this wide, centred on the spine.
+# register file's write port to the partitions, whose pins stand near the
+# middle of their partition's spine edge. The fence is the channel's height and
+# this wide, centred on the spine, which holds its 278 cells whatever the
+# partition's height.
 export TOP_SPINE_CELLS = u_timebus.p_far_reg* u_reset.port_far_n* u_regs.wr_*
 export TOP_SPINE_REGION_WIDTH = 52.0
 # Height of the rows that the spine keeps round each partition's clock pin
