@@ -10,7 +10,24 @@ set block [ord::get_db_block]
 # the partition pins are delayed further below to balance against its mean.
 set_max_transition -clock_path $::env(TOP_CLOCK_SLEW) [all_clocks]
 estimate_parasitics -placement
+
+# The clock gates are held where placement put them, beside the logic of their
+# enables, while the tree is built. Left free, the tree builder drew the
+# servo's sample gate from the hub 115 um up the spine, between the halves of
+# its registers in the hub and the channel, and its enable from the far pair,
+# which turns in the hub, had to come back up to it.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
 clock_tree_synthesis -buf_list $::env(TOP_CLOCK_BUFFERS) -max_slew $::env(TOP_CLOCK_SLEW)
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+puts "Clock gates held in place: [llength $held_gates]"
 
 # PORT BUDGETS AGAINST THE BUILT TREE
 set ::clock_tree_built 1

@@ -23,6 +23,16 @@ set near_box [[lindex $near_pair 0] getBBox]
 set near_bottom [$near_box yMin]
 set near_top [$near_box yMax]
 set hub_cut [expr {$near_bottom + $dbu}]
+set spine_left 0
+set spine_right [[$block getDieArea] xMax]
+foreach inst $near_pair {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set spine_left [expr {max($spine_left, [$box xMax])}]
+  } else {
+    set spine_right [expr {min($spine_right, [$box xMin])}]
+  }
+}
 
 # Nets joined to a net through buffers and inverters, and the other cells and
 # ports at their ends
@@ -56,8 +66,13 @@ proc top_repeater_chain {net} {
 }
 
 # FAR-PAIR NETS ACROSS THE HUB END
+# A near-pair net's buffers in the channel beyond the spine go too. The
+# repairs at placement put such a buffer over a near partition, which drew the
+# wire from the hub up over the partition and back down the strip to its pin
+# (desc0_valid to u_port0 at 32 queues, 65 ps in its last stage).
 set far_pair_nets {}
 set far_pair_repeaters [dict create]
+set near_pair_detours 0
 set seen [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [dict exists $seen $net]} {
@@ -85,6 +100,20 @@ foreach net [$block getNets] {
     }
     if {$inst in $far_pair || $y > $near_top} {
       set side far
+    }
+  }
+  if {$side eq "near"} {
+    foreach member $chain {
+      dict set seen $member 1
+      foreach iterm [$member getITerms] {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] found x y
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $y > $near_top && ($x < $spine_left || $x > $spine_right)
+            && ![dict exists $far_pair_repeaters [$inst getName]]} {
+          dict set far_pair_repeaters [$inst getName] 1
+          incr near_pair_detours
+        }
+      }
     }
   }
   if {$side ne "far"} {
@@ -158,4 +187,5 @@ foreach name $far_pair_names {
 }
 detailed_placement
 puts "Far pair: [llength $far_pair_nets] nets across the hub end, [llength $removed] buffers beside the near pair\
-  taken out, [llength $far_pair_names] nets from the hub past the near pair, $drivers drivers added"
+  taken out ($near_pair_detours of them on near-pair nets in the channel beyond the spine), [llength $far_pair_names] nets from\
+  the hub past the near pair, $drivers drivers added"
