@@ -328,11 +328,40 @@ synchronizer.
 Partition floorplan
 -------------------
 
-Outline. Before the first synthesis we take 4,000 um2 of standard cells (about 6,000 scan flops at
-0.36 um2 and compare and mux logic) and 4,213 um2 of SRAM (four 16.72 x 42 um and one 16.72 x 84
-um). At 52% starting utilization the core is 15,795 um2, which at 1.2:1 tall gives about 115 x
-138 um. This is an estimate. The flow's first floorplan uses a core of 117.0 x 140.4 um, which is
-50.0% at the same estimate, and the outline is set again from the first synthesis's cell area.
+Outline. The partition's outline is sized by the floorplan step from its synthesized netlist, so
+it follows the design without a figure typed into the settings. After the scan swap the step adds up
+the standard cells' area and the SRAMs' (four 16.72 x 42 um and one 16.72 x 84 um) from the
+libraries' cell sizes, divides their sum by the specification's 52% starting utilization, and
+takes a core 1.2 times as tall as wide. The width is rounded to whole sites (0.054 um) and the
+height to whole rows (0.27 um). A ring of 1.08 um (20 sites, 4 rows) all round gives the die.
+Utilization, aspect and ring are settings of the partition's flow, and the floorplan check holds
+the first two to the specification.
+
+.. list-table:: Partition outline (32 queues: synthesis and floorplan of run rev3-p2)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (24 queues)
+     - 32 queues
+   * - standard cells after the scan swap
+     - 4,430 um2
+     - 5,588.8 um2
+   * - SRAMs
+     - 4,213.4 um2
+     - 4,213.4 um2
+   * - core at 52%, 1.2:1
+     - 15,795 um2
+     - 18,850 um2, 125.33 x 150.40 um
+   * - core on the grid
+     - 117.936 x 141.480 um (2,184 sites, 524 rows)
+     - 125.334 x 150.390 um (2,321 sites, 557 rows), 52.0%, 1.200 tall
+   * - die
+     - 120.096 x 143.640 um, 17,251 um2
+     - 127.494 x 152.550 um, 19,449 um2
+
+Before the synthesis at 32 queues the estimate was a core of about 124.6 x 149.5 um and a die of
+about 19,200 um2. Release 2.1's outline was typed into the settings from its own synthesis at the
+same utilization and aspect.
 
 Macros. The R0 view has the spine edge on the west and the MAC edge on the east. The SRAMs stand in
 two columns west of the centre, behind an 18.5 um strip of port logic along the spine edge.
@@ -393,20 +422,20 @@ Pins. Every port bit by edge, from the partition table of the specification:
      - 97
 
 The spine edge carries 421 pins and the MAC edge 150. The top reaches a partition only through its
-pin shapes (see the top floorplan), so every spine-edge pin stands on M6, 14 um deep, where the
-top can drop onto it from M7 or run along it on M6 from the spine. An M4 pin there could be reached
-only from the spine, and the router's via onto it would stand over the partition (run t12w). The
-pins keep 1 um clear of the reserved bands and are spread evenly, in order, over the five
-stretches between them. The partition is 120.096 x 143.64 um and the pins stand on its west edge
-from 2 um above the bottom to 2 um below the top, which leaves 91.7 um clear of the bands, about
-1,430 M6 tracks: one pin in 3.4 tracks. The partition's M6 straps start beyond the pins' depth,
-so the rows under the pins are fed only through M5 straps that cross an M6 strap: the port logic
-strip is 18.5 um wide so that its rows reach one of each rail (VSS at 17.58 um). With a 14 um strip
-the rows ended at the SRAMs' keep-out short of them, and the static drop under the pins reached
-2.2% on VDD and 6.2% on VSS at sign-off (partition trial p12d), and 7.8% on VSS with 17.5 um (p12f);
-release-3 reads 0.48% and 0.58%.
+pin shapes (see the top floorplan), so every spine-edge pin stands on M6, 14 um deep, where the top
+can drop onto it from M7 or run along it on M6 from the spine. An M4 pin there could be reached only
+from the spine, and the router's via onto it would stand over the partition (run t12w). The pins
+keep 1 um clear of the reserved bands and are spread evenly, in order, over the five stretches
+between them. The partition is 127.494 x 152.550 um and the pins stand on its west edge from 2 um
+above the bottom to 2 um below the top, which leaves 89.6 um clear of the bands and their 1 um
+margins, about 1,400 M6 tracks: one pin in 3.3 tracks. The partition's M6 straps start beyond the
+pins' depth, so the rows under the pins are fed only through M5 straps that cross an M6 strap: the
+port logic strip is 18.5 um wide so that its rows reach one of each rail (VSS at 17.58 um). With a
+14 um strip the rows ended at the SRAMs' keep-out short of them, and the static drop under the pins
+reached 2.2% on VDD and 6.2% on VSS at sign-off (partition trial p12d), and 7.8% on VSS with 17.5 um
+(p12f); release-3 reads 0.48% and 0.58%.
 
-From the bottom, the spine edge holds:
+From the bottom, the spine edge holds (run rev3-p2):
 
 .. list-table::
    :header-rows: 1
@@ -422,27 +451,27 @@ From the bottom, the spine edge holds:
    * - ``tb_time``
      - 96
      - 2.5
-     - 35.4
+     - 37.5
    * - ``smp_*``
      - 66
-     - 35.5
-     - 62.5
+     - 37.7
+     - 66.3
    * - ``evt_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 20
-     - 62.7
      - 66.5
+     - 70.6
    * - ``reg_wr_*``
      - 41
-     - 66.6
-     - 74.6
+     - 70.7
+     - 79.3
    * - ``cmpl_*``
      - 130
-     - 74.8
-     - 114.5
+     - 79.4
+     - 121.7
    * - ``desc_*``
      - 66
-     - 114.6
-     - 141.5
+     - 121.9
+     - 150.4
 
 The ports with the shortest budgets (time bus, reset) stand at the bottom, where each pair's stage
 P and reset stage drive them from below. The far pair's descriptor and completion ports come down
@@ -463,10 +492,10 @@ the bands and the pins' margin, and on a pin that differs from its drawn shape.
 
 Reserved M6 bands. The top keeps a third of the M6 tracks over each partition for the
 packet-datapath buses. The partition leaves four horizontal bands free of M6 routing, straps and
-pins, each a twelfth of the height, centred at 1/8, 3/8, 5/8 and 7/8 of it. On the 143.64 um
-outline each edge is snapped to half an M6 pitch off the track grid, which gives 11.968 um (187
-tracks) at 11.952 to 23.920, 47.856 to 59.824, 83.760 to 95.728 and 119.664 to 131.632 um, 748 of
-the outline's 2,244 tracks. Horizontal bands keep their heights under MY, and the set is symmetric
+pins, each a twelfth of the height, centred at 1/8, 3/8, 5/8 and 7/8 of it. On the 152.55 um
+outline each edge is snapped to half an M6 pitch off the track grid, which gives 12.736 um (199
+tracks) at 12.656 to 25.392, 50.800 to 63.536, 88.944 to 101.680 and 127.088 to 139.824 um, 796 of
+the outline's 2,383 tracks. Horizontal bands keep their heights under MY, and the set is symmetric
 about the middle, so they stand at the same heights in every placement.
 
 Power grid. M1 and M2 rails (0.018 um) follow the rows. M5 straps (0.12 um, a VDD and VSS pair every
@@ -493,9 +522,40 @@ instances stands on a top track. MAC and RX record ports stand on the left and r
 the M4 track nearest its partition pin, and the side margins hold their buffers and nothing else.
 The spine keeps rows for repeater islands, 4.32 um tall, midway between the bands beside both
 pairs, and for the last clock buffers beside each partition's clock pin. Each pair's scan enables
-have a kept branch buffer of their own. The die is 263.952 x 336.960 um (88,940 um2): 6.048 um side
-margins, an 11.664 um spine, an 11.880 um channel, a 33.6 um hub strip and a 4.2 um margin above
-the far pair.
+have a kept branch buffer of their own.
+
+Outline. The top's floorplan script reads the partition's size from its abstract and builds the
+outline around four of it. Across, it takes a side margin of 6 um (up to the 0.432 um grid of sites
+and M3 to M5), a partition, a spine of at most 12 um (the right column's origin is rounded down to
+the same grid), a partition and the side margin again, and rounds the width up to whole sites. Up,
+it takes the hub strip, a partition, a channel of at most 12 um (the far pair's origin rounded down
+to the 0.192 um grid), a partition and 4 um above the far pair for its host wires to turn, and
+rounds the height up to whole rows. The hub strip holds the top's own cells, which do not change
+with the queue count: at 25% they need 31.0 um across the 32-queue die, so the strip keeps the
+33.6 um that the budgets and the pin plan were made on. The spans of the host, parser and AHB pins
+along the bottom and top edges, the fence at the channel and the spine's rows are measured from the
+spine and the partitions' outlines, and their widths do not depend on the partition's height.
+
+.. list-table:: Top outline (32 queues: run rev3-t1)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (24 queues)
+     - 32 queues
+   * - partition
+     - 120.096 x 143.640 um
+     - 127.494 x 152.550 um
+   * - side margins, spine
+     - 6.048, 11.664 um
+     - 6.048, 11.610 um
+   * - hub strip, channel, margin above the far pair
+     - 33.600, 11.880, 4.200 um
+     - 33.600, 11.994, 4.086 um
+   * - die
+     - 263.952 x 336.960 um, 88,940 um2
+     - 278.694 x 354.780 um, 98,875 um2
+
+The estimate before the synthesis at 32 queues was about 277 x 353 um and 98,000 um2.
 
 Bottom and top edges. The far pair's descriptor, completion and scan ports stand on the top edge (on
 M5, the top's upright pin layer) within 24 um of the spine, on their partition's side, over its drop
@@ -538,16 +598,17 @@ and data. The wires that must cross a horizontal cut follow from where each one 
      - far pair's ``desc`` and ``cmpl`` 392
 
 With the spine edge in the order of the partition's pin table, the far pair's two sets meet only at
-the boundary between ``reg_wr_*`` and ``cmpl_*`` (74.8 um up the edge), where the wires from above
+the boundary between ``reg_wr_*`` and ``cmpl_*`` (79.4 um up the edge), where the wires from above
 have all ended: its worst cut is the channel's. In the near pair the 82 write wires from above and
-the 392 host wires from below both pass the stretch between 74.6 um and the top, about 470 wires
+the 392 host wires from below both pass the stretch between 79.3 um and the top, about 470 wires
 against 1,000 tracks.
 
-Tracks. From the ASAP7 technology LEF and the platform's track grid, the spine holds 324 M3, 243 M5
-and 182 M7 upright tracks; its pair of M7 straps takes about 19 of the M7, which leaves about 730.
-A drop strip 14 um wide holds 218 M7 tracks, less about 11 under the next strap pair, which stands
-12.8 um from the spine edge, so about 207. M7 outside the strips gives 3,315 tracks over a pair,
-less about 240 under the straps. Against these:
+Tracks. From the ASAP7 technology LEF and the platform's track grid, the spine holds 322 M3, 241 M5
+and 181 M7 upright tracks (324, 243 and 182 in release 2.1's 11.664 um spine); its pair of M7 straps
+takes about 19 of the M7, which leaves about 730. A drop strip 14 um wide holds 218 M7 tracks, less
+about 11 under the next strap pair, which stands 12.8 um from the spine edge, so about 207. M7
+outside the strips gives 3,546 tracks over a pair (3,315 in release 2.1), less about 240 under the
+straps. Against these:
 
 .. list-table::
    :header-rows: 1
@@ -574,11 +635,11 @@ less about 240 under the straps. Against these:
      - 37%
    * - channel, the far pair's wires turning to the spine
      - about 155 a side
-     - M2, M4 and M6 across 11.9 um, 760
+     - M2, M4 and M6 across 12.0 um, 760
      - 20%
    * - margin above the far pair, wires turning to the spine or strip
      - at most 212 a side
-     - M4 and M6 across 4.2 um, about 150
+     - M4 and M6 across 4.1 um, about 150
      - up to 140% where all turn across one line
 
 A near partition has 380 pins fed from below against its strip's 207 tracks, so at least 173 of
@@ -609,6 +670,20 @@ would invert the signal. Each such net then runs 140 um or more, so a BUFx12f is
 slew at the slow corner against the 320 ps limit (trial t21t2). The global route runs with timing
 (the router's default). Cutting the spine's capacity beside the near pair instead, for all nets,
 pushed the near pair's own wires into the strips (trial t21t3: 357 cells over).
+
+The same script takes out a near-pair net's buffers that stand in the channel beyond the spine,
+over a near partition. The repairs at placement put 235 such buffers there at 32 queues, mostly on
+the near pair's host wires, whose pins stand at the top of the partition's spine edge. Each drew
+its wire from the hub up M7 over the partition, across the channel and back down the strip, and 93
+of those nets were then driven as far-pair nets. The worst, ``desc0_valid`` into ``u_port0``,
+missed by 78.8 ps at global route (run rev3-t1); with the buffers out these wires run up the spine
+and the strips, and the worst near-pair host path is ``desc1_valid`` at -48.9 ps (run rev3-t4).
+
+Clock gates during the tree. The top's clock gates are held where placement put them, beside the
+logic of their enables, while the tree is built. The servo's sample register has its bits in the
+hub and in the channel, and the tree builder drew its gate 115 um up the spine between them, so
+the enable from the far pair, which is selected in the hub, came back up the spine to it (-81.8 ps
+at global route, run rev3-t1). The tree now carries the gated clock to both halves.
 
 After the last route the flow counts, at the hub end, the nets that cross each upright layer of the
 spine, with the far pair's nets among them, and stops where a layer's wires exceed its tracks. The

@@ -101,3 +101,14 @@ release-7r,tsu_top,global route of release-7 run again from a copy of its build:
 release-8,tsu_port,make signoff from a fresh clone of ff0f48b (JOBS=8; 106 min): partition (extracted SS setup and FF hold; SIGNOFF PASS; 17.327 mW),12.1,0.0,7.3,0,0,5134.3,36757,release_2_1.rst
 release-8,tsu_top,make signoff from a fresh clone of ff0f48b: top (top registers; SS setup and FF hold; SIGNOFF PASS; 71.877 mW),38.0,0.0,10.5,0,0,3128.6,21693,release_2_1.rst
 release-8,both,flat timing (functional) and budget check (34 shift rows short) and landing check (875 pins and outlines),30.0,0.0,7.8,,,,,release_2_1.rst
+rev3-s1,tsu_port,synthesis at 32 queues (synthesis's own layout estimate; 6957 registers; SLVT 2.6%),-6,,,,,9209.5,37102,rev3_first_layout.rst
+rev3-s1,tsu_top,synthesis at 32 queues on rev3-p2's partition views (own cells; 3486 registers; SLVT 0.0%),,,,,,1904.6,11854,rev3_first_layout.rst
+rev3-p1,tsu_port,placement (flow estimate SS; outline by script 127.494 x 152.550 um),4.9,0.0,,,,10093,39835,rev3_first_layout.rst
+rev3-p1,tsu_port,detailed route stopped (SRAM columns 2.16 um apart; 310 M5 shorts at the spine-edge pins),,,,,393,,,rev3_first_layout.rst
+rev3-p2,tsu_port,placement (flow estimate SS; SRAM columns on one row),1.7,0.0,,,,10094,39825,rev3_first_layout.rst
+rev3-p2,tsu_port,global route (flow estimate SS and FF),16.3,0.0,10.0,0,,10556,,rev3_first_layout.rst
+rev3-p2,tsu_port,detailed route (six opens at desc_data[50] to [55]) and the flow's final report,6.8,0.0,,,6,10556,,rev3_first_layout.rst
+rev3-t1,tsu_top,global route through the budget views (stopped at the -60 ps floor),-81.8,-1938.4,4.2,0,,,,rev3_first_layout.rst
+rev3-t2,tsu_top,global route through the budget views (clock gates held during the tree),-76.9,-1661.5,0.6,0,,,,rev3_first_layout.rst
+rev3-t3,tsu_top,global route through the budget views (every near-pair buffer above the near pair out),-49.2,-431.3,3.6,0,,,,rev3_first_layout.rst
+rev3-t4,tsu_top,global route through the budget views (near-pair buffers in the channel beyond the spine out; die 278.694 x 354.780 um),-48.9,-504.5,4.7,0,,,,rev3_first_layout.rst
