@@ -129,7 +129,9 @@ pins 14 um deep, 8 chains of 869 to 870 flops), ``make bad-inputs-port`` (every 
 bad input, the new ring check among them), ``make check-floorplan-top`` (spine 11.610 um, channel
 11.994 um, 8 bands blocked, 1,725 pins on their sides, the spine cells in their fence), ``make
 band-check`` (8 bands free of top M6 across the die, 46,747 shapes read on the routed top of
-rev3-t4), ``make band-check-bad`` and ``make hub-check-bad`` (``M3 527 of 322``).
+rev3-t4, the bands from 46.256 to 58.992 um up to 325.232 to 337.968 um), ``make band-check-bad``
+and ``make hub-check-bad`` (``M3 527 of 322``). Sign-off's early checks pass on the placed top
+(``make early-top`` on rev3-t4's placement: 5 passed, 21,652 timed endpoints).
 
 The top's floorplan first stopped in its band straps, on rev3-p2's partition before commit 615c259: a supply cut whose M6 enclosure alone reached into a band was taken out, but
 its pad lay outside the band's heights and was not counted (``VSS column at 276.240 um has 23
