@@ -81,10 +81,8 @@ export TOP_PARTITION_HALO = 0.5
 export TOP_HOST_PIN_SPAN = 24.0
 export TOP_HUB_PIN_SPAN = 30.0
 # The hub strip holds the top's own logic, which does not grow with the
-# partition: at this utilization it needs 31.0 um across the 278.7 um die of
-# 32 queues (32.7 um across release 2.1's 264.0 um), so the strip keeps the
-# height that the budgets and pin plan were made on. The floorplan stops if the
-# top's cells need more.
+# partition, so it keeps the height that the budgets and pin plan were made
+# on. The floorplan stops if the top's cells need more at this utilization.
 export TOP_HUB_HEIGHT = 33.6
 export TOP_HUB_UTILIZATION = 0.25
 # Reserved M6 bands: the partition's count and share of its height. Each band
