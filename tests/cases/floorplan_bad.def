@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN tsu_port ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 142560 119178 ) ;
+DIEAREA ( 0 0 ) ( 150000 120000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2600 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 118098 FS DO 2600 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
