@@ -282,13 +282,15 @@ Two paths were beyond the floor:
      - +4.7 ps
      - 0
 
-Rev3-t4 is the one committed. Its worst paths are the near pair's host inputs (``desc1_valid`` into
-``u_port1`` -48.9 ps, the same path as release 2.1's worst at -51.2 ps) and the MAC
-``mac_rx_sof`` inputs (-36.4 to -40.4 ps):
+Rev3-t4 is the one committed. Its global route was run again at the commit that reworded the report
+line (the line quoted below), from the same inputs: the same slacks and hub-end counts, and the same
+guides. Its worst paths are the near pair's host inputs (``desc1_valid`` into ``u_port1`` -48.9 ps,
+the same path as release 2.1's worst at -51.2 ps) and the MAC ``mac_rx_sof`` inputs (-36.4 to -40.4
+ps):
 
 ::
 
-   Far pair: 218 nets across the hub end, 490 buffers beside the near pair taken out (235 of them on near-pair nets in the channel beyond the spine), 218 nets from the hub past the near pair, 218 drivers added
+   Far pair: 218 nets across the hub end, 255 buffers beside the near pair taken out, 235 near-pair buffers in the channel beyond the spine taken out, 218 nets from the hub past the near pair, 218 drivers added
    Hub end: spine demand M3 205 of 322 (58 far pair), M5 148 of 241 (47 far pair), M7 106 of 181 (22 far pair)
    Slack slow: setup WNS -48.9 TNS -504.5, hold WNS 21.1 TNS 0.0 ps
    Slack fast: setup WNS 127.3 TNS 0.0, hold WNS 4.7 TNS 0.0 ps

@@ -186,6 +186,6 @@ foreach name $far_pair_names {
   incr drivers
 }
 detailed_placement
-puts "Far pair: [llength $far_pair_nets] nets across the hub end, [llength $removed] buffers beside the near pair\
-  taken out ($near_pair_detours of them on near-pair nets in the channel beyond the spine), [llength $far_pair_names] nets from\
-  the hub past the near pair, $drivers drivers added"
+puts "Far pair: [llength $far_pair_nets] nets across the hub end, [expr {[llength $removed] - $near_pair_detours}]\
+  buffers beside the near pair taken out, $near_pair_detours near-pair buffers in the channel beyond the spine taken\
+  out, [llength $far_pair_names] nets from the hub past the near pair, $drivers drivers added"
