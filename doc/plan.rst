@@ -1031,6 +1031,68 @@ running and every counter read, and that a counter read in the first access afte
 alone returns its reset value. ``make gate-count`` counts each gate's enabled cycles on the
 workload. Each check has a failing case with an enable that lacks its reset term or is held open.
 
+Power at 32 queues (revision 3.0)
+---------------------------------
+
+Revision 3.0 changes the partition only in its queue count, so we derive its power from release
+2.1's power table (run release-8, ``make power-groups`` on the partition's sign-off run: SRAMs
+13.568 mW, clock network 1.086, registers 1.603, other logic 1.069, 17.327 mW in all) and scale
+each group by what the new count changes. The counts come from the 32-queue synthesis (run
+rev3-s1), the placed partition (run rev3-p2, ``scripts/clock_gating.py`` on its placed DEF) and
+``make gate-count`` on the workload at 32 queues (run rev3-g1, at commit 0e9b8ba).
+
+* SRAMs. Each macro's clock pin takes 2.287 mW when enabled in every cycle (Power recovery, above).
+  The workload at 32 queues runs 16,534 cycles. Deadline banks 0 to 3 are enabled in 8,963,
+  2,592, 2,624 and 2,397 cycles and the completion ring in 14,872, so the enabled shares add up to
+  1.902 against 1.893 in release 2.1, and the SRAMs take 0.020 mW more. Their fixed allowance
+  (8.5 mW), switching and leakage do not change.
+* Registers. Each group of registers keeps its release 2.1 power per register and takes its new
+  count. Nearly all of the 1,128 new registers are per-queue state behind the queues' own gates
+  (``u_sched.g_queue``: 3,024 to 4,032 registers, 0.189 to 0.252 mW) and the ring read rows and
+  counts (264 to 352). The selection's group registers keep 320 in all. Registers go from 1.603 to
+  1.712 mW.
+* Clock network. It scales with the tree's sinks, the gates and the registers that no gate
+  covers: 50 gates and 476 registers in release 2.1, 58 and 508 at 32 queues (92.7% of the
+  registers behind a gate). It goes from 1.086 to 1.169 mW.
+* Other logic. It scales with the synthesized cells that are not registers, 23,999 in release
+  2.1 and 30,145 at 32 queues (1.256 times), most of them the per-queue compares against ``now``
+  and the wider selection. It goes from 1.069 to 1.343 mW.
+
+.. list-table:: Expected power of ``tsu_port`` on the workload at 32 queues (mW)
+   :header-rows: 1
+
+   * - group
+     - release 2.1 (run release-8)
+     - expected at 32 queues
+   * - SRAMs
+     - 13.568
+     - 13.588
+   * - clock network
+     - 1.086
+     - 1.169
+   * - registers
+     - 1.603
+     - 1.712
+   * - other logic
+     - 1.069
+     - 1.343
+   * - ``tsu_port``
+     - 17.327
+     - 17.812
+
+The top's RTL does not change. Its own share was 2.567 mW in release 2.1, of which 0.965 mW is
+switching. The die grows from 263.952 x 336.960 um to 278.694 x 354.780 um, 5.4% in half
+perimeter, and we let all of the switching grow with it, which errs high since pin loads do not
+grow: 2.567 + 0.052 = 2.619 mW. ``tsu_top`` is then expected at 4 x 17.812 + 2.619 = 73.87 mW.
+
+Goals. The partition's ``power_mw`` is at most 18.16 mW (17.812 mW plus 2%). The top's own share
+is at most 2.75 mW in ``make power-groups`` (2.619 mW plus 5%, below 3.5 mW). The top's
+``power_mw`` is at most 74.75 mW, the lower of four partitions at 17.812 mW plus 3.5 mW (74.75)
+and 73.87 mW plus 2% (75.34). These goals stand in the sign-off configurations and are first
+judged by the sign-off run of the 32-queue layout. The derivation scales other logic by cell
+count, so hold and repair buffers that the larger partition needs beyond release 2.1's share are
+not in it.
+
 Budgets
 -------
 

@@ -4,10 +4,10 @@
 # registers and other logic. POWER_BUILD stands for the build/ of the
 # configurations' paths, so that a kept run's folder can be read in place.
 POWER_LEVELS ?= tsu_port tsu_top
-# The top's own share, all but its four partitions, at most (mW): the 2.516 mW
-# expected with the top's clock gates (plan, Top clock gates) and 5%; a larger
-# share would hide added top logic behind the partitions' power.
-POWER_OWN_MAX_tsu_top = 2.64
+# The top's own share, all but its four partitions, at most (mW): the 2.619 mW
+# expected at 32 queues (plan, Power at 32 queues) and 5%, below 3.5 mW; a
+# larger share would hide added top logic behind the partitions' power.
+POWER_OWN_MAX_tsu_top = 2.75
 power_own_args = $(if $(POWER_OWN_MAX_$(1)),--own-max-mw $(POWER_OWN_MAX_$(1)))
 # The top takes each partition's power from the partition's own sign-off run.
 POWER_BLOCKS_tsu_top = tsu_port=$(POWER_BUILD)/signoff/tsu_port/report.json

@@ -25,11 +25,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset or clock bypass; test_mode stands in the scan interface so that both levels share one scan port list"
 
-# Power on the locked workload at most the figure derived in the plan from
-# the SRAM gates' enabled cycles (17.36 mW) plus 2%, and at most 18.0 mW
+# Power on the locked workload at most the 17.812 mW derived in the plan for
+# 32 queues (Power at 32 queues) plus 2%
 [[goal]]
 figure = "power_mw"
-max = 17.7
+max = 18.16
 
 [[extra_bench]]
 top = "tsu_port_reset_tb"

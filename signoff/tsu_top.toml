@@ -27,12 +27,12 @@ lef = "build/port/views/tsu_port.lef"
 gds = "build/port/tsu_port.gds"
 lib = { slow = "build/port/views/tsu_port_slow.lib", typical = "build/port/views/tsu_port_typical.lib", fast = "build/port/views/tsu_port_fast.lib" }
 
-# Power on the locked workload at most four partitions at their signed-off
-# 17.327 mW and 3.5 mW (72.8 mW), below the 71.82 mW derived in the plan with
-# the top's clock gates plus 2%
+# Power on the locked workload at most four partitions at the 17.812 mW derived
+# in the plan for 32 queues and 3.5 mW (74.75 mW), below the 73.87 mW derived
+# for the top plus 2%
 [[goal]]
 figure = "power_mw"
-max = 72.8
+max = 74.75
 
 [[allow]]
 what = "unread_input"
