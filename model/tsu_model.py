@@ -4,7 +4,7 @@ import sys
 NS_PER_SEC = 1_000_000_000
 FRAC_ONE = 1 << 32
 MASK40 = (1 << 40) - 1
-QUEUES = 24
+QUEUES = 32
 QUEUE_IDS = 32
 QUEUE_DEPTH = 34
 RING_ENTRIES = 256
@@ -523,11 +523,33 @@ def selftest():
     check("fifo and earliest first and tie", order == [4, 3, 1, 2])
 
     port = PortScheduler()
-    for handle in range(35):
-        port.enqueue(desc_word(5, 0, handle, 0))
-    check("full queue drops the 35th", port.drops == 1 and len(port.fifo[5]) == 34)
+    for queue in range(QUEUE_IDS):
+        port.enqueue(desc_word(queue, 0, queue, make_deadline(10, 300)))
+    check("every queue number taken", port.drops == 0 and all(len(fifo) == 1 for fifo in port.fifo))
+    order = [entry.handle for entry in port.drain(now)]
+    check("tie order over all queues", order == list(range(QUEUE_IDS)))
+
     port = PortScheduler()
-    check("queue above QUEUES dropped", not port.enqueue(desc_word(QUEUES, 0, 0, 0)) and port.drops == 1)
+    port.enqueue(desc_word(24, 0, 240, make_deadline(10, 400)))
+    port.enqueue(desc_word(31, 0, 310, make_deadline(10, 100)))
+    port.enqueue(desc_word(31, 0, 311, make_deadline(10, 50)))
+    port.enqueue(desc_word(27, 0, 270, make_deadline(10, 400)))
+    port.enqueue(desc_word(30, 0, 300, make_deadline(10, 200)))
+    order = [entry.handle for entry in port.drain(now)]
+    check("upper queues in deadline and tie order", order == [310, 311, 300, 240, 270])
+
+    for queue in (5, 31):
+        port = PortScheduler()
+        for handle in range(35):
+            port.enqueue(desc_word(queue, 0, handle, 0))
+        check(f"full queue {queue} drops the 35th", port.drops == 1 and len(port.fifo[queue]) == 34)
+        check(f"full queue {queue} keeps its order",
+              [entry.handle for entry in port.drain(now)] == list(range(34)))
+
+    port = PortScheduler(queues=24)
+    check("queue 24 of 24 dropped", not port.enqueue(desc_word(24, 0, 0, 0)) and port.drops == 1)
+    check("queue 31 of 24 dropped", not port.enqueue(desc_word(31, 0, 0, 0)) and port.drops == 2)
+    check("queue 23 of 24 taken", port.enqueue(desc_word(23, 0, 0, 0)) and port.drops == 2)
 
     port = PortScheduler()
     port.enqueue(desc_word(7, 0, 70, make_deadline(0, 1000)))
