@@ -7,7 +7,7 @@ an AHB-Lite register file. Each port has its own partition ``tsu_port`` (instanc
 ``u_port3``), which stamps frame starts, keeps the completion ring and runs the earliest-departure
 scheduler over its transmit queues.
 
-This document gives what is seen at the ports and registers of both levels, as of release 1.2.
+This document gives what is seen at the ports and registers of both levels, as of revision 3.0.
 The Cheadle-TSU design plan gives the pipelines, floorplans and clocking behind it.
 
 Conventions
@@ -20,9 +20,8 @@ Conventions
   with its data until the transfer. No output ready depends combinationally on the input valid, and no
   output valid on the input ready.
 * ``QUEUES`` is the number of transmit queues per port, a parameter of ``tsu_port`` that the
-  architecture allows from 24 to 32. This design uses 24, the value whose first synthesis came
-  nearest the planned 26,000 cells of a partition. Queue numbers are 5 bits wide, so queues 24 to
-  31 exist in the formats and are dropped on enqueue.
+  architecture allows from 24 to 32. This design uses 32, the count that the requirements plan, so
+  every 5-bit queue number names a queue. Releases 1.0 to 2.1 used 24.
 
 Time formats
 ------------
@@ -523,7 +522,8 @@ cycle after the one in which ``reg_wr_valid`` is high at the port. Other address
    * - 0
      - QUEUE_EN
      - 0xFFFF_FFFF
-     - [31:0] one enable bit per queue; bits at and above ``QUEUES`` are ignored
+     - [31:0] one enable bit per queue (with ``QUEUES`` below 32, the bits from ``QUEUES`` up are
+       ignored)
    * - 1
      - RX_COMP
      - 0
@@ -605,9 +605,30 @@ Descriptors and queues
 A descriptor ``{queue, flags, handle, deadline}`` is appended to its queue. Each queue is a FIFO:
 its entries are released in the order in which they were accepted, whatever their deadlines, so
 software enqueues each queue in deadline order. A queue holds up to 34 entries (32 in its ring in a
-deadline SRAM, two in flops). A descriptor is accepted and dropped, with an ``evt_desc_drop`` pulse,
-when its queue number is ``QUEUES`` or more, or when its queue already holds 34 entries that are not
-released (counted after that cycle's release). A full or disabled queue never blocks the port.
+deadline SRAM, two in flops). A descriptor whose queue already holds 34 entries that are not
+released (counted after that cycle's release) is accepted and dropped, with an ``evt_desc_drop``
+pulse, which DESC_DROP{p} counts. A full or disabled queue never blocks the port. A partition built
+with ``QUEUES`` below 32 drops a descriptor whose queue number is ``QUEUES`` or more in the same way.
+
+The rings of a port lie in four deadline SRAMs (banks) of 256 rows of 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - layout
+   * - queues of bank ``b`` (0 to 3)
+     - ``8b`` to ``8b+7``
+   * - rows of queue ``8b+l``
+     - ``32l`` to ``32l+31``, row address {l[2:0], slot[4:0]}, so the eight rings use all 256 rows
+   * - ring order
+     - read at the slot of the oldest ring entry, written at that slot plus the ring's count, both
+       modulo 32
+   * - row word
+     - {reached, overdue, spare[2:0], flags[2:0], handle[15:0], deadline[39:0]}; an enqueue writes
+       reached, overdue and spare as 0
+
+Queues that share a bank share its one access a cycle (see where requests meet).
 
 The port holds two descriptors in order. The older one is decided each cycle: dropped, bypassed into
 the queue's flops, written into the ring, or held while a refill read takes its bank. ``desc_ready``
@@ -645,12 +666,25 @@ selection order, and ``mac_rel_ready`` is high, ``mac_rel_valid`` rises for it i
 ``k+6``.
 
 Held entries. Entries kept in the deadline SRAMs are visited by a background sweep that marks them
-reached and overdue: every ring entry is visited at least once every 16,384 cycles. The sweep uses
-bank cycles that no refill read or enqueue write needs. Once a sweep access has waited 8 cycles,
-``desc_ready`` is held at 0 until the sweep has had its bank cycle, so the bound holds under full
-release and enqueue load. A SET or ADJUST must not move the time forward by more
-than 256 s while entries are held, and not again until 16,384 cycles have passed: such a jump can
-carry a held entry past both windows, and it then reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
+reached and overdue: every ring entry is visited at least once every 16,384 cycles. Each bank's
+sweep steps through its 256 rows in turn and spends one cycle on a row that holds no entry. A held
+row is read in a bank cycle that no refill read or enqueue write needs, checked in the next cycle,
+and written back in a later free cycle if a bit has changed. After each held row the sweep waits
+31 cycles (``SWEEP_INTERVAL`` in the bank). Once a sweep access has waited 8 cycles
+(``SWEEP_URGENT``), ``desc_ready`` is held at 0 until the sweep has had its bank cycle, so the bound
+holds under full release and enqueue load:
+
+* An access waits 8 cycles, then one more in which the port can still take a descriptor. After
+  that only the two descriptors in the port can be written, and refill reads, one for each release,
+  come at most every second cycle, so the bank is taken for at most 5 more cycles (refill, write,
+  refill, write, refill). An access ends within 8 + 1 + 5 + 1 = 15 cycles.
+* A held row takes at most 31 + 1 + 15 + 1 + 15 = 63 cycles: the wait, its turn, the read, the
+  check and the write-back.
+* At 32 queues every row of a bank can be held, so a pass takes at most 256 x 63 = 16,128 cycles.
+
+A SET or ADJUST must not move the time forward by more than 256 s while entries are held, and not
+again until 16,384 cycles have passed: such a jump can carry a held entry past both windows, and it
+then reads as not reached. A disabled queue keeps its entries; enabling it again releases them in
 order.
 
 Where requests meet

@@ -31,8 +31,9 @@ both sides of the boundary. The units are:
 * ``port_regs`` decodes ``reg_wr_*`` into QUEUE_EN, RX_COMP, TX_COMP and PORT_CTRL.
 * ``port_samples`` merges RX and TX samples onto ``smp_*``, RX first.
 
-Memories. Four 256x64 SRAMs hold the deadline rings. With ``QUEUES`` at 24, bank ``b`` holds queues
-``6b`` to ``6b+5`` and each queue owns 32 consecutive rows, so 192 of a bank's 256 rows are used. A ring word is the descriptor's deadline, handle and flags
+Memories. Four 256x64 SRAMs hold the deadline rings. Each bank holds eight queues and each queue
+owns 32 consecutive rows, so every row of a bank is used (the specification gives the bank map and
+row layout). A ring word is the descriptor's deadline, handle and flags
 (59 bits) plus the reached and overdue bits, with three bits spare. One 256x128 SRAM holds the
 completion ring, one completion word a row. Each SRAM sits behind its wrapper (``tsu_sram_256x64``,
 ``tsu_sram_256x128``). Both are single-port, so on a deadline bank a refill read, an enqueue write
@@ -60,21 +61,24 @@ Sweep. A held entry in the SRAM would read as a future deadline once its latenes
 because reached is judged from the sign of a 40-bit difference. Each bank therefore has a sweep
 pointer that visits its 256 rows in turn. A row that holds no entry of its queue's ring is stepped
 over, so an enqueue write never meets a pending write-back. A visit reads a held row in an idle
-slot, compares the
-deadline with ``now`` and, when the entry has become reached (``D[39] = 0``) or overdue
-(``D[39:38] = 01``), writes the bits back in a later idle slot. A write-back to a row that was
-released in between is cancelled. The refill read also forms both bits, from the stored bits and
-its own compare, so an entry keeps them when it moves into the flops. A pass needs at most 512 bank
-slots, 3.1% of the 16,384 cycles within which the specification requires every row to be visited.
-In steady state each release costs its bank one refill read and one enqueue write. With releases
-at the line rate of minimum-size frames (one every 2.86 cycles, see below), all from one bank, they
-use 70% of its slots, so a pass ends within about 1,700 cycles.
+slot, compares the deadline with ``now`` and, when the entry has become reached (``D[39] = 0``) or
+overdue (``D[39:38] = 01``), writes the bits back in a later idle slot. A write-back to a row that
+was released in between is cancelled. The refill read also forms both bits, from the stored bits and
+its own compare, so an entry keeps them when it moves into the flops. A pass over 256 held rows
+needs at most 512 bank slots, a read and a write-back for each, 3.1% of the 16,384 cycles within
+which the specification requires every row to be visited. The sweep paces itself with a wait of 31
+cycles after each held row, so a pass over a full bank takes at least 256 x 34 = 8,704 cycles and
+the sweep takes at most two bank slots in 35 cycles (5.7%). The specification derives the upper
+bound of a pass, with the waits for the bank, and it stays inside the 16,384 cycles. In steady state
+each release costs its bank one refill read and one enqueue write. With releases at the line rate of
+minimum-size frames (one every 2.86 cycles, see below), all from one bank, they use 70% of its slots
+and leave the sweep about one in three.
 
 Drop rules. No input is ever stalled for lack of room. A descriptor is accepted and dropped, with
-an ``evt_desc_drop`` pulse, when its queue number is ``QUEUES`` or more or its queue already holds
-34 entries (32 in the ring, two in flops). A completion is dropped, with an ``evt_cmpl_drop``
-pulse, when the ring holds 256 completions not yet read out. The pulses are counted in ``top_regs``,
-because the partition has no read path.
+an ``evt_desc_drop`` pulse, when its queue already holds 34 entries (32 in the ring, two in flops),
+and with ``QUEUES`` below 32 also when its queue number is ``QUEUES`` or more. A completion is
+dropped, with an ``evt_cmpl_drop`` pulse, when the ring holds 256 completions not yet read out.
+The pulses are counted in ``top_regs``, because the partition has no read path.
 
 Top
 ~~~
@@ -92,6 +96,28 @@ Top
   held registers have no reset and change only when a new transfer starts with request and
   acknowledge both low.
 * ``top_reset`` synchronizes both resets and runs the core reset pipeline.
+
+Queue count (revision 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.1 built the partition with ``QUEUES`` at 24, the value whose first synthesis came
+nearest the requirements' estimate of 26,000 cells a partition. Revision 3.0 sets it to 32, the
+count that the requirements plan, for the repository's one design under the same level names,
+configurations and make targets:
+
+* The requirements describe each deadline SRAM as 8 queues of 32 entries. At 24 a bank held six
+  queues and 64 of its 256 rows stayed empty. At 32 all rows are used.
+* The requirements name the selection over 32 head deadlines, with the refill, as the limit of the
+  clock. At 24 the tree's eight upper inputs were tied off, so that selection had never been laid
+  out.
+* At 32 no 5-bit queue number reaches ``QUEUES``, so the range check would be logic that no run can
+  reach and whose mutants survive. It is generated only for ``QUEUES`` below 32. The full-queue
+  drop, its ``evt_desc_drop`` pulse and the top's DESC_DROP counters are unchanged.
+* The sweep meets up to 256 held rows a bank instead of 192, so its bound is derived again.
+
+Release 2.1 stays buildable from its own commit, as releases 1.0 to 2.0 are, and no 24-queue
+configuration is kept beside the 32-queue one. The sizes at 32 queues follow in the floorplan
+sections.
 
 Scheduler pipeline
 ------------------
@@ -114,10 +140,10 @@ A selection round takes five stages and a new round starts every second cycle.
    * - S1
      - c+1
      - candidate mux (next entry for the queue that won the previous round, head otherwise), tree
-       levels 1 and 2 (24 to 6; 32 to 8 at the largest ``QUEUES``), registered
+       levels 1 and 2 (32 to 8), registered
    * - S2
      - c+2
-     - tree levels 3 to 5 (6 to 1), winner's queue registered
+     - tree levels 3 to 5 (8 to 1), winner's queue registered
    * - R
      - c+3
      - winner's next entry moves to head, refill read issued, release word loaded into the

@@ -43,8 +43,8 @@ only the stalls and bypasses the plan states.
 Sizes and abstractions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Two queues on one bank, 3 ring rows per queue, so a queue holds at most 5 entries (34 in the
-  design). Two queues are the fewest at which a refill read of one queue meets an enqueue write of
+* Two queues on one bank, 3 ring rows per queue, so a queue holds at most 5 entries (eight queues
+  a bank and 34 entries a queue in the design). Two queues are the fewest at which a refill read of one queue meets an enqueue write of
   the other.
 * An entry carries its age within its queue (0 is the oldest), renumbered on every release, and no
   deadline value. Free rows, free flops and idle registers are undefined.
