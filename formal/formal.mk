@@ -2,6 +2,18 @@ FORMAL_OUT ?= build/formal
 FORMAL_WORK := $(FORMAL_OUT)/sched
 FORMAL_TIMEOUT := 3900
 
+# QUEUE COUNT
+# The port proofs run at the partition's own QUEUES: the Verilog harnesses
+# include it as PORT_QUEUES and the scheduler read alone takes it with -G.
+FORMAL_QUEUES := $(shell sed -n 's/^    parameter QUEUES = \([0-9][0-9]*\)$$/\1/p' rtl/port/tsu_port.v)
+
+# $(1) work folder
+define formal_queues
+	@if [ -z "$(FORMAL_QUEUES)" ]; then echo "formal: FAIL, no QUEUES found in rtl/port/tsu_port.v"; exit 1; fi
+	@echo '`define PORT_QUEUES $(FORMAL_QUEUES)' > $(1)/port_queues.vh
+	@echo '-G QUEUES=$(FORMAL_QUEUES)' > $(1)/port_queues.f
+endef
+
 FORMAL_SOURCES := \
 	formal/port_sched_equiv.sby \
 	formal/port_sched_files.f \
@@ -39,6 +51,7 @@ formal-tool:
 define formal_prepare
 	@mkdir -p $(FORMAL_WORK)
 	@cp $(FORMAL_SOURCES) $(FORMAL_WORK)/
+	$(call formal_queues,$(FORMAL_WORK))
 	@sed -e '2s/^module port_sched_queue (/module port_sched_queue_mutant (/' -e "$(FORMAL_EDIT_$(1))" \
 	  rtl/port/port_sched_queue.v > $(FORMAL_WORK)/port_sched_queue_mutant_$(1).v
 	@sed -e '2s/^module port_sched #(/module port_sched_mutant #(/' \
@@ -201,8 +214,9 @@ define formal_enqueue_prepare
 	@rm -rf $(1)
 	@mkdir -p $(1)
 	@cp $(FORMAL_ENQUEUE_SOURCES) $(1)/
+	$(call formal_queues,$(1))
 	@sed -e '2s/^module port_enqueue #(/module port_enqueue_mutant #(/' \
-	  -e "293s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
+	  -e "300s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
 	  rtl/port/port_enqueue.v > $(1)/port_enqueue_mutant.v
 	@if [ $$(diff rtl/port/port_enqueue.v $(1)/port_enqueue_mutant.v | grep -c '^>') -ne 2 ]; then \
 	  echo "enqueue mutant: FAIL, the line to mutate was not found"; exit 1; fi

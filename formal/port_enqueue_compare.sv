@@ -1,6 +1,8 @@
 // Differences between the descriptor port and rings and a copy with the mutated port count.
+`include "port_queues.vh"
+
 module port_enqueue_compare #(
-    parameter QUEUES = 24
+    parameter QUEUES = `PORT_QUEUES
 ) (
     input               clk,
     input               rst_n,
@@ -104,8 +106,8 @@ module port_enqueue_compare #(
     // Every register but the port count is equal in the copies, the count is
     // 2 at most, and after a reset edge the registers hold their reset values
     // (those of the original, equal to the mutant's).
-    wire [23:0] ring_differs;
-    wire [23:0] ring_set;
+    wire [QUEUES-1:0] ring_differs;
+    wire [QUEUES-1:0] ring_set;
 
     genvar q;
     generate
@@ -133,13 +135,13 @@ module port_enqueue_compare #(
     assign state_differs[0] = u_mutant.port_oldest != u_original.port_oldest;
     assign state_differs[1] = u_mutant.ready_reg != u_original.ready_reg;
     assign state_differs[2] = u_mutant.slot_data != u_original.slot_data;
-    assign state_differs[3] = ring_differs != 24'd0;
+    assign state_differs[3] = ring_differs != {QUEUES{1'b0}};
     assign state_differs[4] = u_mutant.arriving != u_original.arriving;
     assign state_differs[5] = sweep_differs != 4'd0;
 
     assign count_high = (u_mutant.port_count == 2'd3) | (u_original.port_count == 2'd3);
     assign mutant_count = u_mutant.port_count;
     assign at_reset = ~u_original.port_oldest & ~u_original.ready_reg & (u_original.slot_data == 128'd0)
-                    & (ring_set == 24'd0) & (u_original.arriving == 24'd0) & (u_original.port_count == 2'd0);
+                    & (ring_set == {QUEUES{1'b0}}) & (u_original.arriving == {QUEUES{1'b0}}) & (u_original.port_count == 2'd0);
 
 endmodule

@@ -1,6 +1,8 @@
 // Descriptor port and rings equivalence with the mutated port count, from reset.
+`include "port_queues.vh"
+
 module port_enqueue_equiv #(
-    parameter QUEUES = 24
+    parameter QUEUES = `PORT_QUEUES
 ) (
     input               clk,
     input               rst_n,

@@ -1,6 +1,8 @@
 // Differences between the scheduler and a copy with one mutated transmit queue.
+`include "port_queues.vh"
+
 module port_sched_compare #(
-    parameter QUEUES = 24,
+    parameter QUEUES = `PORT_QUEUES,
     parameter MUTATED_QUEUE = 0
 ) (
     input                clk,

@@ -1,6 +1,8 @@
 // Scheduler equivalence with one mutated transmit queue, from reset.
+`include "port_queues.vh"
+
 module port_sched_equiv #(
-    parameter QUEUES = 24
+    parameter QUEUES = `PORT_QUEUES
 ) (
     input               clk,
     input               rst_n,

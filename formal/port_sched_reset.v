@@ -1,6 +1,8 @@
 // Scheduler outputs to the descriptor rings after a reset edge.
+`include "port_queues.vh"
+
 module port_sched_reset #(
-    parameter QUEUES = 24
+    parameter QUEUES = `PORT_QUEUES
 ) (
     input               clk,
     input               rst_n,
