@@ -148,6 +148,10 @@ Times are wall-clock on two threads, over two runs. A state is 132 bits in the p
 224 bits in the message model. The broken copies stop at the first error, and where they stop
 depends on how the two threads share the search, so their counts vary from run to run.
 
+The models take no queue count from ``tsu_port``, so the change to 32 queues in revision 3.0 leaves
+them as they are. ``make model model-bad`` on commit 310fade gave the same state counts as above
+(30 s and 133 s), and the broken copies stopped on their traces after 933, 34,575 and 8,443 states.
+
 Rules the RTL must follow
 -------------------------
 
