@@ -43,8 +43,8 @@ only the stalls and bypasses the plan states.
 Sizes and abstractions
 ~~~~~~~~~~~~~~~~~~~~~~
 
-* Two queues on one bank, 3 ring rows per queue, so a queue holds at most 5 entries (34 in the
-  design). Two queues are the fewest at which a refill read of one queue meets an enqueue write of
+* Two queues on one bank, 3 ring rows per queue, so a queue holds at most 5 entries (eight queues
+  a bank and 34 entries a queue in the design). Two queues are the fewest at which a refill read of one queue meets an enqueue write of
   the other.
 * An entry carries its age within its queue (0 is the oldest), renumbered on every release, and no
   deadline value. Free rows, free flops and idle registers are undefined.
@@ -147,6 +147,10 @@ Results
 Times are wall-clock on two threads, over two runs. A state is 132 bits in the pipeline model and
 224 bits in the message model. The broken copies stop at the first error, and where they stop
 depends on how the two threads share the search, so their counts vary from run to run.
+
+The models take no queue count from ``tsu_port``, so the change to 32 queues in revision 3.0 leaves
+them as they are. ``make model model-bad`` on commit 310fade gave the same state counts as above
+(30 s and 133 s), and the broken copies stopped on their traces after 933, 34,575 and 8,443 states.
 
 Rules the RTL must follow
 -------------------------
