@@ -116,8 +116,18 @@ configurations and make targets:
 * The sweep meets up to 256 held rows a bank instead of 192, so its bound is derived again.
 
 Release 2.1 stays buildable from its own commit, as releases 1.0 to 2.0 are, and no 24-queue
-configuration is kept beside the 32-queue one. The sizes at 32 queues follow in the floorplan
+configuration is kept beside the 32-queue one. The outlines at 32 queues follow in the floorplan
 sections.
+
+Size. The 32-queue synthesis (run rev3-s1) gives 37,102 cells a partition, 6,957 of them
+registers and five SRAMs, against 29,828 at 24 queues. The requirements estimate about 26,000, so the partition
+is 43% over that estimate (release 2.1: 15%). The growth is the per-queue state and compares
+(1,008 more registers in the queues' head and next entries, 88 more ring read rows and counts) and the wider selection.
+Release 2.1 placed 1.232 cells for each synthesized one (buffers, clock tree and hold cells,
+without taps, fill and SRAMs), which gives about 45,700 placed cells a partition at 32 queues,
+below the 52,000 that the specification's limits allow. With the top's 21,693 placed cells of
+release 2.1 the chip comes to about 204,500 placed cells, against the requirements' estimate of
+about 119,000.
 
 Scheduler pipeline
 ------------------
@@ -376,7 +386,7 @@ the first two to the specification.
      - 4,213.4 um2
      - 4,213.4 um2
    * - core at 52%, 1.2:1
-     - 15,795 um2
+     - 16,622 um2
      - 18,850 um2, 125.33 x 150.40 um
    * - core on the grid
      - 117.936 x 141.480 um (2,184 sites, 524 rows)
