@@ -1827,7 +1827,7 @@ module tsu_tb;
   endtask
 
   // Drops from a full queue of the last bank, held full while disabled, between descriptors
-  // for the bank's other queues, which keep flowing. Each drop is counted once.
+  // for other queues, which keep flowing. Each drop is counted once.
   task automatic full_queue_drops();
     localparam int FULL = QUEUES - 4;
     set_queue_enable(2, ~(32'h1 << FULL));
@@ -3001,8 +3001,9 @@ module tsu_tb;
   // Upper rows of every bank. The next to last queue of each bank keeps one entry in its ring
   // with a deadline 500 s ahead, which the sweep visits and finds nothing to mark. Once every
   // row has been visited, the bank's last queue, whose rows are the bank's top 32, takes an
-  // entry 300 s late into its ring. One sweep interval later the time moves 250 s forward, so that entry
-  // is more than 512 s late and only the bits that the sweep wrote let it be released.
+  // entry 300 s late into its ring. One sweep interval later the time moves 250 s forward, so
+  // that entry is more than 512 s late and only the bits that the sweep wrote let it be
+  // released.
   task automatic sweep_upper_rows();
     wide_t t;
     logic [31:0] ahead;
@@ -3069,9 +3070,9 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) wait_released(p, 400);
   endtask
 
-  // Ring rows that hold no entry. Queue BANK_QUEUES * b is the first queue of bank b. After each core reset
-  // its head (deadline 200 ns, as the timer restarts at 0) holds it, a late entry goes into ring
-  // row 0, and a late descriptor for row 1 is taken at the trial's offset. Row 1 still holds the
+  // Ring rows that hold no entry. Queue BANK_QUEUES * b is the first queue of bank b. After
+  // each core reset its head (deadline 200 ns, as the timer restarts at 0) holds it, a late
+  // entry goes into ring row 0, and a late descriptor for row 1 is taken at the trial's offset. Row 1 still holds the
   // previous trial's late word without marks. A sweep that also read rows holding no entry would
   // write that word back, and replace the new entry if its write fell between read and write-back.
   // The offsets step down by 2 over 72 cycles, more than two sweep visit intervals, so one trial
