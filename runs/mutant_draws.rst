@@ -483,3 +483,76 @@ Still open
 * Mutant 21 is caught only because the specification now gives ``ahb_hrdata`` outside a read. A
   master that reads ``ahb_hrdata`` only in a read's data phase, as AHB-Lite requires, sees no
   difference.
+
+Draws at 32 queues
+------------------
+
+With ``QUEUES`` at 32 (RTL of commit 81527b4) and the testbench at 32 queues (commit 1cdd34a),
+we ran sign-off's seed 1 draws at both levels, with coverage (runs draw-q32-port and
+draw-q32-top)::
+
+    signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants --out build/so-port-mut -j 4
+    signoff run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants --out build/so-top-mut -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all: caught of 30, proved, set aside
+     - control: caught of 20, proved, set aside
+     - survivors
+     - mutants check
+   * - draw-q32-port
+     - partition
+     - 29, 0, 3
+     - 20, 0, 1
+     - 3
+     - pass (96.7%, 100%)
+   * - draw-q32-top
+     - top
+     - 28 (2 hung), 0, 2
+     - 20 (1 hung), 3, 0
+     - 20, 24
+     - pass (93.3%, 100%)
+
+The draw moved with the larger design, but the survivors are release 2.1's, with the same change
+in the same place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - release 2.1
+     - change
+     - covered by
+   * - partition, 3
+     - partition 20
+     - ``head_overdue`` stuck at 0 in ``~head_overdue`` of ``sticky_change`` (queue 8)
+     - proof ``make formal-mutants``, task ``mutant_20``; see below for 32 queues
+   * - top, 20
+     - top 19
+     - bit 16 of the constant inverted in ``adj_total_reg >= NS_PER_SEC`` of ``top_timer``
+     - proof ``make formal-top-adjust``; ``top_timer`` and ``top_timebus`` have not changed
+       since release 2.1, and the proof was not run again
+   * - top, 24
+     - top 24
+     - ``we_in`` of ``u_port1.u_cmpl.u_ring.u_macro`` held at 1
+     - proof ``make formal-ring-write``; ``port_cmpl`` and the SRAM wrapper have not changed
+       since release 2.1, and the proof was not run again
+
+Release 2.1's partition mutant 21 (queue 16's gate enable with ``~rst_n`` stuck at 1) is drawn
+again as mutant 22, and sign-off now sets it aside by rule, without proof. The top's hung
+mutants (4, 10 and 99, all in the AHB crossing) hang the skew run and count as caught.
+
+The proof of mutant 20 compares two copies of ``port_sched`` with 24 queues, as the proof's top
+(``port_sched_equiv``) sets its parameter. We ran its tasks once on a copy of the proof's files
+outside the repository with that parameter at 32, the mutated queue at index 8 and the same edits
+as ``make formal-mutants``: ``mutant_20`` passes in 132 s, ``reach_20`` reaches both covers (steps
+5 and 7) in 61 s, and ``mutant_97`` (queue 21's gate never opened by its reset, which must fail)
+fails as it must, in step 5, after 684 s. The proof files in the repository still set 24 queues,
+so ``make formal-mutants`` itself proves the mutant at 24 queues only.
+
+Both coverage checks pass with the branches not reached in release 2.1's sign-off report and no
+other: 211 of 214 at the partition and 530 of 534 at the top (see the record of the testbench at
+32 queues).
