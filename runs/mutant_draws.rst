@@ -545,14 +545,97 @@ Release 2.1's partition mutant 21 (queue 16's gate enable with ``~rst_n`` stuck 
 again as mutant 22, and sign-off now sets it aside by rule, without proof. The top's hung
 mutants (4, 10 and 99, all in the AHB crossing) hang the skew run and count as caught.
 
-The proof of mutant 20 compares two copies of ``port_sched`` with 24 queues, as the proof's top
-(``port_sched_equiv``) sets its parameter. We ran its tasks once on a copy of the proof's files
+The proof of mutant 20 compares two copies of ``port_sched``. On commit 81527b4 its top
+(``port_sched_equiv``) and the compared copies set 24 queues, so ``make formal-mutants`` there
+proves the mutant with 24 queues only. We ran its tasks once on a copy of the proof's files
 outside the repository with that parameter at 32, the mutated queue at index 8 and the same edits
 as ``make formal-mutants``: ``mutant_20`` passes in 132 s, ``reach_20`` reaches both covers (steps
 5 and 7) in 61 s, and ``mutant_97`` (queue 21's gate never opened by its reset, which must fail)
-fails as it must, in step 5, after 684 s. The proof files in the repository still set 24 queues,
-so ``make formal-mutants`` itself proves the mutant at 24 queues only.
+fails as it must, in step 5, after 684 s.
 
 Both coverage checks pass with the branches not reached in release 2.1's sign-off report and no
 other: 211 of 214 at the partition and 530 of 534 at the top (see the record of the testbench at
 32 queues).
+
+Seeds 2 and 3 at 32 queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same commits we drew seeds 2 and 3 at both levels (runs draw-q32-port-s2, -port-s3,
+-top-s2 and -top-s3), with lock, design, bench and mutants at ``-j 4`` and ``--seed 2`` or
+``--seed 3``, each with its own ``--out`` folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all: caught of 30, proved, set aside
+     - control: caught of 20, proved, set aside
+     - survivors
+     - mutants check
+   * - draw-q32-port-s2
+     - 28, 2, 1
+     - 19, 1, 0
+     - 26, 31; 101
+     - pass (93.3%, 95.0%)
+   * - draw-q32-port-s3
+     - 29, 2, 0
+     - 20, 0, 0
+     - 25
+     - pass (96.7%, 100%)
+   * - draw-q32-top-s2
+     - 26, 3, 0
+     - 20, 1, 0
+     - 9, 12, 16, 21
+     - pass (86.7%, 100%)
+   * - draw-q32-top-s3
+     - 29, 1, 0
+     - 19, 2, 0
+     - 25; 107
+     - pass (96.7%, 95.0%)
+
+All but one survivor are release 2.1's, with the same change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - release 2.1
+     - covered by
+   * - partition seed 2, 26
+     - partition seed 2, 23 (queue 11's ring read row resets to 2)
+     - open, as before (see Open above)
+   * - partition seed 2, 31
+     - partition seed 2, 29 (``capture_ns_high[0]`` stuck at 0)
+     - proof ``make formal-stamp``
+   * - partition seed 2, 101
+     - partition seed 2, 99 (reset of ``port_count`` lost)
+     - proof ``make formal-enqueue``
+   * - top seed 2, 9, 16, 21
+     - the same numbers
+     - ``make port-cases``
+   * - top seed 2, 12
+     - the same number
+     - proof ``make formal-top-timer``
+   * - top seed 3, 25
+     - the same number
+     - proof ``make formal-top-armed``
+   * - top seed 3, 107
+     - top seed 3, 110 (``u_mult_p``'s operand gate always open)
+     - ``make gate-count``
+   * - partition seed 3, 25
+     - none
+     - open, see below
+
+Release 2.1's partition seed 2 mutant 110 (the sweep waits one cycle less after a write-back) is
+not drawn at 32 queues. The proofs and own cases in this table were not run again here.
+
+Partition seed 3 mutant 25 holds bit 2 of queue 26's ring count high where the full-queue test
+adds it to the flop count. The count differs only while the ring holds 32 entries and the flops
+fewer than two, which is the cycle in which the queue's head is released: a descriptor decided in
+that cycle is dropped, where the design takes it (34 entries less the release). The ring run's
+PIPE-3 case meets exactly this on queue 3. With the same change made to every queue in a copy of
+the RTL, the descriptor taken 2 cycles before ``mac_rel_valid`` rises is dropped instead of
+accepted, and the run still passes. The interface specification counts a queue "after that cycle's
+release", but does not give the cycle of the release or of a descriptor's decision at the ports, so
+the case can only require that a descriptor taken after ``mac_rel_valid`` rises is accepted. The
+mutant stays open until the specification gives those cycles.

@@ -225,7 +225,8 @@ The branches not reached are those of release 2.1's sign-off report: the scan by
 has waited ``SWEEP_LIMIT`` cycles, which the RTL's assertion holds never to happen, and at the top
 the low saturation of the servo's corrected difference. No queue count reaches them, so no case was
 added. The survivors are release 2.1's, under new numbers, and are listed with their proofs in the
-mutant draws record (section Draws at 32 queues).
+mutant draws record (section Draws at 32 queues). The same record gives the draws with seeds 2 and
+3 at both levels, which all pass and whose survivors are release 2.1's but one, which stays open.
 
 Open
 ----
@@ -233,5 +234,9 @@ Open
 * The interface specification and the plan still give 24 queues and the bank map of 6 queues a
   bank. The testbench follows the 32-queue bank map of the RTL.
 * No make target runs the failing-case patches above.
+* The partition's seed 3 mutant 25 (queue 26 counted full in the cycle its head is released)
+  survives, because the specification gives neither the cycle of a release nor that of a
+  descriptor's decision at the ports, so the ring run's PIPE-3 case cannot require the descriptor
+  taken 2 cycles before ``mac_rel_valid`` rises to be accepted.
 * The workload run's activity changed with the queue count (960 descriptors in the backlog, queue
   ``8p + 7`` alone), so power figures of release 2.1 are not those of this workload.
