@@ -566,3 +566,69 @@ requirements and the revision's plan before design work. Rows W1 to W4 are its f
        scripts and constraints, and the record compares its figures and hand-off files with
        release 2.0's.
      - partition rebuild against release 2.0 in runs/release_2_1.rst, run release-8
+
+Review of revision 3.0 (32 queues)
+----------------------------------
+
+Revision 3.0 sets ``QUEUES`` to 32, the count that the requirements plan, for the repository's one
+design. The change was reviewed from the requirements and the revision's plan before design work.
+Rows X1 to X5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A 24-queue default kept beside a 32-queue variant would put two signed-off designs, and two
+       ``tsu_port`` GDS cells of different sizes, into one repository under one cell name.
+     - high
+     - 32 queues is the one design, under the same level names, configurations and make targets.
+       Release 2.1 at 24 queues builds from its own commit, as the README says.
+     - ``QUEUES`` = 32 in ``tsu_port``; one configuration a level (``signoff validate`` in CI);
+       runs rev3-s1 to rev3-t4 and the CI dry run of this landing
+   * - X2
+     - An entry held in a ring past 512 s reads as a future deadline once refilled unless the
+       sweep has marked it. At 32 queues every one of a bank's 256 rows can be held, 64 more than
+       the bound of release 2.1 allowed for.
+     - medium
+     - The interface specification derives the bound again for 256 held rows: 256 x 63 = 16,128
+       cycles, within the 16,384 promised. The bench's held-entry cases run at 32 queues, the
+       upper-rows case on each bank's last queue (its top 32 rows).
+     - bench ``+test=ring`` (upper rows, held entries under load), failing case
+       ``sweep_rows_192.patch``; bench runs of this landing at both levels
+   * - X3
+     - At 32 queues no 5-bit queue number reaches ``QUEUES``, so the range check is logic that no
+       run can reach and whose mutants survive; with its cases gone the drop counters would be
+       reached by no run either.
+     - medium
+     - The range check is generated only for ``QUEUES`` below 32. The full-queue drop, its
+       ``evt_desc_drop`` pulse and the top's DESC_DROP counters stay, and the bench reaches them
+       with a queue held at 34 entries. The range cases run only below 32 queues.
+     - bench ``+test=queues`` (DESC_DROP2 reads 4) and ``+test=completions``, failing case
+       ``full_drop_upper_queues_lost.patch``; sign-off's mutants at 32 queues (runs/mutant_draws.rst);
+       the bench on a 24-queue copy (runs/testbench_32_queues.rst)
+   * - X4
+     - Release 2.1's power goals (17.7 mW a partition, 72.8 mW at the top) were derived for 24
+       queues, so the larger partition would fail them, or goals loosened without a derivation
+       would hide added logic.
+     - medium
+     - The plan derives the expected power at 32 queues from release 2.1's power table, the new
+       register counts and the SRAMs' enabled cycles on the workload, before the first layout. The
+       goals are the partition at 18.16 mW, the top's own share at 2.75 mW and the top at 74.75
+       mW.
+     - plan, Power at 32 queues (runs release-8, rev3-s1, rev3-p2, rev3-g1); judged at the first
+       sign-off run of the 32-queue layout (planned)
+   * - X5
+     - The locked outline goals of release 2.1 (17,300 and 89,000 um2) cannot hold a 32-queue
+       outline, and goals typed before the synthesis at 32 would rest on an estimate.
+     - low
+     - The outline goals come into the locked limits from the 32-queue synthesis, before the
+       first full pass. Until then the locked limits carry no outline goal, and the floorplan check
+       holds utilization and aspect. Both outlines are sized by script from the synthesis.
+     - ``make check-floorplan-port`` and ``check-floorplan-top`` with their failing case (runs
+       rev3-p2 and rev3-t4: 19,449.2 and 98,875.1 um2)
