@@ -10,8 +10,15 @@ power behind these notes in the Cheadle-TSU design plan.
 Assembly
 --------
 
-The top's die is 263.952 x 336.960 um and the partition's 120.096 x 143.640 um. The positions
-below are the lower-left corners of the placed outlines, as the top's routed DEF gives them.
+These notes describe the views handed off with release 2.1 (24 queues, run release-8). Revision
+3.0 has 32 queues a partition and has not been handed off yet. Its outlines are larger (the
+partition 127.494 x 152.550 um, the top 278.694 x 354.780 um, runs rev3-p2 and rev3-t4), so the
+positions, pin coordinates and bump points below change with its first release, while the ports,
+clocks and constraints stay as they are.
+
+In release 2.1 the top's die is 263.952 x 336.960 um and the partition's 120.096 x 143.640 um. The
+positions below are the lower-left corners of the placed outlines, as the top's routed DEF gives
+them.
 
 .. list-table::
    :header-rows: 1
