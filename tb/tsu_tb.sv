@@ -2840,6 +2840,8 @@ module tsu_tb;
       for (int p = 0; p < PORTS; p++) wait_released(p, 600);
     end
 
+    full_release_cycle();
+
     // PIPE-4: ring rows reused behind the background sweep never inherit a reached bit
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 24; trial++) begin
@@ -2866,6 +2868,83 @@ module tsu_tb;
     sweep_upper_rows();
     sweep_stale_rows();
     sweep_meets_refill();
+  endtask
+
+  // A descriptor for a full queue meets the release of the queue's head. With mac_rel_valid
+  // rising for the head in cycle v, the descriptor transferred in cycle v-2 takes the place
+  // that the release frees and leaves after the queue's 33 other entries, and the one
+  // transferred in cycle v-3 is dropped. Each transfer is placed from the head's deadline
+  // and the round phase seen on a lone entry, and its placement is checked.
+  task automatic full_release_cycle();
+    localparam int FIRST_FREE = 2;         // a transfer in cycle v-2 or later sees the freed place
+    int full_queues [2];
+    longint phase;
+    logic [31:0] drops_before [PORTS];
+    logic [31:0] drops_after;
+    longint reach;
+    longint rise;
+    full_queues[0] = QUEUES - 6;
+    full_queues[1] = BANK_QUEUES + 4;
+
+    // round phase, from the cycle in which mac_rel_valid rises for a lone entry; every
+    // port leaves reset on the same edge, so all share it
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) send_desc(p, full_queues[1], 3'b000, 16'hE700, now40(cyc + 30));
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 200);
+    phase = rel_first[0];
+
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 4; trial++) begin
+      int q;
+      int lead;
+      logic [15:0] handle;
+      q = full_queues[trial / 2];
+      lead = FIRST_FREE + trial % 2;
+      handle = 16'(16'hE800 + 16'h40 * trial);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) reg_read(16'h200 + 16'(8 * p), drops_before[p]);
+      reach = cyc + 160;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        send_desc(p, q, 3'b000, handle, now40(reach));
+        /*verilator unroll_disable*/
+        for (int i = 1; i < QUEUE_DEPTH; i++) send_desc(p, q, 3'b000, handle + 16'(i), now40(reach + 400));
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+
+      rise = reach + 4 + (reach + 4 - phase) % 2;
+      while (cyc < rise - lead - 1) wait_cycles(1);
+      @(posedge clk_core);
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) send_desc(p, q, 3'b000, handle + 16'h3F, now40(reach + 400));
+      wait_cycles(12);
+
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        bit dropped;
+        if (desc_last_cyc[p] != rise - lead || rel_first[p] != rise)
+          fail($sformatf("full queue %0d: port %0d took the descriptor in cycle %0d and raised mac_rel_valid in %0d, placed for %0d and %0d",
+                         q, p, desc_last_cyc[p], rel_first[p], rise - lead, rise));
+        reg_read(16'h200 + 16'(8 * p), drops_after);
+        dropped = drops_after == drops_before[p] + 1;
+        if (p == 0) $display("full queue %0d: descriptor transferred %0d cycles before mac_rel_valid rose for the head, %s",
+                             q, lead, dropped ? "dropped" : "accepted");
+        if (!dropped && drops_after != drops_before[p])
+          fail($sformatf("full queue %0d: port %0d DESC_DROP went from %0d to %0d", q, p, drops_before[p], drops_after));
+        else if (dropped != (lead > FIRST_FREE))
+          fail($sformatf("full queue %0d: port %0d %s the descriptor transferred %0d cycles before mac_rel_valid rose for the head, expected %s",
+                         q, p, dropped ? "dropped" : "accepted", lead, dropped ? "accepted" : "dropped"));
+        // the bench counts the queue when the release is transferred, after this descriptor
+        if (!dropped) begin
+          sb[p][q].push_back({2'b00, 5'(q), 3'b000, handle + 16'h3F, now40(reach + 400)});
+          desc_drops_expected[p]--;
+        end
+      end
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) wait_released(p, 1000);
+    end
   endtask
 
   // Sweep against refill on a full queue. The third queue of bank p on port p is kept at
