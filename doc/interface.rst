@@ -605,8 +605,8 @@ Descriptors and queues
 A descriptor ``{queue, flags, handle, deadline}`` is appended to its queue. Each queue is a FIFO:
 its entries are released in the order in which they were accepted, whatever their deadlines, so
 software enqueues each queue in deadline order. A queue holds up to 34 entries (32 in its ring in a
-deadline SRAM, two in flops). A descriptor whose queue already holds 34 entries that are not
-released (counted after that cycle's release) is accepted and dropped, with an ``evt_desc_drop``
+deadline SRAM, two in flops). A descriptor whose queue holds 34 entries in the cycle in which it is
+decided, counted after that cycle's release, is accepted and dropped, with an ``evt_desc_drop``
 pulse, which DESC_DROP{p} counts. A full or disabled queue never blocks the port. A partition built
 with ``QUEUES`` below 32 drops a descriptor whose queue number is ``QUEUES`` or more in the same way.
 
@@ -631,7 +631,9 @@ The rings of a port lie in four deadline SRAMs (banks) of 256 rows of 64 bits:
 Queues that share a bank share its one access a cycle (see where requests meet).
 
 The port holds two descriptors in order. The older one is decided each cycle: dropped, bypassed into
-the queue's flops, written into the ring, or held while a refill read takes its bank. ``desc_ready``
+the queue's flops, written into the ring, or held while a refill read takes its bank. A descriptor
+transferred in cycle ``t`` while the port holds no other descriptor is decided first in cycle
+``t+1``, and if it is dropped, ``evt_desc_drop`` pulses in cycle ``t+2``. ``desc_ready``
 is 0 while both places are taken, and while a sweep access that has waited 8 cycles for its bank
 claims it (see held entries); it is 1 otherwise outside reset. The port sustains one descriptor every
 two cycles under release load on other banks, and one a cycle while no release needs the same bank.
@@ -655,6 +657,10 @@ so is the round behind it, which has already used that queue's next entry; the r
 selects again from the current heads. Releases leave at most one every two
 cycles; a port sustains 425 M releases per second at 850 MHz, from one queue alone as well as from
 many.
+
+A released head leaves its queue's count in the cycle before ``mac_rel_valid`` rises for it. A
+release whose word waits behind one that has not been transferred leaves the count earlier, in the
+cycle in which its round releases it.
 
 Latency. If a deadline is first reached in cycle ``k`` (``T(k)`` is the first timer value that
 reaches it), its entry is at the head of an enabled queue, and no other entry is eligible, then
@@ -705,9 +711,12 @@ Where requests meet
      - the sweep reads and writes back only rows that hold an entry, and an enqueue write goes to
        a row that holds none, so no write-back lands on an enqueued entry, whatever the sweep's
        position
-   * - release and enqueue on one queue in one cycle
-     - both take effect; the queue's count is taken after the release, so the enqueue is accepted
-       if the release freed the 34th place; order is kept
+   * - release of a full queue's head and a descriptor for that queue
+     - the descriptor sees the freed place if it is decided in the release's cycle or later. With
+       ``mac_rel_valid`` rising for the head in cycle ``v``, a descriptor transferred while the
+       port holds no other descriptor is dropped if it was transferred in cycle ``v-3`` or
+       earlier, and takes the freed place if it was transferred in cycle ``v-2`` or later. It then
+       leaves after the queue's other entries
    * - completion write and completion read on the SRAM in one cycle
      - the write goes first; the read waits one cycle
    * - completion write and completion drop
