@@ -2873,29 +2873,31 @@ module tsu_tb;
   // A descriptor for a full queue meets the release of the queue's head. With mac_rel_valid
   // rising for the head in cycle v, the descriptor transferred in cycle v-2 takes the place
   // that the release frees and leaves after the queue's 33 other entries, and the one
-  // transferred in cycle v-3 is dropped. Each transfer is placed from the head's deadline
-  // and the round phase seen on a lone entry, and its placement is checked.
+  // transferred in cycle v-3 is dropped. Two queues of the last bank and one of bank 1 are
+  // held full in turn. Each transfer is placed from the head's deadline and the round phase
+  // seen on a lone entry, and its placement is checked.
   task automatic full_release_cycle();
     localparam int FIRST_FREE = 2;         // a transfer in cycle v-2 or later sees the freed place
-    int full_queues [2];
+    int full_queues [3];
     longint phase;
     logic [31:0] drops_before [PORTS];
     logic [31:0] drops_after;
     longint reach;
     longint rise;
     full_queues[0] = QUEUES - 6;
-    full_queues[1] = BANK_QUEUES + 4;
+    full_queues[1] = QUEUES - 5;
+    full_queues[2] = BANK_QUEUES + 4;
 
     // round phase, from the cycle in which mac_rel_valid rises for a lone entry; every
     // port leaves reset on the same edge, so all share it
     /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) send_desc(p, full_queues[1], 3'b000, 16'hE700, now40(cyc + 30));
+    for (int p = 0; p < PORTS; p++) send_desc(p, full_queues[2], 3'b000, 16'hE700, now40(cyc + 30));
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_released(p, 200);
     phase = rel_first[0];
 
     /*verilator unroll_disable*/
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       int q;
       int lead;
       logic [15:0] handle;
@@ -2904,12 +2906,12 @@ module tsu_tb;
       handle = 16'(16'hE800 + 16'h40 * trial);
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) reg_read(16'h200 + 16'(8 * p), drops_before[p]);
-      reach = cyc + 160;
+      reach = cyc + 100;
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) begin
         send_desc(p, q, 3'b000, handle, now40(reach));
         /*verilator unroll_disable*/
-        for (int i = 1; i < QUEUE_DEPTH; i++) send_desc(p, q, 3'b000, handle + 16'(i), now40(reach + 400));
+        for (int i = 1; i < QUEUE_DEPTH; i++) send_desc(p, q, 3'b000, handle + 16'(i), now40(reach + 160));
       end
       /*verilator unroll_disable*/
       for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
@@ -2918,7 +2920,7 @@ module tsu_tb;
       while (cyc < rise - lead - 1) wait_cycles(1);
       @(posedge clk_core);
       /*verilator unroll_disable*/
-      for (int p = 0; p < PORTS; p++) send_desc(p, q, 3'b000, handle + 16'h3F, now40(reach + 400));
+      for (int p = 0; p < PORTS; p++) send_desc(p, q, 3'b000, handle + 16'h3F, now40(reach + 160));
       wait_cycles(12);
 
       /*verilator unroll_disable*/
@@ -2938,7 +2940,7 @@ module tsu_tb;
                          q, p, dropped ? "dropped" : "accepted", lead, dropped ? "accepted" : "dropped"));
         // the bench counts the queue when the release is transferred, after this descriptor
         if (!dropped) begin
-          sb[p][q].push_back({2'b00, 5'(q), 3'b000, handle + 16'h3F, now40(reach + 400)});
+          sb[p][q].push_back({2'b00, 5'(q), 3'b000, handle + 16'h3F, now40(reach + 160)});
           desc_drops_expected[p]--;
         end
       end
