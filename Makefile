@@ -22,6 +22,7 @@ help:
 	@echo "xcheck-servo the servo enabled after reset with no output or read data unknown (xcheck-servo-bad)"
 	@echo "reset-read   each event and servo counter read first after a core reset in mid-traffic (reset-read-bad)"
 	@echo "port-cases   the top's servo samples in one cycle, releases at a second boundary and AHB read data through a fabric reset (port-cases-bad)"
+	@echo "bench-cases-bad  the bench runs of the 32-queue cases, each failing with its first error on a copy with its failing-case patch"
 	@echo "model        the ring model checks (model-bad: the same on broken copies)"
 	@echo "formal       the proofs that the surviving mutants change no port (formal-bad: a failing case)"
 
@@ -47,7 +48,7 @@ ci:
 # loop, the SRAM gates' and the top gates' enabled cycles and the bench with
 # idle SRAM data unknown, the top gates' hold checks, the servo run from reset
 # and the first reads after a core reset, the top's port-level cases, the drop
-# count's mutants, the proofs
+# count's mutants, the failing cases of the bench's 32-queue cases, the proofs
 # of the mutants that no bench case can catch, the floorplan, abstract and band
 # checks, the hub-end check's failing case, flat timing with the frozen budgets
 # checked against every instance, the landing of the top's wires on the
@@ -59,7 +60,7 @@ SIGNOFF_RECORD ?= --record
 signoff:
 	$(MAKE) signoff-port
 	$(MAKE) signoff-top
-	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants ring-write-mutant
+	$(MAKE) xcheck sim-servo-long gate-count gate-count-bad sim-idle-x sim-idle-x-bad drop-mutants bench-cases-bad ring-write-mutant
 	$(MAKE) gate-hold gate-hold-bad xcheck-servo xcheck-servo-bad reset-read reset-read-bad port-cases port-cases-bad
 	$(MAKE) -j 4 formal formal-bad
 	$(MAKE) budget-check-bad budget-table-bad bad-landing-top

@@ -42,3 +42,56 @@ drop-mutants: drop-mutants-none
 	done; \
 	echo "drop-mutants: $$survivors of $(words $(DROP_MUTANT_PATCHES)) survived"; \
 	test $$survivors -eq 0
+
+# FAILING CASES OF THE 32-QUEUE BENCH CASES
+# Each patch of tests/cases is applied to a copy of rtl/ and tb/, and the bench
+# run named for it must end in BENCH FAIL with the first error given. The same
+# runs on the unpatched copy must pass first.
+BENCH_CASES_BUILD = build/bench-cases
+BENCH_CASES_RUN = +seed=1 +period_ns=$(SIM_PERIOD_NS)
+BENCH_CASES = sweep_rows_192 full_drop_upper_queues_lost tie_last_bank_right full_count_release_cycle
+
+BENCH_CASE_TEST_sweep_rows_192 = queues
+BENCH_CASE_ERROR_sweep_rows_192 = ^ERROR cycle [0-9]+: port 0 released a94200 \(deadline [0-9a-f]+\), expected 464102 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
+BENCH_CASE_TEST_full_drop_upper_queues_lost = queues
+BENCH_CASE_ERROR_full_drop_upper_queues_lost = ^ERROR: .*/rtl/port/port_enqueue\.v:[0-9]+: ring write into a full ring$$
+BENCH_CASE_TEST_tie_last_bank_right = queues
+BENCH_CASE_ERROR_tie_last_bank_right = ^ERROR cycle [0-9]+: port 0 released queue 26 handle 0e1a ahead of queue 0 handle 0e00$$
+BENCH_CASE_TEST_full_count_release_cycle = ring
+BENCH_CASE_ERROR_full_count_release_cycle = ^ERROR cycle [0-9]+: full queue 26: port 0 dropped the descriptor transferred 2 cycles before mac_rel_valid rose for the head, expected accepted$$
+
+BENCH_CASES_TESTS = $(sort $(foreach case,$(BENCH_CASES),$(BENCH_CASE_TEST_$(case))))
+
+# $(call bench_case_bad,patch name)
+define bench_case_bad
+rm -rf $(BENCH_CASES_BUILD)/$(1)
+mkdir -p $(BENCH_CASES_BUILD)/$(1)
+cp -r rtl tb $(BENCH_CASES_BUILD)/$(1)/
+patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(BENCH_CASES_BUILD)/$(1) < tests/cases/$(1).patch
+$(call SIM_BENCH_COPY,$(BENCH_CASES_BUILD)/$(1),$(BENCH_CASES_BUILD)/cache) +test=$(BENCH_CASE_TEST_$(1)) \
+  $(BENCH_CASES_RUN) > $(BENCH_CASES_BUILD)/$(1)/$(BENCH_CASE_TEST_$(1)).log 2>&1; true
+tail -n 1 $(BENCH_CASES_BUILD)/$(1)/$(BENCH_CASE_TEST_$(1)).log | grep -qx 'BENCH FAIL' \
+  || { echo "$(1): no BENCH FAIL"; tail -n 20 $(BENCH_CASES_BUILD)/$(1)/$(BENCH_CASE_TEST_$(1)).log; exit 1; }
+grep -m 1 '^ERROR' $(BENCH_CASES_BUILD)/$(1)/$(BENCH_CASE_TEST_$(1)).log | grep -E '$(BENCH_CASE_ERROR_$(1))'
+endef
+
+.PHONY: bench-cases-none bench-cases-bad
+
+# UNPATCHED COPY
+bench-cases-none:
+	rm -rf $(BENCH_CASES_BUILD)
+	mkdir -p $(BENCH_CASES_BUILD)/none
+	cp -r rtl tb $(BENCH_CASES_BUILD)/none/
+	for test in $(BENCH_CASES_TESTS); do \
+	  log=$(BENCH_CASES_BUILD)/none/$$test.log; \
+	  $(call SIM_BENCH_COPY,$(BENCH_CASES_BUILD)/none,$(BENCH_CASES_BUILD)/cache) +test=$$test $(BENCH_CASES_RUN) \
+	    > $$log 2>&1; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { echo "$$log: no BENCH PASS"; tail -n 20 $$log; exit 1; }; \
+	done
+
+# PATCHED COPIES
+bench-cases-bad: bench-cases-none
+	$(call bench_case_bad,sweep_rows_192)
+	$(call bench_case_bad,full_drop_upper_queues_lost)
+	$(call bench_case_bad,tie_last_bank_right)
+	$(call bench_case_bad,full_count_release_cycle)
