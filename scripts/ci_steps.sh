@@ -72,7 +72,7 @@ lane() {
     return $status
 }
 
-# LOCK, SOURCES AND THE SRAM CLOCK GATES
+# LOCK, SOURCES, THE SRAM CLOCK GATES AND THE BENCH'S FAILING CASES
 sources() {
     step lock signoff lock
     step configs bash -c 'for config in signoff/tsu_port.toml signoff/tsu_top.toml; do \
@@ -81,6 +81,7 @@ sources() {
     step gate-count make gate-count
     step gate-count-bad make gate-count-bad
     step ring-write-mutant make ring-write-mutant
+    step bench-cases-bad make bench-cases-bad
 }
 
 # FUNCTION (bench, coverage and mutants, both levels)
