@@ -582,6 +582,11 @@ On the same commits we drew seeds 2 and 3 at both levels (runs draw-q32-port-s2,
      - 20, 0, 0
      - 25
      - pass (96.7%, 100%)
+   * - draw-q32-port-s3b
+     - 30, 2, 0
+     - 20, 0, 0
+     - none
+     - pass (100%, 100%)
    * - draw-q32-top-s2
      - 26, 3, 0
      - 20, 1, 0
@@ -624,18 +629,36 @@ All but one survivor are release 2.1's, with the same change:
      - ``make gate-count``
    * - partition seed 3, 25
      - none
-     - open, see below
+     - ring run, full queue case (draw-q32-port-s3b), see below
 
 Release 2.1's partition seed 2 mutant 110 (the sweep waits one cycle less after a write-back) is
 not drawn at 32 queues. The proofs and own cases in this table were not run again here.
 
-Partition seed 3 mutant 25 holds bit 2 of queue 26's ring count high where the full-queue test
-adds it to the flop count. The count differs only while the ring holds 32 entries and the flops
-fewer than two, which is the cycle in which the queue's head is released: a descriptor decided in
-that cycle is dropped, where the design takes it (34 entries less the release). The ring run's
-PIPE-3 case meets exactly this on queue 3. With the same change made to every queue in a copy of
-the RTL, the descriptor taken 2 cycles before ``mac_rel_valid`` rises is dropped instead of
-accepted, and the run still passes. The interface specification counts a queue "after that cycle's
-release", but does not give the cycle of the release or of a descriptor's decision at the ports, so
-the case can only require that a descriptor taken after ``mac_rel_valid`` rises is accepted. The
-mutant stays open until the specification gives those cycles.
+Partition seed 3 mutant 25 holds bit 2 of a ring count high where the full-queue test adds it to
+the flop count. The count differs only while the ring holds 32 entries and the flops fewer than
+two, which is the cycle in which the queue's head is released: a descriptor decided in that cycle
+is dropped, where the design takes it (34 entries less the release). The ring run's PIPE-3 case
+meets this on queue 3 but takes either outcome, because the interface specification gave the
+cycle of neither the release nor the decision at the ports.
+
+The specification now gives both (a descriptor transferred in cycle ``t`` while the port holds no
+other is decided first in ``t+1``, and a released head leaves its count in the cycle before
+``mac_rel_valid`` rises for it), so a descriptor for a full queue transferred 2 cycles before
+``mac_rel_valid`` rises for the head must be accepted, and one transferred 3 cycles before must be
+dropped. The ring run's full queue case requires both on queues 26, 27 and 12 of every port.
+
+Sign-off describes the mutant as ``u_enqueue.ring_count[26]``, but in the draw's mutated netlist
+it changes the full test of queue 27. We saw this by running the draw's mutated sources (``mutated.v`` with the draw's ``nets.v``
+and ``rtl18.v``) in the simulator with ``+signoff_mutant=25`` and the full queue case on each of
+queues 16 to 31: only queue 27's descriptor was dropped. The first version of the case, on queues
+26 and 12 alone, passed on the mutant, and the draw on commit 128e24a left 25 alive. The
+case therefore holds both 26 and 27, and the failing case ``full_count_release_cycle.patch``
+makes the change in every queue. The ring run on the mutated sources then fails on queue 27 alone,
+and the patched copy fails on queue 26 first.
+
+The draw again on testbench commit e331c55 (RTL of 81527b4), run draw-q32-port-s3b::
+
+    signoff run signoff/tsu_port.toml --only lock,design,bench,mutants --out build/so-port-mut-s3 -j 4 --seed 3
+
+catches mutant 25 in the ring run and all 30 and 20 mutants of the draw, with 2 proved equal. The
+top's seed 3 draw was not run again.

@@ -14,7 +14,7 @@ Queue numbers at or above ``QUEUES`` no longer exist at 32 queues (no 5-bit numb
 the three cases that used them run only where ``QUEUES`` is below 32. In their place a full queue
 drops, which keeps the descriptor drop pulses and the top's DESC_DROP counters live.
 
-The testbench to go back into the lock is ``tb/`` as of commit ba029fc.
+The testbench to go back into the lock is ``tb/`` as of commit e331c55.
 
 Changes against release 2.1
 ---------------------------
@@ -83,6 +83,13 @@ Release 2.1's testbench is ``tb/`` of commit a8694ef. Every difference is listed
    * - ring, rows that hold no entry
      - first queue of bank ``b`` (``6b``)
      - first queue of bank ``b`` (``8b``)
+   * - ring, a full queue's release meets a descriptor for it
+     - PIPE-3 alone (queue 3), which takes either outcome for a descriptor transferred before
+       ``mac_rel_valid`` rises for the head
+     - new: queues 26 and 27 of the last bank and queue 12 held at 34 entries in turn; a
+       descriptor transferred 2 cycles before ``mac_rel_valid`` rises for the head must be
+       accepted and leave after the other 33, one transferred 3 cycles before must be dropped and
+       counted in DESC_DROP
 
 Cases that loop over all queues (lone heads, second entries, the random order case, the final
 check that every enabled queue is empty) cover 32 queues through ``QUEUES`` with no other change.
@@ -161,6 +168,55 @@ the long servo loop and the partition's reset bench) passes, and the runs ``drop
 ``QUEUES`` set to 24 in a copy of the testbench and of ``rtl/port/tsu_port.v``, the ten tests
 pass in the simulator too, so the cases kept for fewer than 32 queues still run.
 
+A full queue's release against a descriptor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification now gives, at the ports, when a descriptor is decided and when a
+released head leaves its queue's count, and so the outcome where a descriptor for a full queue
+meets the release of its head. Before writing it we placed a descriptor for a full queue at each
+transfer cycle from 2 cycles after to 5 cycles before ``mac_rel_valid`` rises for the head, on
+queues 26 and 12 of every port, in a copy of the ring run outside the repository on the RTL of
+commit 81527b4, in the simulator. Port 0 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer cycle less ``v``
+     - outcome
+     - leaves the port (``port_pop``)
+     - ``evt_desc_drop``
+   * - +2, +1, 0, -1
+     - accepted, released last
+     - transfer + 1
+     - none
+   * - -2
+     - accepted, released last
+     - transfer + 2
+     - none
+   * - -3, -4, -5
+     - dropped, DESC_DROP0 + 1
+     - transfer + 1
+     - transfer + 2
+
+The descriptor transferred at ``v-2`` is first decided in ``v-1``, the release cycle, sees 33
+entries, waits one cycle behind the refill read of its own queue and is written in cycle ``v``. Queues 26 and 12
+behaved alike, and ``mac_rel_valid`` rose 4 or 5 cycles after the head's deadline was reached, in
+the phase of the other releases.
+
+The ring run's new case, after PIPE-3, holds queues 26, 27 and 12 at 34 entries in turn, places a
+descriptor 2 cycles before ``mac_rel_valid`` rises for the head (accepted, released after the 33
+others) and one 3 cycles before (dropped, DESC_DROP read over AHB), and checks both placements.
+On testbench commit e331c55 (RTL of 81527b4) all twelve runs pass at both levels::
+
+    signoff run signoff/tsu_port.toml --only lock,design,bench --out build/so-port-bench -j 4
+    signoff run signoff/tsu_top.toml --only lock,design,bench --out build/so-top-bench -j 4
+
+with 15 of 15 and 16 of 16 items, release_mps 425.17, latency 5 cycles and skew 0 as before. The
+ring run grew from 118,854 to 120,660 cycles in the top's check, and all runs together took 30.4 s
+of simulation in the partition's check and 32.4 s in the top's, under sign-off's 40 s. ``make sim``
+passes on the same commit (ring 120,650 cycles), and the ring run passes with ``QUEUES`` at 24 in
+a copy of the testbench and of ``rtl/port/tsu_port.v`` (the case then holds queues 18, 19 and 10).
+
 Failing cases
 -------------
 
@@ -187,8 +243,29 @@ applied, in the simulator, with the workload, latency, queues, completions and r
        bank
      - queues (first in the burst case; with ``+max_errors=100000`` also in the ties case, queue
        27 handle 1236 ahead of queue 3 on an equal deadline) and workload
+   * - ``full_count_release_cycle.patch``
+     - every queue's ring count is read with bit 2 high where the full test adds it to the flop
+       count (the change of the partition's seed 3 mutant 25), so a descriptor decided in the
+       release cycle of a full queue's head is dropped
+     - ring, in the full queue case: queue 26's descriptor transferred 2 cycles before
+       ``mac_rel_valid`` rises is dropped on every port, then queue 27's
 
-No make target runs these patches yet.
+``make bench-cases-bad`` applies each patch to a copy of ``rtl/`` and ``tb/``, runs the run named
+for it and passes only when that run ends in BENCH FAIL with the expected first error, after the
+queues and ring runs have passed on an unpatched copy. On commit 35cf5dd it passed in 12.5 s, with
+these first errors::
+
+    sweep_rows_192 (queues): port 0 released a94200 (deadline 00000023f3), expected 464102
+      (deadline 00000024bb) in the model's order
+    full_drop_upper_queues_lost (queues): rtl/port/port_enqueue.v:330: ring write into a full ring
+    tie_last_bank_right (queues): port 0 released queue 26 handle 0e1a ahead of queue 0 handle 0e00
+    full_count_release_cycle (ring): full queue 26: port 0 dropped the descriptor transferred 2
+      cycles before mac_rel_valid rose for the head, expected accepted
+
+For the full-drop patch the RTL's own assertion comes first; the bench's first error follows
+(DESC_DROP2 reads 0, expected 4). The target was also seen failing when the full count patch was
+given the latency run, which passes on it, and when the tie patch was given another first error.
+It runs in ``make signoff`` and in CI's sources lane.
 
 Mutants and coverage
 --------------------
@@ -226,17 +303,14 @@ has waited ``SWEEP_LIMIT`` cycles, which the RTL's assertion holds never to happ
 the low saturation of the servo's corrected difference. No queue count reaches them, so no case was
 added. The survivors are release 2.1's, under new numbers, and are listed with their proofs in the
 mutant draws record (section Draws at 32 queues). The same record gives the draws with seeds 2 and
-3 at both levels, which all pass and whose survivors are release 2.1's but one, which stays open.
+3 at both levels, which all pass and whose survivors are release 2.1's but one, the partition's
+seed 3 mutant 25, which the full queue case now catches. Coverage was not run again after that
+case was added.
 
 Open
 ----
 
 * The interface specification and the plan still give 24 queues and the bank map of 6 queues a
   bank. The testbench follows the 32-queue bank map of the RTL.
-* No make target runs the failing-case patches above.
-* The partition's seed 3 mutant 25 (queue 26 counted full in the cycle its head is released)
-  survives, because the specification gives neither the cycle of a release nor that of a
-  descriptor's decision at the ports, so the ring run's PIPE-3 case cannot require the descriptor
-  taken 2 cycles before ``mac_rel_valid`` rises to be accepted.
 * The workload run's activity changed with the queue count (960 descriptors in the backlog, queue
   ``8p + 7`` alone), so power figures of release 2.1 are not those of this workload.
