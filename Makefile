@@ -14,7 +14,7 @@ help:
 	@echo "ci           what CI runs"
 	@echo "handoff      the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "handoff-readback  the hand-off views read back as integration reads them"
-	@echo "signoff      release 2.0: every level from a clean checkout to GDS, its sign-off and the project's checks"
+	@echo "signoff      every level from a clean checkout to GDS, its sign-off and the project's checks"
 	@echo "signoff-port, signoff-top  one level to GDS and its sign-off"
 	@echo "gate-count   enabled cycles of each SRAM gate against its accesses, and of each top gate on event-driven registers against its loads (gate-count-bad: failing cases)"
 	@echo "sim-idle-x   the bench with SRAM read data unknown while idle (sim-idle-x-bad: late-read mutants)"

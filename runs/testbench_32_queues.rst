@@ -310,7 +310,5 @@ case was added.
 Open
 ----
 
-* The interface specification and the plan still give 24 queues and the bank map of 6 queues a
-  bank. The testbench follows the 32-queue bank map of the RTL.
 * The workload run's activity changed with the queue count (960 descriptors in the backlog, queue
   ``8p + 7`` alone), so power figures of release 2.1 are not those of this workload.
