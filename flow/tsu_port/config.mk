@@ -42,6 +42,9 @@ export PORT_M6_BAND_SHARE = 0.3333
 # Spine-edge M6 pins reach this deep into the partition, so the top can drop
 # onto them from M7.
 export PORT_M6_PIN_DEPTH = 14.0
+# M6 strap heads in line with those pins stand this far past their inner ends,
+# so that the routing cell of the ends (0.57 um) and the next are clear of them.
+export PORT_M6_STRAP_SETBACK = 1.0
 # Width of the port logic between the spine edge and the west SRAM column. The
 # M6 straps start beyond the pins, so the rows under the pins are fed only
 # through M5 straps that cross an M6 strap, and the rows must reach one of each
