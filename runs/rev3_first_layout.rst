@@ -22,6 +22,17 @@ own reports at SS unless a line says otherwise. Release 2.1's figures come from 
    * - rev3-p2
      - ``make views-port gds-port``
      - 1a85fc4
+   * - rev3-p3
+     - the flow's detailed route step alone on a copy of rev3-p2's global-route database, the 33
+       strap heads moved to 15.0 um by a one-off script that does what 12b6b66 does
+     - 89186c5
+   * - rev3-p4
+     - the same step on an unchanged copy, ``DETAILED_ROUTE_END_ITERATION=64``
+     - 89186c5
+   * - rev3-p5
+     - ``make final-port``, then ``make gds-port views-port check-floorplan-port bad-inputs-port
+       bad-abstract-port``
+     - 12b6b66
    * - rev3-t1
      - ``make grt-top``
      - 615c259, on rev3-p2's partition
@@ -225,9 +236,68 @@ the scheduler jogged through the single M5 track between the columns: 520 of the
 (310 M5 shorts at the spine-edge pins). Commit 1a85fc4 starts both columns on one row. In rev3-p2
 every pass from the ninth to the 28th has no violation, and the last clean-up leaves six opens on
 M6 at the inner ends of ``desc_data[50]`` to ``[55]`` (x 13.9 um, y 147.6 to 148.7 um, ``more nets
-than tracks``), where those pins stand beside the end of an M6 supply strap. They stay open for the
-routing work of the next revision. The abstract and timing views, which the top reads, were written
-from this database.
+than tracks``), where those pins stand beside the end of an M6 supply strap. The abstract and timing
+views that the top's runs below read were written from this database.
+
+We rebuilt rev3-p2 at 89186c5 with ``make final-port`` and got the same six opens at the same
+places. pdngen stops each M6 strap that runs into a spine-edge pin at the wide-metal spacing of M6,
+so 33 strap heads stood at x 14.072 um, 72 nm past the pins' inner ends and in the same 0.57 um
+routing cell. The topmost pair (VSS at y 147.25 to 147.54 um, VDD at 147.63 to 147.92 um) ends in
+line with ``desc_data[48]`` to ``[51]``. The loads of these bits, input and hold buffers at x 30 to
+40 um, lie on the same rows, so the router took the six nets out through the crowded ends of their
+pins. Two of them ran on along M6 straight out of the pin's end and two took the M6 track in line
+just past it, which none of the other 417 spine-edge pins does. The report of the fifth pass showed
+the pin ends against the strap heads, and the last pass left the opens:
+
+::
+
+   pass 5:  desc_data[50] to M6 strap head, spacing at x 14.003 to 14.072 um, y 147.648 um
+   end:     Number of violations = 6.
+            Viol/Layer          M6
+            Open                 6
+
+Two routes on rev3-p2's own global-route database separate the causes. With only the strap heads
+moved back to 15.0 um (rev3-p3), four of the six opens went, and the two left (``desc_data[55]`` and
+``[56]``) were nets that ran on along M6 out of the pin's end. With the heads where they were and 64
+passes in place of 30 (rev3-p4), the route ended with none. Commit 12b6b66 moves the heads that
+pdngen stopped at a pin back to ``PORT_M6_STRAP_SETBACK`` (1.0 um) past the pins' ends, which keeps
+the pins' end cell and the next one clear. No M5 strap crosses the piece taken off (the nearest
+stand at x 12.1 and 17.5 um), so the grid keeps every via, and the script stops if a via would be
+lost. The straps that run the full width in rows without pins are left alone. In rev3-p5 (the whole
+flow on 12b6b66) the placement came out slightly different (47,655 instances against 47,657), and
+the route ends with no violation (4,055 at the first pass, none from the sixth pass on but one in a
+later restart). No net leaves a pin's end along M6, the router's own wiring check finds no open, and
+the route limit stays at 30 passes. Rev3-p4 shows where to go next if opens return at the pin ends.
+
+.. list-table:: Partition detailed route and final timing
+   :header-rows: 1
+
+   * - figure
+     - rev3-p2 (rebuilt at 89186c5)
+     - rev3-p5 (12b6b66)
+   * - violations at the end of the route
+     - 6 (M6 opens)
+     - 0
+   * - wire, vias
+     - 314,990 um, 467,397
+     - 315,242 um, 467,198
+   * - flow's final report, setup at SS
+     - +6.8 ps, no hold violation
+     - +8.1 ps, no hold violation
+   * - view sessions' own worst setup and hold, SS
+     - +22.7 and +18.9 ps
+     - +21.5 and +17.5 ps
+   * - the same at FF
+     - +126.2 and +3.4 ps
+     - +126.5 and +5.1 ps
+
+The view rows are each view session's own worst slack (rev3-p2's from the same script run by hand on
+its rebuilt database), not the budget figures given above for rev3-p2. Both databases keep four
+clock-pin slews over the 60 ps aim (up to 67.9 ps at the bank 3 SRAM clock gate), which this change
+does not touch. ``make check-floorplan-port`` gives 0 faults, and ``bad-inputs-port`` and
+``bad-abstract-port`` fail on their bad inputs as they should. The supply pins of the new abstract
+start at 15.0 um, so the middle of most of them moves 0.46 um east. The top was not run on it, and
+no static drop analysis was run on the partition.
 
 Top global route
 ----------------

@@ -108,6 +108,9 @@ rev3-p1,tsu_port,detailed route stopped (SRAM columns 2.16 um apart; 310 M5 shor
 rev3-p2,tsu_port,placement (flow estimate SS; SRAM columns on one row),1.7,0.0,,,,10094,39825,rev3_first_layout.rst
 rev3-p2,tsu_port,global route (flow estimate SS and FF),16.3,0.0,10.0,0,,10556,,rev3_first_layout.rst
 rev3-p2,tsu_port,detailed route (six opens at desc_data[50] to [55]) and the flow's final report,6.8,0.0,,,6,10556,,rev3_first_layout.rst
+rev3-p3,tsu_port,detailed route alone on rev3-p2's global-route database (strap heads moved to 15.0 um),,,,,2,,,rev3_first_layout.rst
+rev3-p4,tsu_port,detailed route alone on rev3-p2's global-route database (64 passes),,,,,0,,,rev3_first_layout.rst
+rev3-p5,tsu_port,detailed route (M6 strap heads 1 um past the spine-edge pins) and the flow's final report,8.1,0.0,,,0,10555,,rev3_first_layout.rst
 rev3-t1,tsu_top,global route through the budget views (stopped at the -60 ps floor),-81.8,-1938.4,4.2,0,,,,rev3_first_layout.rst
 rev3-t2,tsu_top,global route through the budget views (clock gates held during the tree),-76.9,-1661.5,0.6,0,,,,rev3_first_layout.rst
 rev3-t3,tsu_top,global route through the budget views (every near-pair buffer above the near pair out),-49.2,-431.3,3.6,0,,,,rev3_first_layout.rst
