@@ -73,7 +73,7 @@ signoff-port:
 	signoff run signoff/tsu_port.toml --out build/signoff/tsu_port -j $(JOBS) $(SIGNOFF_RECORD)
 
 signoff-top:
-	$(MAKE) gds-top image-top check-floorplan-top
+	$(MAKE) gds-top image-top check-floorplan-top check-floorplan-top-bad
 	$(MAKE) scan-shift-top scan-shift-bad-top
 	$(MAKE) power-sources-check
 	signoff run signoff/tsu_top.toml --out build/signoff/tsu_top -j $(JOBS) $(SIGNOFF_RECORD)

@@ -76,7 +76,7 @@ define top_stamp
 endef
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top gds-top \
-        image-top check-floorplan-top early-top synth-top-ci early-top-ci
+        image-top check-floorplan-top check-floorplan-top-bad early-top synth-top-ci early-top-ci
 
 # SYNTHESIS AGAINST THE PARTITION'S SLOW VIEW
 synth-top: $(TOP_NETLIST)
@@ -244,6 +244,15 @@ image-top: $(TOP_FINAL_DEF)
 check-floorplan-top: $(TOP_PLACED)
 	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/3_place.def --lef $(TOP_PORT_LEF) \
 	  --settings $(TOP_SETTINGS)
+
+# The placed top with the right column's far partition mirrored: passes only
+# if the check fails on it with that fault.
+check-floorplan-top-bad: $(TOP_PLACED)
+	sed -f tests/cases/top_floorplan_flipped.sed $(TOP_BUILD)/3_place.def > $(TOP_BUILD)/floorplan_flipped.def
+	! cmp -s $(TOP_BUILD)/3_place.def $(TOP_BUILD)/floorplan_flipped.def
+	! python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/floorplan_flipped.def --lef $(TOP_PORT_LEF) \
+	  --settings $(TOP_SETTINGS) > $(TOP_BUILD)/floorplan_flipped.log 2>&1
+	grep -Fx "FAIL orientation: u_port3 in the right column is FN, not N" $(TOP_BUILD)/floorplan_flipped.log
 
 early-top: $(TOP_PLACED)
 	signoff run signoff/tsu_top.toml --early $(TOP_BUILD)/3_place.def -j $(TOP_THREADS)

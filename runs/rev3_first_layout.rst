@@ -403,6 +403,50 @@ after the flow's ECO on extracted wires the top's own timing through the budget 
 ps setup at SS and +6.0 ps hold at FF. That route and timing belong to the next revision's work and
 were not judged further here.
 
+Rev3-t5 routed the top globally again on rev3-p5's partition (the M6 strap heads moved back from
+the spine-edge pins, below), ``make grt-top`` at commit 64571b5 in the main build folder, with the
+flow's own thread counts. The abstract's supply pins and the views changed a little, and the
+global route came out close to rev3-t4's, with no overflow:
+
+::
+
+   Far pair: 225 nets across the hub end, 222 buffers beside the near pair taken out, 233 near-pair buffers in the channel beyond the spine taken out, 226 nets from the hub past the near pair, 226 drivers added
+   Slack slow: setup WNS -54.1 TNS -750.4, hold WNS 17.4 TNS 0.0 ps
+   Slack fast: setup WNS 123.8 TNS 0.0, hold WNS 3.4 TNS 0.0 ps
+   Overflow: 0 congested global-route cells
+   Hub end: spine demand M3 220 of 322 (47 far pair), M5 166 of 241 (47 far pair), M7 116 of 181 (31 far pair)
+
+.. list-table:: Hub end after the global route, rev3-t4 against rev3-t5 (tracks, wires, far pair)
+   :header-rows: 1
+
+   * - area
+     - rev3-t4
+     - rev3-t5
+   * - spine M3
+     - 322, 205, 58
+     - 322, 220, 47
+   * - spine M5
+     - 241, 148, 47
+     - 241, 166, 47
+   * - spine M7
+     - 181, 106, 22
+     - 181, 116, 31
+   * - drop strips M7
+     - 436, 416, 60
+     - 436, 414, 72
+   * - M7 over the near pair
+     - 3,546, 390, 148
+     - 3,546, 398, 154
+
+The worst paths are the same as rev3-t4's: ``desc1_valid`` into ``u_port1`` (-54.1 ps),
+``desc0_valid`` into ``u_port0`` (-45.9 ps) and the MAC ``mac_rx_sof`` inputs of the far pair
+(-39.1 and -38.3 ps). ``make check-floorplan-top``, its new failing case ``check-floorplan-top-bad``
+(``u_port3`` mirrored in the right column, which the check reports as ``FAIL orientation: u_port3
+in the right column is FN, not N``), ``band-check`` (8 bands free of top M6 across the die, on the
+routed top that it builds) and ``hub-check-bad`` pass on rev3-t5. Its detailed route ended with no
+violation and the flow's final report gave -48.4 ps setup at SS and +4.4 ps hold at FF through the
+budget views; as with rev3-t4, that belongs to the next revision's work.
+
 CI flow steps
 -------------
 
@@ -438,11 +482,13 @@ testbench at 32 queues, and their time sets how far the whole run stays within i
 Not run or open
 ---------------
 
-* The partition's detailed route leaves six opens (above); its sign-off, flat timing and the budget
-  check were not run.
+* The partition routes clean from rev3-p5 on; its sign-off, static drop, flat timing and the
+  budget check were not run.
 * The top was not signed off, and no flat timing across the levels was run on these layouts.
-* The top's floorplan check has no failing case of its own (none was added here).
 * The drop strips at 95% of their tracks at the hub end are a risk for later detailed routes.
-* The committed bump feed points of the top's sign-off configuration are release 2.1's (326
-  points); the 32-queue die gives 385, so ``make power-sources-check`` fails until they are copied
-  from the new top.
+* The bump feed points of the top's sign-off configuration were copied from the 32-queue top
+  (385 points, commit 0e9b8ba); ``make power-sources-check`` passes against rev3-t5's final stage.
+* Four clock-pin slews of the partition are over the tree's 60 ps aim in rev3-p2 and rev3-p5: the
+  clock gates of deadline banks 3 and 2 (67.9 and 65.6 ps) and two leaf buffers.
+* The guard in the grid script that stops where moving a strap head would lose an M5 via has no
+  failing case.

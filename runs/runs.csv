@@ -115,3 +115,4 @@ rev3-t1,tsu_top,global route through the budget views (stopped at the -60 ps flo
 rev3-t2,tsu_top,global route through the budget views (clock gates held during the tree),-76.9,-1661.5,0.6,0,,,,rev3_first_layout.rst
 rev3-t3,tsu_top,global route through the budget views (every near-pair buffer above the near pair out),-49.2,-431.3,3.6,0,,,,rev3_first_layout.rst
 rev3-t4,tsu_top,global route through the budget views (near-pair buffers in the channel beyond the spine out; die 278.694 x 354.780 um),-48.9,-504.5,4.7,0,,,,rev3_first_layout.rst
+rev3-t5,tsu_top,global route through the budget views on rev3-p5's partition,-54.1,-750.4,3.4,0,,,,rev3_first_layout.rst

@@ -1,0 +1,1 @@
+/^    - u_port3 tsu_port + FIXED (/s/) N ;$/) FN ;/
