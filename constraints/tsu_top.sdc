@@ -67,8 +67,10 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # enable and the test mode are timed against clk_core; their paths into the
 # fabric domain fall under the crossing bound below. These ports are static in
 # this mode and are timed only so that shift paths get hold repair here too.
-# They arrive at 100 ps, which leaves the top's wire to the far pair within the
-# partition's own 200 ps budget for its scan ports.
+# They arrive at 100 ps. Revision 2 of the partition's budgets leaves room for
+# the top's wire to the far pair after that: 370 ps for scan_en, 470 ps for
+# scan_in and 490 ps for scan_out. test_mode, which the partition does not
+# read, keeps 200 ps.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
