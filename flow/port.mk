@@ -110,7 +110,8 @@ $(PORT_NETLIST): $(PORT_STAMPS)/synth
 	SYNTH_LEFS='$(PORT_LEFS)' SYNTH_DONT_USE='$(PORT_DONT_USE)' SYNTH_THREADS=$(PORT_THREADS) \
 	SYNTH_OUT=$(PORT_SYNTH) $(SYNTHESIZE) > $(PORT_SYNTH)/synth.log 2>&1 \
 	  || { tail -30 $(PORT_SYNTH)/synth.log; exit 1; }
-	python3 scripts/check_vt_share.py --max-pct $(PORT_SLVT_MAX_PCT) $@
+	python3 scripts/check_vt_share.py --max-pct $(PORT_SLVT_MAX_PCT) $@ \
+	  || { rm -f $@; exit 1; }
 
 # FLOORPLAN, MACROS, PINS AND POWER GRID
 floorplan-port: $(PORT_FLOORPLAN_DEF)
@@ -139,7 +140,8 @@ $(PORT_PLACED_DEF): $(PORT_STAMPS)/place
 	$(PORT_FLOW) do-place
 	cp $(PORT_RESULTS)/3_place.def $@
 	cp $(PORT_RESULTS)/3_place.v $(PORT_PLACED_NETLIST)
-	python3 scripts/check_vt_share.py --max-pct $(PORT_SLVT_MAX_PCT) $(PORT_PLACED_NETLIST)
+	python3 scripts/check_vt_share.py --max-pct $(PORT_SLVT_MAX_PCT) $(PORT_PLACED_NETLIST) \
+	  || { rm -f $@; exit 1; }
 
 # CLOCK TREE, SRAM CLOCK PINS AND REPAIR AFTER THE TREE
 cts-port: $(PORT_CTS_DEF)
@@ -188,6 +190,8 @@ $(PORT_FINAL_DEF): $(PORT_STAMPS)/final
 	cp $(PORT_RESULTS)/6_final.def $@
 	cp $(PORT_RESULTS)/6_final.v $(PORT_FINAL_NETLIST)
 	cp $(PORT_RESULTS)/6_final.spef $(PORT_FINAL_SPEF)
+	python3 scripts/check_vt_share.py --max-pct $(PORT_SLVT_MAX_PCT) $(PORT_FINAL_NETLIST) \
+	  || { rm -f $@; exit 1; }
 
 # GDS, WITH PIN SHAPES ALSO ON THE DRAWN METAL
 gds-port: $(PORT_GDS)

@@ -92,7 +92,8 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth
 	SYNTH_LEFS='$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PORT_LEF)' \
 	SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(TOP_THREADS) SYNTH_OUT=$(TOP_BUILD)/synth \
 	  $(SYNTHESIZE) > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
-	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@
+	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@ \
+	  || { rm -f $@; exit 1; }
 
 # FLOORPLAN, PARTITIONS, BANDS, SPINE FENCE, PINS, POWER GRID AND SCAN SWAP
 floorplan-top: $(TOP_FLOORPLAN)
@@ -142,7 +143,8 @@ $(TOP_STAMPS)/place: top-stamp-force $(TOP_FLOORPLAN) $(TOP_PLACE_SCRIPTS) $(TOP
 $(TOP_PLACED): $(TOP_STAMPS)/place
 	$(call top_run,top_place,3_place)
 	grep -E "^(Scan |worst slack|tns|Design area)" $(TOP_BUILD)/3_place.log
-	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $(TOP_BUILD)/3_place.v
+	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $(TOP_BUILD)/3_place.v \
+	  || { rm -f $@; exit 1; }
 
 # CLOCK TREE, BALANCE AGAINST THE PARTITIONS AND REPAIR AFTER THE TREE
 cts-top: $(TOP_CTS)
@@ -207,6 +209,8 @@ $(TOP_STAMPS)/eco: top-stamp-force $(TOP_FINAL_DB) $(TOP_ECO_SCRIPTS) $(TOP_READ
 $(TOP_FINAL_DEF): $(TOP_STAMPS)/eco
 	$(call top_run,top_eco,6_eco)
 	grep -E "^(ECO|Router|Clock |Slack|Cells)" $(TOP_BUILD)/6_eco.log
+	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $(TOP_BUILD)/6_eco.v \
+	  || { rm -f $@; exit 1; }
 
 # GDS WITH THE FOUR PARTITIONS MERGED
 # KLayout streams the DEF with the cells' and the partition's layouts. Its
@@ -273,7 +277,8 @@ $(TOP_CI_NETLIST): $(TOP_CI_STAMPS)/synth-top
 	SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_THREADS=$(TOP_THREADS) SYNTH_OUT=$(dir $@) \
 	  $(SYNTHESIZE_BOXED) > $(dir $@)synth.log 2>&1 || { tail -30 $(dir $@)synth.log; exit 1; }
 	grep -c "^ *tsu_port " $@ | grep -qx 4 || { echo "expected 4 tsu_port instances in $@"; exit 1; }
-	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@
+	python3 scripts/check_vt_share.py --max-pct $(TOP_SLVT_MAX_PCT) $@ \
+	  || { rm -f $@; exit 1; }
 
 early-top-ci: $(TOP_CI_NETLIST)
 	signoff run signoff/tsu_top.toml --early $(TOP_CI_NETLIST) --out $(TOP_CI_BUILD)/early-top -j $(TOP_THREADS)
