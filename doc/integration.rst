@@ -234,10 +234,11 @@ Clocks, resets and test controls
   constraints name a reference register at that arrival). The chip's launching and capturing
   registers must see ``clk_core`` at that latency, or the budgets below move by the difference.
 * ``rst_core_n`` reaches every partition's ``rst_n`` and the top's own core logic through two
-  pipeline stages after its synchronizer, so both leave reset on the fourth rising ``clk_core``
-  edge after ``rst_core_n`` rises. The fabric side leaves reset on the third rising ``clk_fabric``
-  edge after ``rst_fabric_n`` rises, and the AHB-Lite master must start no transfer before it. The
-  constraints bound each reset's wire to its synchronizer by one period of its domain.
+  pipeline stages after its synchronizer, so both resets are first high in the cycle after the
+  fourth rising ``clk_core`` edge after ``rst_core_n`` rises. The fabric side leaves reset on the
+  third rising ``clk_fabric`` edge after ``rst_fabric_n`` rises, and the AHB-Lite master must start
+  no transfer before it. The constraints bound each reset's wire to its synchronizer by one period
+  of its domain.
 * The time bus has exactly 3 cycles of latency to every partition (stage X in the hub, stage P for
   each pair, stage T inside the partition), so every partition sees the timer's own time. No stage
   may be added or removed on one pair alone.

@@ -20,8 +20,8 @@ Conventions
   with its data until the transfer. No output ready depends combinationally on the input valid, and no
   output valid on the input ready.
 * ``QUEUES`` is the number of transmit queues per port, a parameter of ``tsu_port`` that the
-  architecture allows from 24 to 32. This design uses 32, the count that the requirements plan, so
-  every 5-bit queue number names a queue. Releases 1.0 to 2.1 used 24.
+  architecture allows to be a multiple of 4 from 24 to 32. This design uses 32, the count that the
+  requirements plan, so every 5-bit queue number names a queue. Releases 1.0 to 2.1 used 24.
 
 Time formats
 ------------
@@ -34,7 +34,8 @@ Time formats
      - fields
    * - timer
      - 110
-     - seconds[47:0], nanoseconds[29:0] (0 to 999,999,999), fraction[31:0] (units of 2^-32 ns)
+     - seconds[47:0], nanoseconds[29:0] (0 to 999,999,999), fraction[31:0] (units of 2^-32 ns).
+       Seconds count modulo 2^48
    * - time bus ``tb_time``
      - 96
      - {seconds[47:0], nanoseconds[31:0], fraction[15:0]}; nanoseconds[31:30] are 0, fraction is
@@ -47,9 +48,14 @@ Time formats
      - {seconds[9:0], nanoseconds[29:0]}
 
 A deadline is reached in cycle ``k`` when ``D = ({T.seconds[9:0], T.nanoseconds} - deadline) mod
-2^40`` has ``D[39] = 0``. Deadlines must lie within 512 s of the time at which they are enqueued. An
-entry that has been reached keeps a sticky *reached* bit until it is released. An entry whose
-lateness has reached 256 s (``D[39:38] = 01``) gets a sticky *overdue* bit as well.
+2^40`` has ``D[39] = 0``. Deadlines must lie within 512 s of the time at which they are enqueued.
+Each entry carries two sticky bits, *reached* and *overdue* (lateness of 256 s reached,
+``D[39:38] = 01``), which stay set until the entry is released. While the entry is in its queue's
+head and next flops, a bit is set in the cycle in which it comes due. A bit that comes due while
+the entry waits in the ring is set when the sweep visits its row or when the entry is read into
+the flops, whichever is first (see held entries). A SET or ADJUST that moves the time back before
+then can make that entry, and those behind it in its queue, wait until the time reaches its
+deadline again. No entry is lost or reordered by it.
 
 Top ``tsu_top``
 ---------------
@@ -160,9 +166,11 @@ Resets
 ~~~~~~
 
 Both resets are asserted asynchronously and released synchronously, each in its own domain, behind
-a two-stage reset synchronizer. The synchronized core reset runs through a pipeline of the same
-depth to every partition (``rst_n``) and to the top's own core logic. Every other flop is reset
-synchronously.
+a two-stage reset synchronizer. Every other flop is reset synchronously. The synchronized core
+reset runs through a two-stage pipeline to every partition (``rst_n``) and to the top's own core
+logic, so all of them come out of reset in the same cycle. That cycle, ``r``, is the first in which
+the partitions' ``rst_n`` is high, the cycle after the fourth rising ``clk_core`` edge after
+``rst_core_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -189,25 +197,24 @@ side's read data) keep their value through a reset, gated or not.
 
 No port accepts a transfer while the logic behind it is in reset. Outputs follow a reset through
 its synchronizer and pipeline, so they change 2 to 3 ``clk_core`` edges after ``rst_core_n`` falls.
-From then on, and until the first cycle after the partitions' ``rst_n`` rises, ``desc{p}_ready``, ``cmpl{p}_valid``,
-``mac{p}_rel_valid``, ``rxrec{p}_valid`` and ``psr_ready`` are 0 and frame starts are ignored.
+From then on through cycle ``r``, ``desc{p}_ready``, ``cmpl{p}_valid``, ``mac{p}_rel_valid``,
+``rxrec{p}_valid`` and ``psr_ready`` are 0, and ``desc{p}_ready`` is 1 from cycle ``r+1``. Frame
+starts up to cycle ``r-1`` are ignored, and a frame start in cycle ``r`` is taken.
+
 During a fabric reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and no transfer is taken, and
-``ahb_hrdata`` is 0 from then until the next transfer is answered.
-The fabric reset runs through its synchronizer and one pipeline stage, so the fabric side leaves
-reset on the third rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises. The AHB-Lite master
-starts no transfer before that edge,
-as it would behind any slave with a synchronized reset; a transfer whose address phase falls earlier
-is ignored. The core reset runs through its synchronizer and then a two-stage pipeline to every partition
-and to the top's own core logic, so both leave reset on the fourth rising edge of ``clk_core``
-after ``rst_core_n`` rises. The AHB-Lite outputs go idle on the second ``clk_fabric`` edge after
-``rst_fabric_n`` falls, and ``desc_ready`` rises in the second cycle after ``rst_n`` does.
+``ahb_hrdata`` is 0 from then until the next transfer is answered. The fabric reset runs through
+its synchronizer and one pipeline stage, so the AHB-Lite outputs go idle on the second
+``clk_fabric`` edge after ``rst_fabric_n`` falls, and the fabric side leaves reset on the third
+rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises. The AHB-Lite master starts no transfer
+before that edge, as it would behind any slave with a synchronized reset. A transfer whose address
+phase falls earlier is ignored.
 
 A reset of one domain alone:
 
 * Core reset alone. The fabric side sees the synchronized core reset. Every AHB transfer that is in
   its data phase while it is asserted, or that starts while it is asserted, is answered with ERROR.
   The fabric side sees the end of the core reset through its synchronizer, so transfers can be
-  answered ERROR for up to 3 ``clk_fabric`` cycles after the core side has left reset.
+  answered ERROR for up to 3 ``clk_fabric`` cycles after cycle ``r`` begins.
   A write answered ERROR for this reason may have taken effect, if the core side had acted on it
   before the reset reached it. A read answered ERROR has no effect. Once the core reset has ended and
   the core side has seen the request low, transfers complete as usual.
@@ -327,7 +334,7 @@ Unlisted bits read 0.
      - SERVO_RATE
      - RO
      - 0
-     - signed steering rate (see servo)
+     - [31:0] the 17-bit signed steering rate (see servo), sign-extended
    * - 0x054
      - SERVO_COUNT
      - RO
@@ -367,8 +374,8 @@ Where requests meet:
 Timer and time bus
 ~~~~~~~~~~~~~~~~~~
 
-The time is 0 after a core reset. In the first cycle after the partitions' ``rst_n`` rises their
-``now`` is still 0 while the timer has made one step; from the next cycle on they are equal.
+After a core reset the timer and every partition's ``now`` are 0 in cycle ``r`` (see resets), and
+``now(k) = T(k)`` from cycle ``r`` on, but for the cases below.
 
 Every cycle the timer adds to {nanoseconds, fraction} one of three operands: the step, the step plus
 the weight (servo increment pulse) or the step less the weight (decrement pulse). When the
@@ -406,15 +413,16 @@ Arithmetic, on every matched record (``corr`` = correction[63:16], signed nanose
 * kind 1 with TX sample ``t3``: ``sm = (t4 - t3) - corr``; once an ``ms`` exists,
   ``delay = (ms + sm) >>> 1``.
 
-Time differences use seconds[15:0] of both times, modulo 2^16 s, and saturate to 32 bits. Each
-subtraction saturates to 32 bits in turn (``t2 - t1``, then less ``corr``, then less ``delay``), and
-``>>>`` is an arithmetic shift. KP and KI are unsigned. A record that matches no kept sample changes
-nothing; where a tag matches two kept samples, the newer wins.
+Time differences use seconds[15:0] of both times, modulo 2^16 s, their difference taken as a
+signed 16-bit number, and saturate to 32 bits. Each subtraction saturates to 32 bits in turn
+(``t2 - t1``, then less ``corr``, then less ``delay``), and ``>>>`` is an arithmetic shift. KP and
+KI are unsigned. A record that matches no kept sample changes nothing; where a tag matches two kept
+samples, the newer wins.
 
 With CTRL[0] at 0 the servo makes no pulses and holds its phase accumulator, and it accepts and
 ignores records. A change of the selected port keeps the samples already held; software clears them
 with CTRL[3], which also clears the integral, the rate, the phase accumulator and any record in
-flight, and keeps the last offset, delay and counts.
+flight, and keeps the last ms, offset, delay and counts.
 
 Convergence. With KP = 65,535, KI = 64 and WEIGHT = 2^24, a Sync every 4,096 cycles, the local
 step 100 ppm fast and the local time 1 us ahead of the master, the offset falls below 400 ns in
@@ -501,8 +509,12 @@ Ports
      - outer
      - RX record
 
-Every port is registered inside the partition. From the first ``clk_core`` edge at which ``rst_n``
-is low until the first edge at which it is high, all outputs are 0 and all inputs are ignored.
+Every port is registered inside the partition except ``rst_n``, ``scan_en`` and ``test_mode``.
+``rst_n`` is the synchronous reset of every partition flop, straight from the last stage of the
+top's reset pipeline. ``scan_en`` drives the clock gates' test enables and, once the chains are
+stitched, the scan enables, and ``test_mode`` is not used in the partition. From the first
+``clk_core`` edge at which ``rst_n`` is low through cycle ``r`` (see resets), all outputs are 0.
+Inputs up to cycle ``r-1`` are ignored, and inputs from cycle ``r`` on are taken.
 ``smp_data`` holds the last sample while ``smp_valid`` is 0, and 0 after a reset until the next
 sample.
 
@@ -542,8 +554,10 @@ RX stamps
 
 For ``mac_rx_sof`` high in cycle ``k`` the stamp is ``now(k+1) + RX_COMP``, with nanosecond rollover
 into the seconds, where ``now`` is the partition's copy of the time bus (equal to ``T`` but for the
-cases in the timer section) and the fraction is the timer's fraction[31:16]. The frame gets the next value of a 16-bit RX tag, which is 0 for the first frame
-after reset and wraps. ``rxrec_valid`` is high for one cycle, in cycle ``k+4``, with
+cases in the timer section) and the fraction is the timer's fraction[31:16]. A frame start in cycle
+``k``, received or transmitted, is stamped using RX_COMP, TX_COMP and PORT_CTRL as in cycle ``k+1``.
+The frame gets the next value of a 16-bit RX tag, which is 0 for the first frame after reset and
+wraps. ``rxrec_valid`` is high for one cycle, in cycle ``k+4``, with
 ``rxrec_data = {tag, stamp seconds, stamp nanoseconds}``. If ``mac_rx_event`` was high with the
 frame start and PORT_CTRL[0] is 1, the servo sample {0, tag, stamp seconds[15:0], stamp
 nanoseconds} is offered too.
@@ -562,12 +576,12 @@ the servo sample {1, handle, stamp seconds[15:0], stamp nanoseconds} is offered.
 carried unchanged.
 
 The ring holds 256 completions. The completion of a frame start in cycle ``k`` is written or
-dropped in cycle ``k+4``. It is dropped, with an ``evt_cmpl_drop`` pulse, when 256 completions have
-been written and not transferred on ``cmpl_*`` up to cycle ``k+3``. Completions leave in the order
-in which they were written. The ring is one single-port SRAM: a completion write takes it for one
-cycle and read-out waits, so read-out sustains one completion a cycle while no frame start is
-stamped and at least one in two cycles while they are. A completion can be transferred no earlier
-than 4 cycles after its frame start.
+dropped in cycle ``k+4``. It is dropped, with an ``evt_cmpl_drop`` pulse in cycle ``k+5``, when 256
+completions have been written and not transferred on ``cmpl_*`` up to cycle ``k+3``. Completions
+leave in the order in which they were written. The ring is one single-port SRAM: a completion
+write takes it for one cycle and read-out waits, so read-out sustains one completion a cycle while
+no frame start is stamped and at least one in two cycles while they are. A completion can be
+transferred no earlier than 4 cycles after its frame start.
 
 The status byte tells software how many completions were lost just before this one:
 
@@ -618,9 +632,10 @@ The rings of a port lie in four deadline SRAMs (banks) of 256 rows of 64 bits:
    * - item
      - layout
    * - queues of bank ``b`` (0 to 3)
-     - ``8b`` to ``8b+7``
-   * - rows of queue ``8b+l``
-     - ``32l`` to ``32l+31``, row address {l[2:0], slot[4:0]}, so the eight rings use all 256 rows
+     - ``b*QUEUES/4`` to ``(b+1)*QUEUES/4 - 1``
+   * - rows of queue ``b*QUEUES/4 + l``
+     - ``32l`` to ``32l+31``, row address {l[2:0], slot[4:0]}, so at 32 queues the eight rings use
+       all 256 rows
    * - ring order
      - read at the slot of the oldest ring entry, written at that slot plus the ring's count, both
        modulo 32
@@ -654,9 +669,9 @@ is reached. A selection round starts every second cycle and picks among the elig
 The winner is loaded into the release output, a two-entry buffer that drives ``mac_rel_*``. A round
 whose winner finds the buffer's second entry taken at the start of its last cycle is discarded, and
 so is the round behind it, which has already used that queue's next entry; the round after that
-selects again from the current heads. Releases leave at most one every two
-cycles; a port sustains 425 M releases per second at 850 MHz, from one queue alone as well as from
-many.
+selects again from the current heads. Each round releases at most one entry, and a port sustains
+425 M releases per second at 850 MHz, from one queue alone as well as from many. After a stall the
+buffer's two words can be transferred in consecutive cycles once ``mac_rel_ready`` is high again.
 
 A released head leaves its queue's count in the cycle before ``mac_rel_valid`` rises for it. A
 release whose word waits behind one that has not been transferred leaves the count earlier, in the
@@ -735,4 +750,7 @@ Where requests meet
    * - RX and TX servo samples in one cycle
      - RX first, TX in the next cycle
    * - register write to QUEUE_EN during a selection round
-     - the round uses the enables of the cycle in which eligibility was formed
+     - the round uses the enables of the cycle in which it forms eligibility. A QUEUE_EN write with
+       ``reg_wr_valid`` in cycle ``w`` is used by the rounds that form eligibility from cycle
+       ``w+3``, so the reached head of a queue that it enables, with nothing else eligible, gets
+       ``mac_rel_valid`` in cycle ``w+7`` or ``w+8``

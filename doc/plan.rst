@@ -16,8 +16,11 @@ Architecture
 Partition
 ~~~~~~~~~
 
-Every partition port is registered inside the partition, in and out, so no port path has logic on
-both sides of the boundary. The units are:
+Every partition port except ``rst_n``, ``scan_en`` and ``test_mode`` is registered inside the
+partition, in and out, so no port path has logic on both sides of the boundary. ``rst_n`` is the
+synchronous reset of every partition flop (see reset below), ``scan_en`` drives the clock gates'
+test enables and, once the chains are stitched, the scan enables, and ``test_mode`` is not used in
+the partition. The units are:
 
 * ``port_rx_stamp`` stamps each ``mac_rx_sof`` with ``now`` plus RX_COMP, counts frames into the
   16-bit RX tag and drives the RX record. A frame marked by ``mac_rx_event`` is also offered as a
@@ -308,7 +311,8 @@ Steering range. A fraction unit is 2^-32 ns and a cycle is 1.1765 ns.
 
 A weight of one unit could not follow even a 1 ppm drift, which is why the weight is programmable
 up to 2^24. Software trades range for resolution. The bench's closed-loop case (timer 100 ppm fast)
-needs a weight of at least 505,290 units, so it uses 2^20.
+needs a weight of at least 505,290 units and uses 2^24, as does the convergence case of the
+specification's servo section.
 
 Clocking and reset
 ------------------
@@ -354,12 +358,13 @@ two pipeline stages to every partition (the first in the hub, the second in the 
 pair and in the spine at the channel for the far pair) and through two stages to the top's own core
 logic, so the whole core domain leaves reset in the same cycle. The synchronized fabric reset runs
 through one pipeline stage before it reaches the fabric side's flops, so no flop takes its
-synchronous reset from a synchronizer's asynchronously cleared output. The partition registers ``rst_n``
-at its boundary like every other input. Every flop outside the synchronizers has a synchronous
-reset. In test mode the synchronizer output follows the reset input, so scan controls it. The
-minimum reset lengths in the specification cover the two synchronizer stages, this pipeline, the
-partition's deepest pipeline and one request or acknowledge through the other domain's
-synchronizer.
+synchronous reset from a synchronizer's asynchronously cleared output. Inside the partition
+``rst_n`` is the synchronous reset of every flop, with no register at the boundary, because one
+there would hold the partitions a cycle behind the top's own core logic. Every flop outside the
+synchronizers has a synchronous reset. In test mode the synchronizer output follows the reset
+input, so scan controls it. The minimum reset lengths in the specification cover the two
+synchronizer stages, this pipeline, the partition's deepest pipeline and one request or
+acknowledge through the other domain's synchronizer.
 
 Partition floorplan
 -------------------
