@@ -1,8 +1,8 @@
 Partition port budgets, revision 1
 ==================================
 
-Every port of ``tsu_port`` is registered inside the partition, so a port path has logic on one
-side of the boundary only. The partition's budget at a pin is the time that the outside of the
+Every port of ``tsu_port`` but ``rst_n``, ``scan_en`` and ``test_mode`` is registered inside the
+partition, so a port path has logic on one side of the boundary only. The partition's budget at a pin is the time that the outside of the
 partition takes, counted from the mean clock arrival at the partition's registers:
 
 * for a port that the top carries to a pin of the die, the top's own budget at that pin (the
