@@ -38,6 +38,13 @@ set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set width [expr {sqrt($core_area / $aspect)}]
 set sites [expr {round($width * $dbu / $site_width)}]
 set rows [expr {round($width * $aspect * $dbu / $row_height)}]
+# A core fixed in the settings stands in place of the derived one, which is
+# still printed.
+if {$::env(PORT_CORE_SITES) ne "" && $::env(PORT_CORE_ROWS) ne ""} {
+  puts "Outline: the synthesized area asks for $sites sites by $rows rows"
+  set sites $::env(PORT_CORE_SITES)
+  set rows $::env(PORT_CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -29,6 +29,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export PORT_CORE_UTILIZATION = 0.52
 export PORT_CORE_ASPECT = 1.2
 export PORT_CORE_RING = 1.08
+# The core that the 32-queue synthesis gave at 52% (2,321 sites by 557 rows),
+# which the outline goals take. Later RTL changes are placed in it, as long as
+# its utilization stays within the floorplan check's 2 points of 52%.
+export PORT_CORE_SITES = 2321
+export PORT_CORE_ROWS = 557
 export PRE_FLOORPLAN_TCL = $(PORT_SCRIPTS)/port_pre_floorplan.tcl
 export IO_CONSTRAINTS = $(PORT_SCRIPTS)/port_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PORT_SCRIPTS)/port_macros.tcl
