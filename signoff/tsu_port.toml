@@ -31,6 +31,12 @@ reason = "the partition has no reset or clock bypass; test_mode stands in the sc
 figure = "power_mw"
 max = 18.16
 
+# The power window ends at the workload's power_end_ns, before the stream
+# beside a held queue, so that power is taken on the same activity as the goal
+[power]
+workload = "test=workload"
+to_ns = "power_end_ns"
+
 [[extra_bench]]
 top = "tsu_port_reset_tb"
 files = ["tb/tsu_port_reset_tb.sv"]

@@ -34,6 +34,12 @@ lib = { slow = "build/port/views/tsu_port_slow.lib", typical = "build/port/views
 figure = "power_mw"
 max = 74.75
 
+# The power window ends at the workload's power_end_ns, before the stream
+# beside a held queue, so that power is taken on the same activity as the goal
+[power]
+workload = "test=workload"
+to_ns = "power_end_ns"
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

@@ -1267,12 +1267,16 @@ module tsu_tb;
   // WORKLOAD
   bit feed_on [PORTS];
   int feed_queue [PORTS];                  // -1: many queues
+  int feed_limit [PORTS];                  // entries held by the queue fed alone
+  int feed_late_ns [PORTS];                // deadlines this far in the past
   int feed_rr [PORTS];
   logic [15:0] feed_handle [PORTS];
 
   initial for (int p = 0; p < PORTS; p++) begin
     feed_on[p] = 0;
     feed_queue[p] = -1;
+    feed_limit[p] = QUEUE_DEPTH;
+    feed_late_ns[p] = 0;
     feed_rr[p] = 0;
     feed_handle[p] = '0;
   end
@@ -1284,7 +1288,7 @@ module tsu_tb;
         int q;
         q = -1;
         if (feed_queue[p] >= 0) begin
-          if (queue_count(p, feed_queue[p]) < QUEUE_DEPTH) q = feed_queue[p];
+          if (queue_count(p, feed_queue[p]) < feed_limit[p]) q = feed_queue[p];
         end else begin
           /*verilator unroll_disable*/
           for (int i = 0; i < QUEUES; i++) begin
@@ -1295,7 +1299,7 @@ module tsu_tb;
           if (q >= 0) feed_rr[p] = (q + 1 + p) % QUEUES;
         end
         if (q >= 0) begin
-          send_desc(p, q, 3'(random_below(8)), feed_handle[p], now40(cyc));
+          send_desc(p, q, 3'(random_below(8)), feed_handle[p], units_deadline(time_at(cyc) - (wide_t'(feed_late_ns[p]) << 32)));
           feed_handle[p] = feed_handle[p] + 1;
         end
       end
@@ -1375,7 +1379,62 @@ module tsu_tb;
     for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
     rx_activity = 0;
     wait_quiet(2000);
+    $display("FIGURE power_end_ns %0.0f", $realtime);
+    stream_beside_held();
     $display("FIGURE release_mps %0.2f", mps_min);
+  endtask
+
+  // One queue streams while another queue of its bank holds 34 entries due 10 ms ahead,
+  // so that every held row of the bank asks the sweep for bank cycles. The window is longer
+  // than a sweep pass over those rows, and the port must keep one release every two cycles.
+  localparam int STREAM_WINDOW = 30000;
+
+  task automatic stream_beside_held();
+    wide_t t;
+    int held [PORTS];
+    echo_tx = 0;
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = BANK_QUEUES * p + 2;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        send_desc(p, held[p], 3'(i), 16'(16'hB000 + i), units_deadline(t + (wide_t'(10_000_000) << 32)));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      feed_queue[p] = BANK_QUEUES * p + 5;
+      feed_limit[p] = 30;
+      feed_late_ns[p] = 100;
+      feed_on[p] = 1;
+    end
+    wait_cycles(2000);
+    measure_window("stream beside a held queue", STREAM_WINDOW);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      if (window_count[p] < STREAM_WINDOW / 2)
+        fail($sformatf("port %0d: %0d releases in %0d cycles from queue %0d beside held queue %0d, expected %0d",
+                       p, window_count[p], STREAM_WINDOW, feed_queue[p], held[p], STREAM_WINDOW / 2));
+      feed_on[p] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      wait_desc_sent(p);
+      feed_queue[p] = -1;
+      feed_limit[p] = QUEUE_DEPTH;
+      feed_late_ns[p] = 0;
+    end
+    wait_cycles(200);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++)
+      if (sb[p][BANK_QUEUES * p + 5].size() != 0) fail($sformatf("port %0d: the streaming queue did not drain", p));
+    // the held entries leave once the time has moved past their deadlines
+    jump_seconds(1);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    wait_quiet(2000);
   endtask
 
   // LATENCY
