@@ -190,8 +190,8 @@ specification or the design, so each went through the same table.
        releasing every second cycle while the host enqueued at the same rate, refill reads and
        ring writes took every slot and the sweep never ran, breaking the 16,384-cycle bound.
      - medium
-     - Once a sweep access has waited 8 cycles, ``desc_ready`` is held at 0 until it has its
-       bank cycle.
+     - Once a sweep access has waited 8 cycles it goes ahead of the bank's ring write, whose
+       descriptor waits in the port (I12).
      - RTL assertion "sweep access starved", seen to fire with the throttle removed; ``workload``
        and ``queues`` (pass)
    * - I2
@@ -279,6 +279,19 @@ specification or the design, so each went through the same table.
      - Both hold the scan flops' own enables at 1 in place of the port, and fail on any
        unconstrained endpoint.
      - runs handoff-1 and release-1 (no unconstrained endpoint)
+   * - I12
+     - One queue streaming at one release every two cycles beside a queue of its bank that holds
+       34 entries gave 14,721 releases in 30,000 cycles (417.3 M/s) on every port. Every bank
+       cycle was a refill read or a ring write, and each urgent sweep access held ``desc_ready`` at
+       0 for about 5 cycles, which emptied the port and left the queue's flops empty for a round.
+     - high
+     - An urgent sweep access goes ahead of its own bank's ring write instead of holding
+       ``desc_ready`` at 0. The port keeps taking descriptors, and a held-back write goes into the
+       flops once its ring is empty. An access now ends within 10 cycles and a pass within
+       13,568, and the RTL assertion "sweep access starved" checks the access bound in every
+       bench run.
+     - bench ``+test=workload`` (stream beside a held queue, 15,000 releases on every port), failing
+       case ``sweep_stops_desc_ready.patch``; ring model cover I12; run sweep-1
    * - P1
      - The changed pin and band paragraphs were worked on the first floorplan's 117.0 x 140.4 um
        partition, while the die sum and the track table imply 120.096 x 143.64 um: the bands would

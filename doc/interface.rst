@@ -631,12 +631,17 @@ The rings of a port lie in four deadline SRAMs (banks) of 256 rows of 64 bits:
 Queues that share a bank share its one access a cycle (see where requests meet).
 
 The port holds two descriptors in order. The older one is decided each cycle: dropped, bypassed into
-the queue's flops, written into the ring, or held while a refill read takes its bank. A descriptor
+the queue's flops, written into the ring, or held while a refill read or a sweep access that has
+waited 8 cycles takes its bank. A descriptor
 transferred in cycle ``t`` while the port holds no other descriptor is decided first in cycle
 ``t+1``, and if it is dropped, ``evt_desc_drop`` pulses in cycle ``t+2``. ``desc_ready``
-is 0 while both places are taken, and while a sweep access that has waited 8 cycles for its bank
-claims it (see held entries); it is 1 otherwise outside reset. The port sustains one descriptor every
-two cycles under release load on other banks, and one a cycle while no release needs the same bank.
+is 0 while both places are taken and 1 otherwise outside reset. The port takes one descriptor a
+cycle while no release needs the same bank, and one every two cycles under release load on the
+same bank (one release, and so one refill read, every two cycles). In both cases the sweep
+accesses that go ahead of its ring writes are taken off, at most two in 35 cycles (see held
+entries). A descriptor that such an access holds back goes into the flops without a bank access
+once its queue's ring is empty, so a queue fed at its release rate keeps one release every two
+cycles.
 A descriptor for a queue whose ring is empty and whose flops have a free place goes into the flops
 without a bank access, so the port takes such descriptors one a cycle whatever the bank load (for
 example two for each empty queue, back to back).
@@ -677,16 +682,14 @@ sweep steps through its 256 rows in turn and spends one cycle on a row that hold
 row is read in a bank cycle that no refill read or enqueue write needs, checked in the next cycle,
 and written back in a later free cycle if a bit has changed. After each held row the sweep waits
 31 cycles (``SWEEP_INTERVAL`` in the bank). Once a sweep access has waited 8 cycles
-(``SWEEP_URGENT``), ``desc_ready`` is held at 0 until the sweep has had its bank cycle, so the bound
-holds under full release and enqueue load:
+(``SWEEP_URGENT``), it goes ahead of the bank's enqueue write, whose descriptor waits in the port,
+and waits for refill reads alone, so the bound holds under full release and enqueue load:
 
-* An access waits 8 cycles, then one more in which the port can still take a descriptor. After
-  that only the two descriptors in the port can be written, and refill reads, one for each release,
-  come at most every second cycle, so the bank is taken for at most 5 more cycles (refill, write,
-  refill, write, refill). An access ends within 8 + 1 + 5 + 1 = 15 cycles.
-* A held row takes at most 31 + 1 + 15 + 1 + 15 = 63 cycles: the wait, its turn, the read, the
+* Refill reads, one for each release, come at most every second cycle. An access waits 8 cycles,
+  then at most one more behind a refill read, and ends within 8 + 1 + 1 = 10 cycles.
+* A held row takes at most 31 + 1 + 10 + 1 + 10 = 53 cycles: the wait, its turn, the read, the
   check and the write-back.
-* At 32 queues every row of a bank can be held, so a pass takes at most 256 x 63 = 16,128 cycles.
+* At 32 queues every row of a bank can be held, so a pass takes at most 256 x 53 = 13,568 cycles.
 
 A SET or ADJUST must not move the time forward by more than 256 s while entries are held, and not
 again until 16,384 cycles have passed: such a jump can carry a held entry past both windows, and it
@@ -705,8 +708,9 @@ Where requests meet
      - the refill read goes first; the descriptor waits in the port and is decided again in the next
        cycle (into the flops if the ring has meanwhile become empty)
    * - sweep and any other bank access
-     - the sweep waits; after 8 cycles ``desc_ready`` is held at 0 until it has its bank cycle; a
-       sweep write-back to a row that a refill read took meanwhile is cancelled
+     - the sweep waits; after 8 cycles it goes ahead of an enqueue write, which waits in the port,
+       and waits for refill reads alone; a sweep write-back to a row that a refill read took
+       meanwhile is cancelled
    * - enqueue write and sweep on one ring row
      - the sweep reads and writes back only rows that hold an entry, and an enqueue write goes to
        a row that holds none, so no write-back lands on an enqueued entry, whatever the sweep's

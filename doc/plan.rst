@@ -50,9 +50,11 @@ are a two-entry FIFO, written at most once a cycle. The rules are:
   ring is otherwise empty.
 * On a bank the refill read goes first and the descriptor waits in the port, which holds two
   descriptors in order and decides the older one again in the next cycle. The sweep waits for
-  both, but once a sweep access has waited 8 cycles ``desc_ready`` is held low until it has had
-  its bank cycle, so the sweep's visiting bound holds under full load (a case found in the
-  scheduler's unit runs, I1 of the review record).
+  both, but once a sweep access has waited 8 cycles it goes ahead of the enqueue write, so the
+  sweep's visiting bound holds under full load (I1 of the review record). The descriptor then
+  waits in the port, which keeps taking descriptors into its free place, and goes into the flops
+  if its ring has drained meanwhile, so a queue streaming beside held rows of its bank keeps its
+  release rate (I12).
 
 These rules keep order, lose and duplicate nothing, and never leave an entry behind an empty head.
 They are model-checked cycle by cycle (see the ring model section below).

@@ -216,7 +216,7 @@ define formal_enqueue_prepare
 	@cp $(FORMAL_ENQUEUE_SOURCES) $(1)/
 	$(call formal_queues,$(1))
 	@sed -e '2s/^module port_enqueue #(/module port_enqueue_mutant #(/' \
-	  -e "300s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
+	  -e "303s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
 	  rtl/port/port_enqueue.v > $(1)/port_enqueue_mutant.v
 	@if [ $$(diff rtl/port/port_enqueue.v $(1)/port_enqueue_mutant.v | grep -c '^>') -ne 2 ]; then \
 	  echo "enqueue mutant: FAIL, the line to mutate was not found"; exit 1; fi

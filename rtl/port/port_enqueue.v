@@ -168,17 +168,23 @@ module port_enqueue #(
 
     // PORT ACTION
     // The oldest descriptor is dropped, bypassed into the flops, written into
-    // its ring, or waits while a refill read holds its bank.
+    // its ring, or waits while a refill read or an urgent sweep access holds
+    // its bank. The sweep takes the bank from the ring write and leaves
+    // desc_ready alone, so the port keeps both slots filled and a write that
+    // waits can still become a bypass once its ring has drained.
     wire       action_drop;
     wire       action_bypass;
     wire       action_write;
     wire       port_pop;
     wire [3:0] port_bank;
+    wire [3:0] bank_taken;
+    wire [3:0] sweep_urgent;
     reg  [7:0] write_row;
 
+    assign bank_taken = bank_refill | sweep_urgent;
     assign action_drop = port_busy & (~port_in_range | ((port_queue & queue_full) != {QUEUES{1'b0}}));
     assign action_bypass = ~action_drop & ((port_queue & queue_bypass) != {QUEUES{1'b0}});
-    assign action_write = port_busy & ~action_drop & ~action_bypass & ((port_bank & bank_refill) == 4'd0);
+    assign action_write = port_busy & ~action_drop & ~action_bypass & ((port_bank & bank_taken) == 4'd0);
     assign port_pop = action_drop | action_bypass | action_write;
 
     generate
@@ -247,8 +253,6 @@ module port_enqueue #(
     end
 
     // BANKS
-    wire [3:0] sweep_urgent;
-
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             wire [7:0]             sweep_row;
@@ -281,10 +285,9 @@ module port_enqueue #(
 
     // PORT FIFO UPDATE
     // desc_ready is registered: it is set for the next cycle when a slot will
-    // be free, and held low while a sweep access of any bank is overdue, so
-    // that the enqueue writes leave the bank an idle cycle. The count and the
-    // ready bit are formed for both outcomes of desc_valid from registered
-    // state, so that desc_valid only selects between them.
+    // be free. The count and the ready bit are formed for both outcomes of
+    // desc_valid from registered state, so that desc_valid only selects
+    // between them.
     wire [1:0] count_kept;
     wire [1:0] count_pushed;
     wire       ready_kept;
@@ -292,8 +295,8 @@ module port_enqueue #(
 
     assign count_kept = port_pop ? port_count - 2'd1 : port_count;
     assign count_pushed = port_pop ? port_count : port_count + 2'd1;
-    assign ready_kept = (count_kept != 2'd2) & (sweep_urgent == 4'd0);
-    assign ready_pushed = (count_pushed != 2'd2) & (sweep_urgent == 4'd0);
+    assign ready_kept = count_kept != 2'd2;
+    assign ready_pushed = count_pushed != 2'd2;
 
     always @(posedge clk) begin
         if (!rst_n) begin

@@ -24,8 +24,8 @@ module port_ring_bank (
     localparam [1:0] SWEEP_WRITE = 2'd3;
 
     // A held row is read once every SWEEP_INTERVAL cycles at most. A sweep
-    // access that has waited SWEEP_URGENT cycles asks the port to stop taking
-    // descriptors until it gets the bank, so every held row is visited within
+    // access that has waited SWEEP_URGENT cycles goes ahead of the ring write
+    // and waits for refill reads alone, so every held row is visited within
     // 256 * 32 cycles plus the waits, inside the 16,384 cycles promised.
     localparam [4:0] SWEEP_INTERVAL = 5'd31;
     localparam [4:0] SWEEP_URGENT = 5'd8;
@@ -138,11 +138,12 @@ module port_ring_bank (
         end
     end
 
-    assign sweep_urgent = ((sweep_state == SWEEP_READ) | (sweep_state == SWEEP_WRITE))
+    assign sweep_urgent = (((sweep_state == SWEEP_READ) & sweep_held) | (sweep_state == SWEEP_WRITE))
                         & (sweep_waited >= SWEEP_URGENT);
 
     // SRAM
-    // Refill reads first, then ring writes, then the sweep.
+    // Refill reads first, then ring writes, then the sweep. The port holds
+    // its ring write back while sweep_urgent is set.
     wire       ce;
     wire       we;
     wire [7:0] addr;
@@ -183,8 +184,13 @@ module port_ring_bank (
         if (checked && rst_n === 1'b1) begin
             assert ($isunknown({refill_read, ring_write}) || !(refill_read & ring_write))
                 else $error("refill read and ring write on one bank in one cycle");
-            assert ($isunknown(sweep_waited) || sweep_waited != SWEEP_LIMIT)
+            assert ($isunknown(sweep_waited) || sweep_waited <= SWEEP_URGENT + 5'd1)
                 else $error("sweep access starved");
+            assert ($isunknown({ring_write, sweep_urgent}) || !(ring_write & sweep_urgent))
+                else $error("ring write ahead of an urgent sweep access");
+            assert ($isunknown({sweep_urgent, refill_read, sweep_read, sweep_write})
+                    || !(sweep_urgent & ~refill_read & ~sweep_read & ~sweep_write))
+                else $error("bank idle while a sweep access is urgent");
         end
     end
 

@@ -49,7 +49,8 @@ drop-mutants: drop-mutants-none
 # runs on the unpatched copy must pass first.
 BENCH_CASES_BUILD = build/bench-cases
 BENCH_CASES_RUN = +seed=1 +period_ns=$(SIM_PERIOD_NS)
-BENCH_CASES = sweep_rows_192 full_drop_upper_queues_lost tie_last_bank_right full_count_release_cycle
+BENCH_CASES = sweep_rows_192 full_drop_upper_queues_lost tie_last_bank_right full_count_release_cycle \
+  sweep_stops_desc_ready
 
 BENCH_CASE_TEST_sweep_rows_192 = queues
 BENCH_CASE_ERROR_sweep_rows_192 = ^ERROR cycle [0-9]+: port 0 released a94200 \(deadline [0-9a-f]+\), expected 464102 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
@@ -59,6 +60,8 @@ BENCH_CASE_TEST_tie_last_bank_right = queues
 BENCH_CASE_ERROR_tie_last_bank_right = ^ERROR cycle [0-9]+: port 0 released queue 26 handle 0e1a ahead of queue 0 handle 0e00$$
 BENCH_CASE_TEST_full_count_release_cycle = ring
 BENCH_CASE_ERROR_full_count_release_cycle = ^ERROR cycle [0-9]+: full queue 26: port 0 dropped the descriptor transferred 2 cycles before mac_rel_valid rose for the head, expected accepted$$
+BENCH_CASE_TEST_sweep_stops_desc_ready = workload
+BENCH_CASE_ERROR_sweep_stops_desc_ready = ^ERROR cycle [0-9]+: port 0: 14721 releases in 30000 cycles from queue 5 beside held queue 2, expected 15000$$
 
 BENCH_CASES_TESTS = $(sort $(foreach case,$(BENCH_CASES),$(BENCH_CASE_TEST_$(case))))
 
@@ -95,3 +98,4 @@ bench-cases-bad: bench-cases-none
 	$(call bench_case_bad,full_drop_upper_queues_lost)
 	$(call bench_case_bad,tie_last_bank_right)
 	$(call bench_case_bad,full_count_release_cycle)
+	$(call bench_case_bad,sweep_stops_desc_ready)
