@@ -66,6 +66,12 @@ Left out
   check covers it.
 * In the pipeline model the sweep reads queue 0 only and has one write-back pending at a time. Queue 1
   still competes for the bank.
+* The sweep's wait before it goes ahead of an enqueue write. The design lets an access go ahead
+  only after it has waited 8 cycles. The pipeline model lets it go ahead of any enqueue write, which
+  includes every case of the design, and so it gives no bound on how long a write waits. A model
+  that spaced these accesses and counted the wait ran past the 300 s limit (more than 5.2 million
+  states), so the bound of an access is held by the RTL assertion "sweep access starved" in every
+  bench run instead.
 * A deadline becoming reached while an entry sits in the port registers or in the refill register.
   Both hold an entry for at most a cycle, and the entry can become reached in the next cycle.
 * rumur's liveness check in the pipeline model. It doubled the run to 240 s, close to the limit, so
@@ -97,15 +103,15 @@ Properties
    * - at every round start the oldest entry left after the release is a candidate; an empty head
        has nothing behind it but the refill data arriving in that cycle
      - pipeline
-   * - an enqueue write waits at most one cycle; no state without a successor
+   * - no state without a successor
      - pipeline
    * - from every state both queues can drain and the port can go idle (rumur liveness)
      - message
    * - the FIFO's counters agree with the bank's rows
      - message
 
-Two covers in the pipeline model must be hit, or the run fails. They reach the two traces of
-design review finding R1 (below).
+Three covers in the pipeline model must be hit, or the run fails. Two reach the traces of design
+review finding R1 (below), and the third an enqueue write that waits behind the sweep (finding I12).
 
 Results
 -------
@@ -124,10 +130,10 @@ Results
      - 27 to 29 s
      - no error, liveness proved
    * - ``ring_pipe``
-     - 2,060,100
-     - 15,644,502
-     - 123 to 129 s
-     - no error, both covers hit
+     - 2,884,356
+     - 22,764,834
+     - 153 to 168 s
+     - no error, all three covers hit
    * - ``ring_pipe_bad_target``
      - 55 to 948
      - 75 to 1,930
@@ -151,6 +157,9 @@ depends on how the two threads share the search, so their counts vary from run t
 The models take no queue count from ``tsu_port``, so the change to 32 queues in revision 3.0 leaves
 them as they are. ``make model model-bad`` on commit 310fade gave the same state counts as above
 (30 s and 133 s), and the broken copies stopped on their traces after 933, 34,575 and 8,443 states.
+Letting the sweep go ahead of the enqueue write (finding I12) grew the pipeline model from 2,060,100
+to the 2,884,356 states above (run sweep-1), and the broken copies then stopped after 92, 41,434
+and 7,409 states.
 
 Rules the RTL must follow
 -------------------------
@@ -169,8 +178,11 @@ rules. Each one is a rule for the RTL, and the ones seen at the ports are for th
 4. Only R issues a refill read, for the queue it releases, and only when that queue's ring count is
    non-zero. The read takes the bank in that cycle, and its data is written into the flops in the
    next cycle.
-5. Refill reads win the bank. Because they are issued only in R cycles, which come every second
-   cycle, an enqueue write waits at most one cycle.
+5. Refill reads win the bank, and a sweep access that has waited 8 cycles goes ahead of the enqueue
+   write. A write that waits stays in the port and is decided again in the next cycle, so it goes
+   into the flops if its ring has drained meanwhile. Refill reads are issued only in R cycles, which
+   come every second cycle, so the sweep is never kept from the bank for more than one cycle once
+   it goes ahead.
 6. The port has an input register and a one-entry holding register and decides only its oldest
    descriptor in a cycle, which then is dropped, bypassed, written or kept waiting. ``desc_ready`` is
    low only while both registers are full. This is the specification's behaviour (one descriptor a

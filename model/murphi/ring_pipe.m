@@ -112,20 +112,17 @@ begin
   return WAIT;
 end;
 
-function bank_busy(): boolean;
-begin
-  return refill_queue() < QUEUES | enqueue_action() = WRITE;
-end;
-
 function row_held(q: queue_t; r: row_t): boolean;
 begin
   return (r - ring[q].read_ptr + DEPTH) % DEPTH < ring[q].count;
 end;
 
+-- The sweep takes a free bank or goes ahead of the enqueue write, never of a refill read. The
+-- design lets it go ahead only after 8 cycles of waiting; the model lets it in any cycle.
 function sweep_allowed(op: 0..SWEEP_NONE): boolean;
 begin
   if op = SWEEP_NONE then return true; end;
-  if bank_busy() then return false; end;
+  if refill_queue() < QUEUES then return false; end;
   if op = SWEEP_WRITE then return sweep_valid; end;
   return !sweep_valid & row_held(0, op / 2) & (op % 2 = 1 | !ring[0].row[op / 2].due);
 end;
@@ -195,6 +192,9 @@ ruleset offer: 0..QUEUES; pick: 0..QUEUES; sweep_op: 0..SWEEP_NONE do
     for p: queue_t do flop_written[p] := false; end;
     reader := refill_queue();
     action := enqueue_action();
+    if action = WRITE & sweep_op != SWEEP_NONE then
+      action := WAIT;
+    end;
     arrive := read_valid;
     if arrive then
       arrive_queue := read_queue;
@@ -208,6 +208,8 @@ ruleset offer: 0..QUEUES; pick: 0..QUEUES; sweep_op: 0..SWEEP_NONE do
     if action = WAIT then
       cover "R1-B enqueue write waits behind a refill read of its own queue"
         reader = port_queue[0];
+      cover "I12 enqueue write waits behind the sweep"
+        reader = QUEUES;
     end;
 
     -- R: release the head, next becomes head
@@ -279,10 +281,7 @@ ruleset offer: 0..QUEUES; pick: 0..QUEUES; sweep_op: 0..SWEEP_NONE do
       port_count := port_count - 1;
     end;
 
-    -- refill reads leave only in phase 0, so a waiting write lands in the next cycle
-    if action = WAIT & phase = 1 then error "enqueue write waits a second cycle"; end;
-
-    -- sweep, lowest priority bank user
+    -- sweep, after refill reads and enqueue writes unless it went ahead of the write
     if sweep_op = SWEEP_WRITE then
       q := sweep_queue;
       r := sweep_row;
