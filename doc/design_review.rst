@@ -451,7 +451,8 @@ the revision's plan. Rows V1 to V6 are its findings.
        13 mW whatever the enables.
      - medium
      - Both levels run release 1.3's twelve runs with its plusargs, and the power check takes the
-       whole workload run with no window.
+       workload run from its start to ``power_end_ns``, which the run prints after its many-queue
+       and one-queue windows, before the stream beside a held queue (I12).
      - ``design.json`` and ``designs/tsu_port.json`` (twelve runs each); release record lists
        both, run release-6
    * - V3

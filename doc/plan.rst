@@ -879,7 +879,7 @@ instead, the macro would come one gate delay late, which costs the SRAM inputs t
 the fast corner.
 
 Expected power. ``make gate-count`` counts each macro's access cycles and gate-enabled cycles on
-the whole workload run (16,004 cycles); sign-off's power check takes the partition's activity from
+the whole workload run (16,004 cycles in release 2.0); sign-off's power check takes the partition's activity from
 ``u_port0``. With f the enabled share of cycles, each macro saves 2.287 mW x (1 - f).
 
 .. list-table:: Enabled cycles of ``u_port0``'s SRAMs on the workload (release 1.3: every cycle)
@@ -1010,9 +1010,9 @@ or a rate load, so it holds the same value in every cycle as before. The request
 synchronizer flops of the crossing stay ungated, and each of the crossing's gates is clocked and
 enabled in one domain.
 
-Expected power. Sign-off's power check takes the whole workload run, 16,004 ``clk_core`` and 9,410
-``clk_fabric`` cycles. The workload makes no AHB access and sends no event sample or parser record,
-so ``make gate-count`` finds every new gate enabled only in the 17 reset cycles of the core side or
+Expected power. Sign-off's power check took the whole workload run of release 2.1, 16,004 ``clk_core``
+and 9,410 ``clk_fabric`` cycles. That run made no AHB access and sent no event sample or parser record,
+so ``make gate-count`` found every new gate enabled only in the 17 reset cycles of the core side or
 the 9 of the fabric side, and the two gates without a reset term never (0.1% and 0%). In release
 2.0's power table (run release-6) the 1,181 registers behind the new gates take 1.236 mW, all but
 3 uW of it the internal power of their clock pins, which a closed gate stops. The clock tree's leaf
