@@ -53,9 +53,11 @@ are a two-entry FIFO, written at most once a cycle. The rules are:
   ring is otherwise empty.
 * On a bank the refill read goes first and the descriptor waits in the port, which holds two
   descriptors in order and decides the older one again in the next cycle. The sweep waits for
-  both, but once a sweep access has waited 8 cycles ``desc_ready`` is held low until it has had
-  its bank cycle, so the sweep's visiting bound holds under full load (a case found in the
-  scheduler's unit runs, I1 of the review record).
+  both, but once a sweep access has waited 8 cycles it goes ahead of the enqueue write, so the
+  sweep's visiting bound holds under full load (I1 of the review record). The descriptor then
+  waits in the port, which keeps taking descriptors into its free place, and goes into the flops
+  if its ring has drained meanwhile, so a queue streaming beside held rows of its bank keeps its
+  release rate (I12).
 
 These rules keep order, lose and duplicate nothing, and never leave an entry behind an empty head.
 They are model-checked cycle by cycle (see the ring model section below).
@@ -882,7 +884,7 @@ instead, the macro would come one gate delay late, which costs the SRAM inputs t
 the fast corner.
 
 Expected power. ``make gate-count`` counts each macro's access cycles and gate-enabled cycles on
-the whole workload run (16,004 cycles); sign-off's power check takes the partition's activity from
+the whole workload run (16,004 cycles in release 2.0); sign-off's power check takes the partition's activity from
 ``u_port0``. With f the enabled share of cycles, each macro saves 2.287 mW x (1 - f).
 
 .. list-table:: Enabled cycles of ``u_port0``'s SRAMs on the workload (release 1.3: every cycle)
@@ -1013,9 +1015,9 @@ or a rate load, so it holds the same value in every cycle as before. The request
 synchronizer flops of the crossing stay ungated, and each of the crossing's gates is clocked and
 enabled in one domain.
 
-Expected power. Sign-off's power check takes the whole workload run, 16,004 ``clk_core`` and 9,410
-``clk_fabric`` cycles. The workload makes no AHB access and sends no event sample or parser record,
-so ``make gate-count`` finds every new gate enabled only in the 17 reset cycles of the core side or
+Expected power. Sign-off's power check took the whole workload run of release 2.1, 16,004 ``clk_core``
+and 9,410 ``clk_fabric`` cycles. That run made no AHB access and sent no event sample or parser record,
+so ``make gate-count`` found every new gate enabled only in the 17 reset cycles of the core side or
 the 9 of the fabric side, and the two gates without a reset term never (0.1% and 0%). In release
 2.0's power table (run release-6) the 1,181 registers behind the new gates take 1.236 mW, all but
 3 uW of it the internal power of their clock pins, which a closed gate stops. The clock tree's leaf
