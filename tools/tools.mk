@@ -11,3 +11,7 @@ PNR_EXE = /usr/local/bin/laypnr
 # Equivalence of a netlist against the RTL.
 # $(call EQUIV_CHECK,top,rtl files,netlist,stages folder,work folder,parameters)
 EQUIV_CHECK = $(TOOLS_DIR)equiv.sh $(1) '$(2)' $(3) $(4) $(5) '$(6)'
+
+# The place-and-route tool's own settings for the top's stages, beyond
+# OpenROAD's commands; the stages source the file when the name is not empty.
+export PNR_TOP_SETTINGS = $(TOOLS_DIR)pnr_top_settings.tcl
