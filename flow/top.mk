@@ -31,7 +31,7 @@ TOP_GDS = $(TOP_BUILD)/tsu_top.gds
 TOP_CI_NETLIST = $(TOP_CI_BUILD)/synth-top/tsu_top.v
 
 TOP_READ_SCRIPTS = flow/scripts/top_read.tcl flow/scripts/top_budget_ports.tcl $(TOP_PORT_BUDGET_SLOW) \
-  $(TOP_PORT_BUDGET_FAST) $(TOP_PORT_BUDGET_PORTS)
+  $(TOP_PORT_BUDGET_FAST) $(TOP_PORT_BUDGET_PORTS) $(PNR_TOP_SETTINGS)
 TOP_FLOORPLAN_SCRIPTS = $(addprefix flow/scripts/,top_floorplan.tcl top_partitions.tcl top_pins.tcl \
   top_pdn.tcl top_pdn_bands.tcl top_scan_swap.tcl)
 TOP_PLACE_SCRIPTS = $(addprefix flow/scripts/,top_place.tcl top_pins.tcl top_scan_stitch.tcl)

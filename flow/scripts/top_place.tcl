@@ -81,6 +81,35 @@ foreach {pair pins} {near {u_port0/scan_en u_port1/scan_en} far {u_port2/scan_en
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
 
+# INPUT PORT BUFFERS
+# Each input's own buffer goes back to its die pin, where the repairs start
+# their chains towards the partitions. The timing-driven placement can pull
+# one across the die: desc1_valid's stood at the top end of u_port1, so that
+# the wire from the die edge ran past the partition pin and back. The MAC and
+# RX record buffers keep to the side margins' region.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![string match input* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "Input buffers at their pins: $moved"
+
 # REPAIR AND DETAILED PLACEMENT
 # The repeater islands in the spine are opened for the repairs' buffers.
 set islands 0

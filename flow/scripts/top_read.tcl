@@ -33,3 +33,8 @@ source flow/scripts/top_budget_ports.tcl
 top_budget_constraints
 set_dont_use $::env(TOP_DONT_USE)
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+
+# Settings of the place-and-route tool's own, kept with the tools
+if {$::env(PNR_TOP_SETTINGS) ne ""} {
+  source $::env(PNR_TOP_SETTINGS)
+}
