@@ -283,6 +283,7 @@ module tsu_tb;
   longint      anchor_cyc = 0;
   logic [63:0] step_units = RESET_STEP;
   bit          time_known = 0;
+  longint      time_moved_cyc = 0;         // last cycle with a new time from SET, ADJUST or reset
 
   function automatic wide_t time_at(input longint k);
     if (k >= anchor_cyc) return anchor_units + wide_t'(k - anchor_cyc) * wide_t'(step_units);
@@ -514,6 +515,7 @@ module tsu_tb;
       cmpl_prev_valid[p] = 0;
     end
     time_known = 0;
+    time_moved_cyc = cyc;
     step_units = RESET_STEP;
   endtask
 
@@ -560,8 +562,13 @@ module tsu_tb;
     if (q >= QUEUES || sb[p][q].size() >= QUEUE_DEPTH) begin
       if (desc_drops_expected[p] < 16'hFFFF) desc_drops_expected[p]++;
     end else begin
+      logic [1:0] sticky;
+      // reached and overdue as of the time at the transfer
+      sticky = 2'b00;
+      if (time_known && is_reached(now40(cyc), word[39:0])) sticky[0] = 1'b1;
+      if (time_known && is_overdue(now40(cyc), word[39:0])) sticky[1] = 1'b1;
       if (sb[p][q].size() == 0) head_since[p][q] = cyc;
-      sb[p][q].push_back({2'b00, word});
+      sb[p][q].push_back({sticky, word});
     end
   endtask
 
@@ -1255,6 +1262,7 @@ module tsu_tb;
     reg_write(A_TIME_CMD, {29'h0, CMD_SET});
     wait_cycles(10);
     calibrate(make_units(sec, {2'b00, ns}, 32'd0));
+    time_moved_cyc = anchor_cyc;
   endtask
 
   // Program the time forward by whole seconds from the model's present time.
@@ -1639,6 +1647,7 @@ module tsu_tb;
     reset_all();
     calibrate('0);
     order_check = 1;
+    late_before_set();
     enqueue_one_a_cycle();
 
     // FIFO order inside a queue and earliest-deadline order with the tie rule across queues
@@ -2868,6 +2877,7 @@ module tsu_tb;
     sweep_upper_rows();
     sweep_stale_rows();
     sweep_meets_refill();
+    late_before_jump();
   endtask
 
   // A descriptor for a full queue meets the release of the queue's head. With mac_rel_valid
@@ -3293,6 +3303,243 @@ module tsu_tb;
     $display("overdue bypass: %0d transfers, released %0d to %0d cycles after the transfer", 2 * BACKLOG, latency_low, latency_high);
   endtask
 
+  // LATE DESCRIPTORS AND TIME JUMPS
+  localparam int PHASE_FABRIC = 147;      // clk_fabric and clk_core line up again every 294 ns,
+  localparam int PHASE_CORE = 250;        // after 147 and 250 of their periods
+  localparam logic [39:0] LATE_300 = {10'd300, 30'd0};
+
+  function automatic logic [39:0] late_deadline(input longint k);
+    return now40(k) - LATE_300;
+  endfunction
+
+  // Start of cycle k, for a descriptor that the driver offers in cycle k.
+  task automatic at_cycle_start(input longint k, input string what);
+    if (cyc >= k) begin
+      fail($sformatf("%s: cycle %0d already passed", what, k));
+      return;
+    end
+    while (cyc < k - 1) @(negedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  // CAPTURE written at a clk_fabric edge with fcyc mod PHASE_FABRIC = residue. A time
+  // command written PHASE_FABRIC edges later crosses to the core in the same number of
+  // cycles, PHASE_CORE later, so the capture places later commands to the cycle.
+  task automatic capture_aligned(input int residue, output longint aligned, output longint taken);
+    logic [31:0] hi;
+    logic [31:0] lo;
+    logic [31:0] ns;
+    logic [31:0] frac;
+    wide_t snap;
+    wide_t offset;
+    taken = -1;
+    wait_cycles(30);
+    @(negedge clk_fabric);
+    while (fcyc % PHASE_FABRIC != residue) @(negedge clk_fabric);
+    aligned = fcyc;
+    reg_write(A_TIME_CMD, {29'h0, CMD_CAPTURE});
+    reg_read(A_SNAP_SEC_HI, hi);
+    reg_read(A_SNAP_SEC_LO, lo);
+    reg_read(A_SNAP_NS, ns);
+    reg_read(A_SNAP_FRAC, frac);
+    snap = make_units({hi[15:0], lo}, ns, frac);
+    offset = snap - anchor_units;
+    if (!time_known || snap < anchor_units || offset % wide_t'(step_units) != 0) begin
+      fail($sformatf("capture %0d s %0d ns frac %08h fits no cycle of the timer model", {hi[15:0], lo}, ns, frac));
+      return;
+    end
+    taken = anchor_cyc + longint'(offset / wide_t'(step_units));
+  endtask
+
+  // One SET moves the time exactly 256 s forward (to the nanosecond) in cycle J, with
+  // no other SET or ADJUST in the 16,384 cycles before it. tb_time shows the new time
+  // in J+2 and now in J+3. Each port gets one case:
+  //   port 0: queues disabled; 68 descriptors for queues 2 and 3 of bank 0, each 300 s
+  //           late at its transfer, the last one in J-1, so that tb_time moves 3 cycles
+  //           after it; the queues are enabled after the jump; all 68 leave, overdue,
+  //           queue 2 first
+  //   port 1: queue 0 streams reached entries, with a refill read of bank 0 every second
+  //           cycle; queue 1 is disabled with its head and next taken; a descriptor for
+  //           queue 1, 300 s late, is transferred in t = J+1, so now(t+1) is the old time,
+  //           the refill read takes the bank in t+1 and the ring write waits to t+2
+  //   port 2: as port 1, with two descriptors for queue 1 in J+1 and J+2; each waits
+  //           for the bank once, and the second is decided first in J+4
+  //   port 3: as port 0 on queues 26 and 27, and a descriptor 300 s late for the empty
+  //           queue 30 in J+2, bypassed into its flops in J+3
+  task automatic late_before_jump();
+    localparam int PERIODS = 4;            // alignment periods from the capture to the SET
+    localparam int BURST = 68;
+    localparam int SLACK = 8;
+    longint aligned;
+    longint taken;
+    longint jump;
+    longint planned;
+    longint enabled;
+    int residue;
+    bit parity;
+    wide_t future;
+    wide_t target;
+    logic [47:0] target_sec;
+    int expected [PORTS];
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    while (cyc < time_moved_cyc + SWEEP_CYCLES + 100) wait_cycles(100);
+    // a lone release: its round's R cycle, which also issues the refill reads of a
+    // streaming queue, is the cycle before mac_rel_valid rises
+    send_desc(1, 0, 3'b000, 16'h6100, now40(cyc));
+    wait_released(1, 200);
+    parity = rel_first[1][0];
+
+    set_queue_enable(0, 32'h0);
+    set_queue_enable(1, ~32'h3);
+    set_queue_enable(2, ~32'h3);
+    set_queue_enable(3, 32'h0);
+    /*verilator unroll_disable*/
+    for (int p = 1; p <= 2; p++) begin
+      send_desc(p, 1, 3'b000, 16'(16'h6100 + 16 * p), late_deadline(cyc));
+      send_desc(p, 1, 3'b001, 16'(16'h6101 + 16 * p), late_deadline(cyc));
+      /*verilator unroll_disable*/
+      for (int i = 0; i < QUEUE_DEPTH; i++) send_desc(p, 0, 3'(i), 16'(16'h6140 + 64 * p + i), now40(cyc));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 1; p <= 2; p++) wait_desc_sent(p);
+
+    residue = 0;
+    do begin
+      capture_aligned(residue, aligned, taken);
+      residue++;
+    end while (taken >= 0 && taken[0] != parity && residue < 8);
+    if (taken < 0 || taken[0] != parity) begin
+      fail("late descriptors: no capture found in the phase of the refill reads");
+      return;
+    end
+    // the SET gives the new time in the cycle after the one a capture would take
+    jump = taken + 1 + PERIODS * PHASE_CORE;
+    future = time_at(jump);
+    target_sec = units_sec(future) + 48'd256;
+    target = make_units(target_sec, {2'b00, units_ns(future)}, 32'd0);
+    reg_write(A_SEC_HI, {16'h0, target_sec[47:32]});
+    reg_write(A_SEC_LO, target_sec[31:0]);
+    reg_write(A_TIME_NS, {2'b00, units_ns(future)});
+
+    fork
+      begin
+        // queue 0 of ports 1 and 2 starts streaming its 34 entries
+        at_cycle_start(jump - 70, "late descriptors");
+        reg_write(port_reg(2, 0), ~32'h2);
+        reg_write(port_reg(1, 0), ~32'h2);
+        queue_en[1] = ~32'h2;
+        queue_en[2] = ~32'h2;
+        enabled = xfer_end_cyc;
+        while (fcyc < aligned + PERIODS * PHASE_FABRIC) @(negedge clk_fabric);
+        if (fcyc != aligned + PERIODS * PHASE_FABRIC) fail("late descriptors: SET written after its clk_fabric edge");
+        reg_write(A_TIME_CMD, {29'h0, CMD_SET});
+      end
+      begin
+        planned = jump - 1 - (BURST - 1) - SLACK;
+        at_cycle_start(planned, "late descriptors");
+        /*verilator unroll_disable*/
+        for (int i = 0; i < BURST - 1; i++) begin
+          send_desc(0, 2 + i % 2, 3'(i), 16'(16'h6000 + i), late_deadline(planned + i));
+          send_desc(3, QUEUES - 6 + i % 2, 3'(i), 16'(16'h6300 + i), late_deadline(planned + i));
+        end
+        at_cycle_start(jump - 1, "late descriptors");
+        send_desc(0, 3, 3'b111, 16'(16'h6000 + BURST - 1), late_deadline(jump - 1));
+        send_desc(3, QUEUES - 5, 3'b111, 16'(16'h6300 + BURST - 1), late_deadline(jump - 1));
+        at_cycle_start(jump, "late descriptors");
+        if (desc_last_cyc[0] != jump - 1 || desc_last_cyc[3] != jump - 1)
+          fail($sformatf("late descriptors: last of the 68 taken in cycles %0d and %0d, planned %0d", desc_last_cyc[0], desc_last_cyc[3], jump - 1));
+        at_cycle_start(jump + 1, "late descriptors");
+        send_desc(1, 1, 3'b010, 16'h6112, late_deadline(jump + 1));
+        send_desc(2, 1, 3'b010, 16'h6122, late_deadline(jump + 1));
+        send_desc(2, 1, 3'b011, 16'h6123, late_deadline(jump + 2));
+        at_cycle_start(jump + 2, "late descriptors");
+        send_desc(3, QUEUES - 2, 3'b100, 16'h6330, late_deadline(jump + 2));
+        at_cycle_start(jump + 3, "late descriptors");
+        if (desc_last_cyc[1] != jump + 1 || desc_last_cyc[2] != jump + 2 || desc_last_cyc[3] != jump + 2)
+          fail($sformatf("late descriptors: taken in cycles %0d, %0d and %0d, planned %0d, %0d and %0d",
+                         desc_last_cyc[1], desc_last_cyc[2], desc_last_cyc[3], jump + 1, jump + 2, jump + 2));
+        // queue 0 must still stream, so that its refill reads hold bank 0 up to J+4
+        at_cycle_start(jump + 6, "late descriptors");
+        if (sb[1][0].size() < 3 || sb[2][0].size() < 3)
+          fail($sformatf("late descriptors: queue 0 holds %0d and %0d entries in cycle %0d, too few to stream", sb[1][0].size(), sb[2][0].size(), jump + 6));
+      end
+    join
+
+    // the timer model moves to the new time; the RX stamps later show the cycle of the SET
+    anchor_units = target;
+    anchor_cyc = jump;
+    time_moved_cyc = jump;
+    expected[0] = BURST;
+    expected[1] = 3;
+    expected[2] = 4;
+    expected[3] = BURST + 1;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      int held;
+      held = 0;
+      /*verilator unroll_disable*/
+      for (int q = 1; q < QUEUES; q++) held += sb[p][q].size();
+      if (held != expected[p]) fail($sformatf("late descriptors: port %0d holds %0d entries in the model, expected %0d", p, held, expected[p]));
+    end
+
+    // ports 0 and 3 enabled once tb_time has moved 20 cycles ago
+    while (cyc < jump + 2 + 20) wait_cycles(1);
+    expect_drain(0, 32'hFFFF_FFFF);
+    expect_drain(3, 32'hFFFF_FFFF);
+    reg_write(port_reg(0, 0), 32'hFFFF_FFFF);
+    reg_write(port_reg(3, 0), 32'hFFFF_FFFF);
+    wait_cycles(8);
+    queue_en[0] = 32'hFFFF_FFFF;
+    queue_en[3] = 32'hFFFF_FFFF;
+    calibrate(target);
+    if (anchor_cyc != jump) fail($sformatf("late descriptors: SET acted in cycle %0d, planned in %0d", anchor_cyc, jump));
+    if (rel_first[1][0] != parity) fail("late descriptors: the release phase of queue 0 moved");
+    $display("late descriptors: SET planned and acting in cycle %0d, last of 68 taken in %0d, waiting ones in %0d and %0d, queue 0 enabled by %0d",
+             jump, jump - 1, jump + 1, jump + 2, enabled);
+
+    // ports 1 and 2 enable queue 1 once queue 0 has drained
+    /*verilator unroll_disable*/
+    for (int p = 1; p <= 2; p++) begin
+      wait_released(p, 400);
+      expect_drain(p, 32'hFFFF_FFFF);
+      set_queue_enable(p, 32'hFFFF_FFFF);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      wait_released(p, 400);
+      if (rel_expect[p].size() != 0)
+        fail($sformatf("late descriptors: port %0d released %0d of its %0d entries taken late before the time jump",
+                       p, expected[p] - rel_expect[p].size(), expected[p]));
+      rel_expect[p].delete();
+    end
+  endtask
+
+  // Descriptors taken late before a SET forward, as software sees it. Port 0 takes 34
+  // descriptors for queue 5, each 300 s late, while its queues are disabled; the time is
+  // then read, set 256 s ahead of what was read, and the queues enabled: all 34 leave.
+  task automatic late_before_set();
+    logic [31:0] hi;
+    logic [31:0] lo;
+    logic [31:0] ns;
+    set_queue_enable(0, 32'h0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < QUEUE_DEPTH; i++) send_desc(0, 5, 3'(i), 16'(16'h6500 + i), late_deadline(cyc + i));
+    wait_desc_sent(0);
+    reg_write(A_TIME_CMD, {29'h0, CMD_CAPTURE});
+    reg_read(A_SNAP_SEC_HI, hi);
+    reg_read(A_SNAP_SEC_LO, lo);
+    reg_read(A_SNAP_NS, ns);
+    set_time({hi[15:0], lo} + 48'd256, ns[29:0]);
+    expect_drain(0, 32'hFFFF_FFFF);
+    set_queue_enable(0, 32'hFFFF_FFFF);
+    wait_released(0, 400);
+    if (rel_expect[0].size() != 0)
+      fail($sformatf("late descriptors: port 0 released %0d of 34 entries taken 300 s late before a SET 256 s ahead",
+                     QUEUE_DEPTH - rel_expect[0].size()));
+    rel_expect[0].delete();
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     logic [31:0] rdata;
@@ -3512,6 +3759,7 @@ module tsu_tb;
     calibrate(set_units);
     while (fcyc != aligned + PERIODS * PHASE_FABRIC) @(negedge clk_fabric);
     reg_write(A_TIME_CMD, {29'h0, CMD_ADJUST | CMD_CAPTURE});
+    time_moved_cyc = cyc;
     magnitude = adjust[31] ? -adjust : adjust;
     if (adjust[31]) anchor_units = anchor_units - (wide_t'(magnitude) << 32);
     else anchor_units = anchor_units + (wide_t'(magnitude) << 32);
