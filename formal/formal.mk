@@ -55,7 +55,7 @@ define formal_prepare
 	@sed -e '2s/^module port_sched_queue (/module port_sched_queue_mutant (/' -e "$(FORMAL_EDIT_$(1))" \
 	  rtl/port/port_sched_queue.v > $(FORMAL_WORK)/port_sched_queue_mutant_$(1).v
 	@sed -e '2s/^module port_sched #(/module port_sched_mutant #(/' \
-	  -e '106s/port_sched_queue u_queue (/port_queue_select #(.MUTATED (q == $(FORMAL_QUEUE_$(1)))) u_queue (/' \
+	  -e '114s/port_sched_queue u_queue (/port_queue_select #(.MUTATED (q == $(FORMAL_QUEUE_$(1)))) u_queue (/' \
 	  rtl/port/port_sched.v > $(FORMAL_WORK)/port_sched_mutant_$(1).v
 	@if [ $$(diff rtl/port/port_sched_queue.v $(FORMAL_WORK)/port_sched_queue_mutant_$(1).v | grep -c '^>') -ne 2 ] \
 	  || [ $$(diff rtl/port/port_sched.v $(FORMAL_WORK)/port_sched_mutant_$(1).v | grep -c '^>') -ne 2 ]; then \
@@ -216,7 +216,7 @@ define formal_enqueue_prepare
 	@cp $(FORMAL_ENQUEUE_SOURCES) $(1)/
 	$(call formal_queues,$(1))
 	@sed -e '2s/^module port_enqueue #(/module port_enqueue_mutant #(/' \
-	  -e "300s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
+	  -e "359s/port_count <= 2'd0;/port_count <= push ? count_pushed : count_kept;/" \
 	  rtl/port/port_enqueue.v > $(1)/port_enqueue_mutant.v
 	@if [ $$(diff rtl/port/port_enqueue.v $(1)/port_enqueue_mutant.v | grep -c '^>') -ne 2 ]; then \
 	  echo "enqueue mutant: FAIL, the line to mutate was not found"; exit 1; fi

@@ -13,10 +13,10 @@ module port_enqueue_compare #(
     input  [QUEUES-1:0] release_queue,
     input  [QUEUES-1:0] head_valid,
     input  [QUEUES-1:0] next_valid,
-    output [5:0]        port_differs,
+    output [7:0]        port_differs,
     output [3:0]        sram_differs,
     output [3:0]        read_differs,
-    output [5:0]        state_differs,
+    output [6:0]        state_differs,
     output              count_differs,
     output              count_high,
     output [1:0]        mutant_count,
@@ -30,12 +30,16 @@ module port_enqueue_compare #(
     wire [255:0]      original_refill_word;
     wire [QUEUES-1:0] original_bypass_queue;
     wire [58:0]       original_bypass_entry;
+    wire              original_bypass_reached;
+    wire              original_bypass_overdue;
     wire              mutant_desc_ready;
     wire              mutant_desc_drop;
     wire [QUEUES-1:0] mutant_refill_queue;
     wire [255:0]      mutant_refill_word;
     wire [QUEUES-1:0] mutant_bypass_queue;
     wire [58:0]       mutant_bypass_entry;
+    wire              mutant_bypass_reached;
+    wire              mutant_bypass_overdue;
 
     port_enqueue #(
         .QUEUES (QUEUES)
@@ -54,7 +58,9 @@ module port_enqueue_compare #(
         .refill_queue  (original_refill_queue),
         .refill_word   (original_refill_word),
         .bypass_queue  (original_bypass_queue),
-        .bypass_entry  (original_bypass_entry)
+        .bypass_entry  (original_bypass_entry),
+        .bypass_reached (original_bypass_reached),
+        .bypass_overdue (original_bypass_overdue)
     );
 
     port_enqueue_mutant #(
@@ -74,7 +80,9 @@ module port_enqueue_compare #(
         .refill_queue  (mutant_refill_queue),
         .refill_word   (mutant_refill_word),
         .bypass_queue  (mutant_bypass_queue),
-        .bypass_entry  (mutant_bypass_entry)
+        .bypass_entry  (mutant_bypass_entry),
+        .bypass_reached (mutant_bypass_reached),
+        .bypass_overdue (mutant_bypass_overdue)
     );
 
     // COMPARED PORTS
@@ -84,6 +92,8 @@ module port_enqueue_compare #(
     assign port_differs[3] = mutant_refill_word != original_refill_word;
     assign port_differs[4] = mutant_bypass_queue != original_bypass_queue;
     assign port_differs[5] = mutant_bypass_entry != original_bypass_entry;
+    assign port_differs[6] = mutant_bypass_reached != original_bypass_reached;
+    assign port_differs[7] = mutant_bypass_overdue != original_bypass_overdue;
 
     // SRAM PINS AND READ DATA
     // Equal pins in every cycle give equal contents, so both copies may read
@@ -138,10 +148,17 @@ module port_enqueue_compare #(
     assign state_differs[3] = ring_differs != {QUEUES{1'b0}};
     assign state_differs[4] = u_mutant.arriving != u_original.arriving;
     assign state_differs[5] = sweep_differs != 4'd0;
+    assign state_differs[6] = {u_mutant.now_previous, u_mutant.g_slot[1].reached, u_mutant.g_slot[1].overdue,
+                               u_mutant.g_slot[0].reached, u_mutant.g_slot[0].overdue}
+                              != {u_original.now_previous, u_original.g_slot[1].reached, u_original.g_slot[1].overdue,
+                                  u_original.g_slot[0].reached, u_original.g_slot[0].overdue};
 
     assign count_high = (u_mutant.port_count == 2'd3) | (u_original.port_count == 2'd3);
     assign mutant_count = u_mutant.port_count;
     assign at_reset = ~u_original.port_oldest & ~u_original.ready_reg & (u_original.slot_data == 128'd0)
+                    & (u_original.now_previous == 40'd0)
+                    & ~u_original.g_slot[0].reached & ~u_original.g_slot[0].overdue
+                    & ~u_original.g_slot[1].reached & ~u_original.g_slot[1].overdue
                     & (ring_set == {QUEUES{1'b0}}) & (u_original.arriving == {QUEUES{1'b0}}) & (u_original.port_count == 2'd0);
 
 endmodule

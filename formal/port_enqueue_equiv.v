@@ -18,10 +18,10 @@ module port_enqueue_equiv #(
     wire       checking;
     wire       reset_sampled;
     wire [2:0] reset_edges;
-    wire [5:0] port_differs;
+    wire [7:0] port_differs;
     wire [3:0] sram_differs;
     wire [3:0] read_differs;
-    wire [5:0] state_differs;
+    wire [6:0] state_differs;
     wire       count_differs;
     wire       count_high;
     wire [1:0] mutant_count;
@@ -82,7 +82,7 @@ module port_enqueue_equiv #(
         if (checking) begin
             assert (sram_differs == 4'd0);
             if (rst_n) begin
-                assert (port_differs == 6'd0);
+                assert (port_differs == 8'd0);
             end
         end
     end
@@ -93,7 +93,7 @@ module port_enqueue_equiv #(
 `ifndef SHORT_RESETS
     always @(*) begin
         if (checking) begin
-            assert (state_differs == 6'd0);
+            assert (state_differs == 7'd0);
             assert (!count_high);
             if (reset_sampled) begin
                 assert (at_reset);

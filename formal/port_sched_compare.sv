@@ -15,6 +15,8 @@ module port_sched_compare #(
     input  [255:0]       refill_word,
     input  [QUEUES-1:0]  bypass_queue,
     input  [58:0]        bypass_entry,
+    input                bypass_reached,
+    input                bypass_overdue,
     output [4:0]         port_differs,
     output [11:0]        state_differs,
     output [QUEUES-1:0]  queue_differs,
@@ -51,7 +53,9 @@ module port_sched_compare #(
         .refill_queue  (refill_queue),
         .refill_word   (refill_word),
         .bypass_queue  (bypass_queue),
-        .bypass_entry  (bypass_entry)
+        .bypass_entry  (bypass_entry),
+        .bypass_reached (bypass_reached),
+        .bypass_overdue (bypass_overdue)
     );
 
     port_sched_mutant #(
@@ -71,7 +75,9 @@ module port_sched_compare #(
         .refill_queue  (refill_queue),
         .refill_word   (refill_word),
         .bypass_queue  (bypass_queue),
-        .bypass_entry  (bypass_entry)
+        .bypass_entry  (bypass_entry),
+        .bypass_reached (bypass_reached),
+        .bypass_overdue (bypass_overdue)
     );
 
     // PORTS

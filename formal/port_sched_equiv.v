@@ -13,7 +13,9 @@ module port_sched_equiv #(
     input  [QUEUES-1:0] refill_queue,
     input  [255:0]      refill_word,
     input  [QUEUES-1:0] bypass_queue,
-    input  [58:0]       bypass_entry
+    input  [58:0]       bypass_entry,
+    input               bypass_reached,
+    input               bypass_overdue
 );
 
     wire              checking;
@@ -40,6 +42,8 @@ module port_sched_equiv #(
         .refill_word         (refill_word),
         .bypass_queue        (bypass_queue),
         .bypass_entry        (bypass_entry),
+        .bypass_reached      (bypass_reached),
+        .bypass_overdue      (bypass_overdue),
         .port_differs        (port_differs),
         .state_differs       (state_differs),
         .queue_differs       (queue_differs),

@@ -16,7 +16,9 @@ module port_enqueue #(
     output [QUEUES-1:0]   refill_queue,
     output [255:0]        refill_word,
     output [QUEUES-1:0]   bypass_queue,
-    output [58:0]         bypass_entry
+    output [58:0]         bypass_entry,
+    output                bypass_reached,
+    output                bypass_overdue
 );
 
     // A descriptor is {queue[4:0], flags[2:0], handle[15:0], deadline[39:0]}.
@@ -38,12 +40,29 @@ module port_enqueue #(
     reg         port_oldest;
     reg         ready_reg;
     wire [127:0] slot_data;
+    wire [1:0]  slot_reached;
+    wire [1:0]  slot_overdue;
     wire        push;
     wire        push_slot;
     wire [1:0]  slot_clk;
 
     assign push = desc_valid & ready_reg;
     assign push_slot = port_oldest ^ port_count[0];
+
+    // TIME OF TRANSFER
+    // A descriptor taken in cycle t is in its slot from t+1, so the slots
+    // compare against the time of the cycle before. Its reached and overdue
+    // bits are then those of the time at which it was transferred, even
+    // when a time jump reaches now while it waits.
+    reg [39:0] now_previous;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            now_previous <= 40'd0;
+        end else begin
+            now_previous <= now_deadline;
+        end
+    end
 
     // The free slot takes desc_data in every cycle that the port is ready,
     // and only a push marks it taken. desc_valid then reaches no clock gate
@@ -52,9 +71,13 @@ module port_enqueue #(
     genvar s;
     generate
         for (s = 0; s < 2; s = s + 1) begin : g_slot
+            wire load;
+
+            assign load = ready_reg & (push_slot == s);
+
             tsu_clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      ((ready_reg & (push_slot == s)) | ~rst_n),
+                .enable      (load | ~rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk[s])
             );
@@ -69,19 +92,53 @@ module port_enqueue #(
                 end
             end
 
+            // STICKY BITS
+            // Cleared with every load, so a taken slot starts from its own
+            // transfer.
+            wire reached_now;
+            wire overdue_now;
+            reg  reached;
+            reg  overdue;
+
+            port_sched_late u_late (
+                .now      (now_previous),
+                .deadline (data[39:0]),
+                .reached  (reached_now),
+                .overdue  (overdue_now)
+            );
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    reached <= 1'b0;
+                    overdue <= 1'b0;
+                end else if (load) begin
+                    reached <= 1'b0;
+                    overdue <= 1'b0;
+                end else begin
+                    reached <= reached | reached_now;
+                    overdue <= overdue | overdue_now;
+                end
+            end
+
             assign slot_data[64*s+63:64*s] = data;
+            assign slot_reached[s] = reached | reached_now;
+            assign slot_overdue[s] = overdue | overdue_now;
         end
     endgenerate
 
     // OLDEST DESCRIPTOR
     wire        port_busy;
     wire [63:0] port_word;
+    wire        port_reached;
+    wire        port_overdue;
     wire [4:0]  port_number;
     wire        port_in_range;
     wire [QUEUES-1:0] port_queue;
 
     assign port_busy = port_count != 2'd0;
     assign port_word = port_oldest ? slot_data[127:64] : slot_data[63:0];
+    assign port_reached = port_oldest ? slot_reached[1] : slot_reached[0];
+    assign port_overdue = port_oldest ? slot_overdue[1] : slot_overdue[0];
     assign port_number = port_word[63:59];
 
     genvar q;
@@ -199,6 +256,8 @@ module port_enqueue #(
     assign desc_drop = action_drop;
     assign bypass_queue = port_queue & {QUEUES{action_bypass}};
     assign bypass_entry = port_word[58:0];
+    assign bypass_reached = port_reached;
+    assign bypass_overdue = port_overdue;
 
     // RING STATE UPDATE
     // One clock gate per bank covers the read rows and counts of its queues.
@@ -270,7 +329,7 @@ module port_enqueue #(
                 .refill_row   (bank_refill_row[8*b+7:8*b]),
                 .ring_write   (action_write & port_bank[b]),
                 .write_row    (write_row),
-                .write_word   ({5'd0, port_word[58:0]}),
+                .write_word   ({port_reached, port_overdue, 3'd0, port_word[58:0]}),
                 .sweep_held   (held != {BANK_QUEUES{1'b0}}),
                 .sweep_row    (sweep_row),
                 .sweep_urgent (sweep_urgent[b]),

@@ -16,7 +16,9 @@ module port_sched #(
     input  [QUEUES-1:0]   refill_queue,
     input  [255:0]        refill_word,
     input  [QUEUES-1:0]   bypass_queue,
-    input  [58:0]         bypass_entry
+    input  [58:0]         bypass_entry,
+    input                 bypass_reached,
+    input                 bypass_overdue
 );
 
     localparam BANK_QUEUES = QUEUES / 4;
@@ -44,11 +46,14 @@ module port_sched #(
 
     // REFILL AND BYPASS LATENESS
     // Refill data come straight from the SRAM output, so each bank compares
-    // its word once and every queue of the bank takes the result.
+    // its word once and every queue of the bank takes the result. A bypassed
+    // descriptor brings the bits that the port formed since its transfer.
     wire [3:0] bank_reached;
     wire [3:0] bank_overdue;
-    wire       bypass_reached;
-    wire       bypass_overdue;
+    wire       bypass_reached_now;
+    wire       bypass_overdue_now;
+    wire       fill_bypass_reached;
+    wire       fill_bypass_overdue;
 
     genvar b;
     generate
@@ -78,9 +83,12 @@ module port_sched #(
     port_sched_late u_bypass_late (
         .now      (now_deadline),
         .deadline (bypass_entry[39:0]),
-        .reached  (bypass_reached),
-        .overdue  (bypass_overdue)
+        .reached  (bypass_reached_now),
+        .overdue  (bypass_overdue_now)
     );
+
+    assign fill_bypass_reached = bypass_reached | bypass_reached_now;
+    assign fill_bypass_overdue = bypass_overdue | bypass_overdue_now;
 
     // QUEUES
     wire [31:0]      candidate_valid;
@@ -117,8 +125,8 @@ module port_sched #(
                     .refill_overdue     (bank_overdue[BANK]),
                     .bypass_valid       (bypass_queue[q]),
                     .bypass_entry       (bypass_entry),
-                    .bypass_reached     (bypass_reached),
-                    .bypass_overdue     (bypass_overdue),
+                    .bypass_reached     (fill_bypass_reached),
+                    .bypass_overdue     (fill_bypass_overdue),
                     .head_valid         (head_valid[q]),
                     .next_valid         (next_valid[q]),
                     .head_tag           (head_tag[19*q+18:19*q]),

@@ -145,6 +145,8 @@ module tsu_port #(
     wire [255:0]      refill_word;
     wire [QUEUES-1:0] bypass_queue;
     wire [58:0]       bypass_entry;
+    wire              bypass_reached;
+    wire              bypass_overdue;
 
     port_enqueue #(
         .QUEUES (QUEUES)
@@ -163,7 +165,9 @@ module tsu_port #(
         .refill_queue  (refill_queue),
         .refill_word   (refill_word),
         .bypass_queue  (bypass_queue),
-        .bypass_entry  (bypass_entry)
+        .bypass_entry  (bypass_entry),
+        .bypass_reached (bypass_reached),
+        .bypass_overdue (bypass_overdue)
     );
 
     // SCHEDULER
@@ -184,7 +188,9 @@ module tsu_port #(
         .refill_queue  (refill_queue),
         .refill_word   (refill_word),
         .bypass_queue  (bypass_queue),
-        .bypass_entry  (bypass_entry)
+        .bypass_entry  (bypass_entry),
+        .bypass_reached (bypass_reached),
+        .bypass_overdue (bypass_overdue)
     );
 
     // EVENTS
