@@ -49,7 +49,8 @@ drop-mutants: drop-mutants-none
 # runs on the unpatched copy must pass first.
 BENCH_CASES_BUILD = build/bench-cases
 BENCH_CASES_RUN = +seed=1 +period_ns=$(SIM_PERIOD_NS)
-BENCH_CASES = sweep_rows_192 full_drop_upper_queues_lost tie_last_bank_right full_count_release_cycle
+BENCH_CASES = sweep_rows_192 full_drop_upper_queues_lost tie_last_bank_right full_count_release_cycle \
+  late_enqueue_unmarked late_ring_write_unmarked late_write_present_time late_slot_not_sticky late_bypass_unmarked
 
 BENCH_CASE_TEST_sweep_rows_192 = queues
 BENCH_CASE_ERROR_sweep_rows_192 = ^ERROR cycle [0-9]+: port 0 released a94200 \(deadline [0-9a-f]+\), expected 464102 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
@@ -59,6 +60,16 @@ BENCH_CASE_TEST_tie_last_bank_right = queues
 BENCH_CASE_ERROR_tie_last_bank_right = ^ERROR cycle [0-9]+: port 0 released queue 26 handle 0e1a ahead of queue 0 handle 0e00$$
 BENCH_CASE_TEST_full_count_release_cycle = ring
 BENCH_CASE_ERROR_full_count_release_cycle = ^ERROR cycle [0-9]+: full queue 26: port 0 dropped the descriptor transferred 2 cycles before mac_rel_valid rose for the head, expected accepted$$
+BENCH_CASE_TEST_late_enqueue_unmarked = queues
+BENCH_CASE_ERROR_late_enqueue_unmarked = ^ERROR cycle [0-9]+: port 0: entries not released within 400 cycles; queue 5 holds 31, head handle 6503 deadline [0-9a-f]+, now [0-9a-f]+$$
+BENCH_CASE_TEST_late_ring_write_unmarked = ring
+BENCH_CASE_ERROR_late_ring_write_unmarked = ^ERROR cycle [0-9]+: port 0 released 236001 \(deadline [0-9a-f]+\), expected 826004 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
+BENCH_CASE_TEST_late_write_present_time = ring
+BENCH_CASE_ERROR_late_write_present_time = ^ERROR cycle [0-9]+: port 1: entries not released within 400 cycles; queue 1 holds 1, head handle 6112 deadline [0-9a-f]+, now [0-9a-f]+$$
+BENCH_CASE_TEST_late_slot_not_sticky = ring
+BENCH_CASE_ERROR_late_slot_not_sticky = ^ERROR cycle [0-9]+: port 2: entries not released within 400 cycles; queue 1 holds 1, head handle 6123 deadline [0-9a-f]+, now [0-9a-f]+$$
+BENCH_CASE_TEST_late_bypass_unmarked = ring
+BENCH_CASE_ERROR_late_bypass_unmarked = ^ERROR cycle [0-9]+: port 3: entries not released within 400 cycles; queue 30 holds 1, head handle 6330 deadline [0-9a-f]+, now [0-9a-f]+$$
 
 BENCH_CASES_TESTS = $(sort $(foreach case,$(BENCH_CASES),$(BENCH_CASE_TEST_$(case))))
 
@@ -95,3 +106,8 @@ bench-cases-bad: bench-cases-none
 	$(call bench_case_bad,full_drop_upper_queues_lost)
 	$(call bench_case_bad,tie_last_bank_right)
 	$(call bench_case_bad,full_count_release_cycle)
+	$(call bench_case_bad,late_enqueue_unmarked)
+	$(call bench_case_bad,late_ring_write_unmarked)
+	$(call bench_case_bad,late_write_present_time)
+	$(call bench_case_bad,late_slot_not_sticky)
+	$(call bench_case_bad,late_bypass_unmarked)
