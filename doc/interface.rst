@@ -626,12 +626,17 @@ The rings of a port lie in four deadline SRAMs (banks) of 256 rows of 64 bits:
        modulo 32
    * - row word
      - {reached, overdue, spare[2:0], flags[2:0], handle[15:0], deadline[39:0]}; an enqueue writes
-       reached, overdue and spare as 0
+       the descriptor's reached and overdue bits (see below) and spare as 0
 
 Queues that share a bank share its one access a cycle (see where requests meet).
 
 The port holds two descriptors in order. The older one is decided each cycle: dropped, bypassed into
-the queue's flops, written into the ring, or held while a refill read takes its bank. A descriptor
+the queue's flops, written into the ring, or held while a refill read takes its bank.
+A descriptor transferred in cycle ``t`` is reached (overdue) from then on if its deadline is reached
+(overdue) against ``now(t)``. The port keeps both bits, sticky, while the descriptor waits in it, and
+the ring row or the flop takes them with the entry, so a SET or ADJUST that reaches ``now`` while
+the descriptor waits does not change them. A bypass into the flops also takes the bits formed
+against ``now`` of its own cycle. A descriptor
 transferred in cycle ``t`` while the port holds no other descriptor is decided first in cycle
 ``t+1``, and if it is dropped, ``evt_desc_drop`` pulses in cycle ``t+2``. ``desc_ready``
 is 0 while both places are taken, and while a sweep access that has waited 8 cycles for its bank
