@@ -217,7 +217,8 @@ class PortScheduler:
         self.enable = (1 << queues) - 1
         self.drops = 0
 
-    def enqueue(self, word):
+    def enqueue(self, word, now40=None):
+        """Append a descriptor; now40 is the partition's time in the cycle of its transfer."""
         queue = (word >> 59) & 0x1F
         flags = (word >> 56) & 0x7
         handle = (word >> 40) & 0xFFFF
@@ -225,7 +226,10 @@ class PortScheduler:
         if queue >= self.queues or len(self.fifo[queue]) >= QUEUE_DEPTH:
             self.drops += 1
             return False
-        self.fifo[queue].append(Entry(queue, flags, handle, deadline))
+        entry = Entry(queue, flags, handle, deadline)
+        if now40 is not None:
+            entry.observe(now40)
+        self.fifo[queue].append(entry)
         return True
 
     def observe(self, now40):
@@ -563,6 +567,14 @@ def selftest():
     port.enqueue(desc_word(4, 0, 40, make_deadline(1, 0)))
     port.observe(make_deadline(1, 10))
     check("sticky reached survives 600 s", port.select(make_deadline(601, 10)).handle == 40)
+
+    port = PortScheduler()
+    now = make_deadline(400, 0)
+    for handle in range(34):
+        port.enqueue(desc_word(3, 0, 30 + handle, make_deadline(100, handle)), now)
+        port.enqueue(desc_word(2, 0, handle, make_deadline(100, handle)), now)
+    order = [entry.handle for entry in port.drain(make_deadline(656, 0))]
+    check("bits from the transfer survive a 256 s jump", order == list(range(34)) + list(range(30, 64)))
 
     ring = CompletionRing()
     for index in range(258):
