@@ -3364,6 +3364,7 @@ module tsu_tb;
   //           the refill read takes the bank in t+1 and the ring write waits to t+2
   //   port 2: as port 1, with two descriptors for queue 1 in J+1 and J+2; each waits
   //           for the bank once, and the second is decided first in J+4
+  //   ports 1 and 2 then take a reached entry for queue 5, which must leave last
   //   port 3: as port 0 on queues 26 and 27, and a descriptor 300 s late for the empty
   //           queue 30 in J+2, bypassed into its flops in J+3
   task automatic late_before_jump();
@@ -3391,8 +3392,8 @@ module tsu_tb;
     parity = rel_first[1][0];
 
     set_queue_enable(0, 32'h0);
-    set_queue_enable(1, ~32'h3);
-    set_queue_enable(2, ~32'h3);
+    set_queue_enable(1, ~32'h23);
+    set_queue_enable(2, ~32'h23);
     set_queue_enable(3, 32'h0);
     /*verilator unroll_disable*/
     for (int p = 1; p <= 2; p++) begin
@@ -3426,10 +3427,10 @@ module tsu_tb;
       begin
         // queue 0 of ports 1 and 2 starts streaming its 34 entries
         at_cycle_start(jump - 70, "late descriptors");
-        reg_write(port_reg(2, 0), ~32'h2);
-        reg_write(port_reg(1, 0), ~32'h2);
-        queue_en[1] = ~32'h2;
-        queue_en[2] = ~32'h2;
+        reg_write(port_reg(2, 0), ~32'h22);
+        reg_write(port_reg(1, 0), ~32'h22);
+        queue_en[1] = ~32'h22;
+        queue_en[2] = ~32'h22;
         enabled = xfer_end_cyc;
         while (fcyc < aligned + PERIODS * PHASE_FABRIC) @(negedge clk_fabric);
         if (fcyc != aligned + PERIODS * PHASE_FABRIC) fail("late descriptors: SET written after its clk_fabric edge");
@@ -3498,10 +3499,19 @@ module tsu_tb;
     $display("late descriptors: SET planned and acting in cycle %0d, last of 68 taken in %0d, waiting ones in %0d and %0d, queue 0 enabled by %0d",
              jump, jump - 1, jump + 1, jump + 2, enabled);
 
-    // ports 1 and 2 enable queue 1 once queue 0 has drained
+    // Ports 1 and 2 enable queue 1 once queue 0 has drained. A reached entry that is not
+    // overdue waits in queue 5 and must leave after queue 1's, which only their overdue
+    // bits put first: 556 s late, they read as later than it.
     /*verilator unroll_disable*/
     for (int p = 1; p <= 2; p++) begin
       wait_released(p, 400);
+      send_desc(p, 5, 3'b000, 16'(16'h6150 + 16 * p), now40(cyc));
+      wait_desc_sent(p);
+      expected[p]++;
+    end
+    wait_cycles(4);
+    /*verilator unroll_disable*/
+    for (int p = 1; p <= 2; p++) begin
       expect_drain(p, 32'hFFFF_FFFF);
       set_queue_enable(p, 32'hFFFF_FFFF);
     end

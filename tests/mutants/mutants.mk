@@ -65,9 +65,9 @@ BENCH_CASE_ERROR_late_enqueue_unmarked = ^ERROR cycle [0-9]+: port 0: entries no
 BENCH_CASE_TEST_late_ring_write_unmarked = ring
 BENCH_CASE_ERROR_late_ring_write_unmarked = ^ERROR cycle [0-9]+: port 0 released 236001 \(deadline [0-9a-f]+\), expected 826004 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
 BENCH_CASE_TEST_late_write_present_time = ring
-BENCH_CASE_ERROR_late_write_present_time = ^ERROR cycle [0-9]+: port 1: entries not released within 400 cycles; queue 1 holds 1, head handle 6112 deadline [0-9a-f]+, now [0-9a-f]+$$
+BENCH_CASE_ERROR_late_write_present_time = ^ERROR cycle [0-9]+: port 1 released 056160 \(deadline [0-9a-f]+\), expected 416112 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
 BENCH_CASE_TEST_late_slot_not_sticky = ring
-BENCH_CASE_ERROR_late_slot_not_sticky = ^ERROR cycle [0-9]+: port 2: entries not released within 400 cycles; queue 1 holds 1, head handle 6123 deadline [0-9a-f]+, now [0-9a-f]+$$
+BENCH_CASE_ERROR_late_slot_not_sticky = ^ERROR cycle [0-9]+: port 2 released 056170 \(deadline [0-9a-f]+\), expected 616123 \(deadline [0-9a-f]+\) in the model.s order; now [0-9a-f]+$$
 BENCH_CASE_TEST_late_bypass_unmarked = ring
 BENCH_CASE_ERROR_late_bypass_unmarked = ^ERROR cycle [0-9]+: port 3: entries not released within 400 cycles; queue 30 holds 1, head handle 6330 deadline [0-9a-f]+, now [0-9a-f]+$$
 
