@@ -3090,13 +3090,15 @@ module tsu_tb;
   endtask
 
   // Upper rows of every bank. The next to last queue of each bank keeps one entry in its ring
-  // with a deadline 500 s ahead, which the sweep visits and finds nothing to mark. Once every
+  // with a deadline 200 s ahead, which the sweep visits and finds nothing to mark. Once every
   // row has been visited, the bank's last queue, whose rows are the bank's top 32, takes an
-  // entry 300 s late into its ring. One sweep interval later the time moves 250 s forward, so
-  // that entry is more than 512 s late and only the bits that the sweep wrote let it be
-  // released.
+  // entry into its ring that is due 2 us after its transfer, so it becomes reached there and
+  // only the sweep marks it. One sweep interval later the time is set back 10 s, and only the
+  // reached bit that the sweep wrote lets that entry be released. The entries ahead are
+  // reached after a move of 250 s.
   task automatic sweep_upper_rows();
     wide_t t;
+    wide_t back;
     logic [31:0] ahead;
     logic [31:0] late;
     ahead = '0;
@@ -3117,7 +3119,7 @@ module tsu_tb;
       for (int b = 0; b < 4; b++) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < 3; i++)
-          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 2, 3'(i), 16'(16'h6400 + 16 * b + i), units_deadline(t + (wide_t'(500) * wide_t'(NS_PER_SEC) << 32)));
+          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 2, 3'(i), 16'(16'h6400 + 16 * b + i), units_deadline(t + (wide_t'(200) * wide_t'(NS_PER_SEC) << 32)));
       end
     end
     /*verilator unroll_disable*/
@@ -3131,26 +3133,24 @@ module tsu_tb;
       for (int b = 0; b < 4; b++) begin
         /*verilator unroll_disable*/
         for (int i = 0; i < 3; i++)
-          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 1, 3'(i), 16'(16'h6500 + 16 * b + i), units_deadline(t - (wide_t'(300) * wide_t'(NS_PER_SEC) << 32)));
+          send_desc(p, BANK_QUEUES * b + BANK_QUEUES - 1, 3'(i), 16'(16'h6500 + 16 * b + i), units_deadline(t + (wide_t'(2000) << 32)));
       end
     end
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
-    wait_cycles(SWEEP_CYCLES + 200);
-    jump_seconds(250);
+    wait_cycles(SWEEP_CYCLES + 2000);
+    back = time_at(cyc + 200) - (wide_t'(10) * wide_t'(NS_PER_SEC) << 32);
+    set_time(units_sec(back), units_ns(back));
 
-    // all late entries are overdue and leave by queue number
+    // the entries due 2 us after their transfer leave on their reached bits, in deadline order
     /*verilator unroll_disable*/
-    for (int p = 0; p < PORTS; p++) begin
-      observe_entries(p);
-      expect_drain(p, late);
-    end
+    for (int p = 0; p < PORTS; p++) expect_drain(p, late);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) set_queue_enable(p, ~ahead);
     /*verilator unroll_disable*/
     for (int p = 0; p < PORTS; p++) begin
       wait_released(p, 400);
-      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of entries over 512 s late missing", p, rel_expect[p].size()));
+      if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of entries reached in the upper rows missing", p, rel_expect[p].size()));
     end
 
     // the entries ahead are reached after another 250 s
