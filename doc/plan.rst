@@ -64,7 +64,10 @@ over, so an enqueue write never meets a pending write-back. A visit reads a held
 slot, compares the deadline with ``now`` and, when the entry has become reached (``D[39] = 0``) or
 overdue (``D[39:38] = 01``), writes the bits back in a later idle slot. A write-back to a row that
 was released in between is cancelled. The refill read also forms both bits, from the stored bits and
-its own compare, so an entry keeps them when it moves into the flops. A pass over 256 held rows
+its own compare, so an entry keeps them when it moves into the flops. An entry that is already
+reached or overdue when it is enqueued needs no visit: each of the port's two descriptor slots
+compares its deadline with the previous cycle's ``now``, the time of the transfer, keeps both bits
+while the descriptor waits, and the ring write or the bypass takes them with the entry. A pass over 256 held rows
 needs at most 512 bank slots, a read and a write-back for each, 3.1% of the 16,384 cycles within
 which the specification requires every row to be visited. The sweep paces itself with a wait of 31
 cycles after each held row, so a pass over a full bank takes at least 256 x 34 = 8,704 cycles and
