@@ -3323,8 +3323,8 @@ module tsu_tb;
   endtask
 
   // CAPTURE written at a clk_fabric edge with fcyc mod PHASE_FABRIC = residue. A time
-  // command written PHASE_FABRIC edges later crosses to the core in the same number of
-  // cycles, PHASE_CORE later, so the capture places later commands to the cycle.
+  // command written n * PHASE_FABRIC edges later crosses to the core in the same number
+  // of cycles and acts n * PHASE_CORE cycles later, so the capture places it to the cycle.
   task automatic capture_aligned(input int residue, output longint aligned, output longint taken);
     logic [31:0] hi;
     logic [31:0] lo;
@@ -3355,9 +3355,9 @@ module tsu_tb;
   // no other SET or ADJUST in the 16,384 cycles before it. tb_time shows the new time
   // in J+2 and now in J+3. Each port gets one case:
   //   port 0: queues disabled; 68 descriptors for queues 2 and 3 of bank 0, each 300 s
-  //           late at its transfer, the last one in J-1, so that tb_time moves 3 cycles
-  //           after it; the queues are enabled after the jump; all 68 leave, overdue,
-  //           queue 2 first
+  //           late at its transfer, 67 back to back and the last in J-1, so that tb_time
+  //           moves 3 cycles after it; the queues are enabled 20 cycles after tb_time
+  //           moved; all 68 leave, overdue, queue 2 first
   //   port 1: queue 0 streams reached entries, with a refill read of bank 0 every second
   //           cycle; queue 1 is disabled with its head and next taken; a descriptor for
   //           queue 1, 300 s late, is transferred in t = J+1, so now(t+1) is the old time,
