@@ -2874,6 +2874,7 @@ module tsu_tb;
     end
 
     held_under_load();
+    sweep_writes_under_load();
     sweep_upper_rows();
     sweep_stale_rows();
     sweep_meets_refill();
@@ -3087,6 +3088,58 @@ module tsu_tb;
       rel_mode[p] = 0;
       if (rel_expect[p].size() != 0) fail($sformatf("port %0d: %0d releases of held entries missing", p, rel_expect[p].size()));
     end
+  endtask
+
+  // Sweep write-backs while the bank is busy. On port p the first queue of bank
+  // (p + 1) mod 4 streams at the release rate while descriptors arrive with random gaps, so
+  // that its enqueue writes fall between the refill reads at irregular cycles. The next queue
+  // of that bank holds 34 entries while disabled, due 300 ns apart, so the sweep marks its
+  // ring rows one by one and some write-backs wait behind a refill read and a write. Once it
+  // is enabled, its entries must leave in order with their own handles.
+  task automatic sweep_writes_under_load();
+    localparam int SPACING_NS = 300;
+    wide_t t;
+    int stream [PORTS];
+    int held [PORTS];
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      stream[p] = BANK_QUEUES * ((p + 1) % 4);
+      held[p] = stream[p] + 1;
+      set_queue_enable(p, ~(32'h1 << held[p]));
+    end
+    t = time_at(cyc);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < QUEUE_DEPTH; i++)
+        send_desc(p, held[p], 3'(i), 16'(16'h6700 + 64 * p + i), units_deadline(t + (wide_t'(2000 + SPACING_NS * i) << 32)));
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_desc_sent(p);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      desc_gap_pct[p] = 30;
+      feed_queue[p] = stream[p];
+      feed_on[p] = 1;
+    end
+    while (!is_reached(now40(cyc), units_deadline(t + (wide_t'(2000 + SPACING_NS * QUEUE_DEPTH) << 32)))) wait_cycles(50);
+    wait_cycles(3000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      feed_on[p] = 0;
+      desc_gap_pct[p] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 2000);
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) begin
+      feed_queue[p] = -1;
+      set_queue_enable(p, 32'hFFFF_FFFF);
+    end
+    /*verilator unroll_disable*/
+    for (int p = 0; p < PORTS; p++) wait_released(p, 400);
   endtask
 
   // Upper rows of every bank. The next to last queue of each bank keeps one entry in its ring
