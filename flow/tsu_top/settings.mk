@@ -158,6 +158,11 @@ export TOP_HOLD_MARGIN = 10
 # extraction (run t12y: servo paths met in the flow and missed flat by 2.5 ps)
 export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_SETUP_MARGIN = 10
+# Slew limit that the ECO holds on extracted wires, 90% of the cells' 320 ps
+export TOP_ECO_SLEW_LIMIT = 288
+# Buffers that may drive a net that is over its slew limit on extracted wires
+export TOP_ECO_SLEW_BUFFERS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L
 
 # ROUTING
 # Signals up to M7; M8 and M9 carry the supply alone
