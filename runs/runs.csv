@@ -116,3 +116,10 @@ rev3-t2,tsu_top,global route through the budget views (clock gates held during t
 rev3-t3,tsu_top,global route through the budget views (every near-pair buffer above the near pair out),-49.2,-431.3,3.6,0,,,,rev3_first_layout.rst
 rev3-t4,tsu_top,global route through the budget views (near-pair buffers in the channel beyond the spine out; die 278.694 x 354.780 um),-48.9,-504.5,4.7,0,,,,rev3_first_layout.rst
 rev3-t5,tsu_top,global route through the budget views on rev3-p5's partition,-54.1,-750.4,3.4,0,,,,rev3_first_layout.rst
+base-1,tsu_top,routed and ECO through the budget views (first part's RTL; partition at PORT_THREADS=6),-48.3,-469.2,5.6,0,0,,23269,rev3_closure.rst
+base-1,tsu_top,flat timing (func SS setup; FF hold),-14.9,-100.7,8.4,,,,,rev3_closure.rst
+int-1,tsu_top,global route through the budget views (outline from the new synthesis),-51.8,-724.4,1.5,59,,,,rev3_closure.rst
+int-3,tsu_port,final report (new RTL in the held core),16.8,0.0,,,0,,,rev3_closure.rst
+int-3,tsu_top,routed and ECO through the budget views,-31.5,-209.0,3.6,0,0,,22607,rev3_closure.rst
+int-3,tsu_top,flat timing (func SS setup; FF hold),9.8,0.0,7.5,,,,,rev3_closure.rst
+int-7,tsu_top,ECO with the slew step through the budget views,-31.5,-179.6,3.6,0,0,,22609,rev3_closure.rst
