@@ -326,8 +326,10 @@ landing-top: $(TOP_FINAL_DEF) $(TOP_PORT_DEF)
 	grep "^LANDING:" $(TOP_BUILD)/pin_landing.log
 
 # Passes only if the check fails on the kept excerpt of a routed top, at
-# desc_ready and evt_desc_drop of u_port1 alone (mac_rel_ready there lands on
-# its pin), and on a copy with a top net added that crosses u_port1 on M3.
+# desc_ready, evt_desc_drop and mac_rel_ready of u_port1, and on a copy with a
+# top net added that crosses u_port1 on M3. The excerpt was routed on the
+# 24-queue partition, where its mac_rel_ready wire ended on the pin; on the
+# 32-queue outline that pin stands elsewhere, so it is off the pin too.
 bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	mkdir -p $(TOP_BUILD)
 	LANDING_LEFS='$(TOP_TECH_LEF) $(TOP_PORT_LEF)' LANDING_DEF=tests/cases/top_landing_deep.def \
@@ -335,7 +337,8 @@ bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_bad.log 2>&1; test $$? != 0
 	grep "^LANDING FAULT: u_port1/desc_ready " $(TOP_BUILD)/pin_landing_bad.log
 	grep "^LANDING FAULT: u_port1/evt_desc_drop " $(TOP_BUILD)/pin_landing_bad.log
-	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_bad.log) = 2
+	grep "^LANDING FAULT: u_port1/mac_rel_ready " $(TOP_BUILD)/pin_landing_bad.log
+	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_bad.log) = 3
 	LANDING_LEFS='$(TOP_TECH_LEF) $(TOP_PORT_LEF)' LANDING_DEF=tests/cases/top_landing_cross.def \
 	  LANDING_PORT_DEF=$(TOP_PORT_DEF) \
 	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_cross.log 2>&1; test $$? != 0
