@@ -343,7 +343,7 @@ bad-landing-top: $(TOP_PORT_LEF) $(TOP_PORT_DEF)
 	  LANDING_PORT_DEF=$(TOP_PORT_DEF) \
 	  $(PNR_EXE) -exit flow/scripts/top_pin_landing.tcl > $(TOP_BUILD)/pin_landing_cross.log 2>&1; test $$? != 0
 	grep "^LANDING FAULT: u_port1 crossed by net net_cross, " $(TOP_BUILD)/pin_landing_cross.log
-	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_cross.log) = 3
+	test $$(grep -c "^LANDING FAULT" $(TOP_BUILD)/pin_landing_cross.log) = 4
 
 # RESERVED M6 BANDS ACROSS THE DIE
 # No top M6 metal at any band height, from the die's left edge to its right
