@@ -123,3 +123,6 @@ int-3,tsu_port,final report (new RTL in the held core),16.8,0.0,,,0,,,rev3_closu
 int-3,tsu_top,routed and ECO through the budget views,-31.5,-209.0,3.6,0,0,,22607,rev3_closure.rst
 int-3,tsu_top,flat timing (func SS setup; FF hold),9.8,0.0,7.5,,,,,rev3_closure.rst
 int-7,tsu_top,ECO with the slew step through the budget views,-31.5,-179.6,3.6,0,0,,22609,rev3_closure.rst
+release-9,tsu_port,sign-off (SS setup; FF hold),15.8,0.0,7.8,,0,19449,44497,release_3_0.rst
+release-9,tsu_top,sign-off (SS setup; FF hold),25.6,0.0,11.0,0,0,98875,22609,release_3_0.rst
+release-9,tsu_top,flat timing (func SS setup; FF hold),9.8,0.0,7.5,,,,,release_3_0.rst
