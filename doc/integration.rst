@@ -10,10 +10,9 @@ power behind these notes in the Cheadle-TSU design plan.
 Assembly
 --------
 
-These notes describe the views handed off with release 2.1 (24 queues, run release-8). Revision
-3.0 has 32 queues a partition and has not been handed off yet. Its outlines are larger (the
-partition 127.494 x 152.550 um, the top 278.694 x 354.780 um, runs rev3-p2 and rev3-t4), so the
-positions, pin coordinates and bump points below change with its first release, while the ports,
+These notes describe the views handed off with release 2.1 (24 queues, run release-8), and the
+section Revision 3.0 below gives what changes with the views of revision 3.0 (32 queues, run
+release-9): outlines, positions, pin coordinates and bump points. Ports, pin order and edges,
 clocks and constraints stay as they are.
 
 In release 2.1 the top's die is 263.952 x 336.960 um and the partition's 120.096 x 143.640 um. The
@@ -645,6 +644,68 @@ one domain, and ``scan_en`` holds them open in the shift mode.
      - 997.5
      - 10.2
      - 0
+
+Revision 3.0
+------------
+
+Revision 3.0 has 32 deadline queues a partition and mends two scheduler faults: a descriptor's
+reached and overdue bits are formed against the time of its transfer, and an urgent sweep access
+no longer holds ``desc_ready`` low (interface specification, Descriptors and queues). Both levels
+are hardened again from RTL (runs/release_3_0.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - revision 3.0 against release 2.1
+   * - partition outline
+     - 127.494 x 152.550 um (was 120.096 x 143.640 um)
+   * - top die
+     - 278.694 x 354.780 um (was 263.952 x 336.960 um)
+   * - partition positions (lower-left corners)
+     - ``u_port0`` 6.048, 33.600 (MY); ``u_port1`` 145.152, 33.600 (R0); ``u_port2`` 6.048,
+       198.144 (MY); ``u_port3`` 145.152, 198.144 (R0)
+   * - spine and channel
+     - spine 11.610 um wide from x 133.542, channel 11.994 um from y 186.150
+   * - pins
+     - 421 on the spine edge (M6, 14.0 um deep) and 150 on the MAC edge (105 on M4, 45 on M6,
+       0.5 um deep), in the same order at new heights
+   * - supply feed points
+     - 385 bump points (``signoff/tsu_top.power.toml``)
+   * - function at the ports
+     - the two mends above; ports and registers otherwise unchanged
+   * - every view (GDS, DEF, LEF, Liberty, netlist, SPEF) and the budget check report
+     - new: take again (the same 34 shift rows open)
+
+The power that integration budgets for the subsystem is 72.5 mW on the workload (run release-9;
+release 2.1: 71.9 mW).
+
+.. list-table:: Read-back of revision 3.0 (run release-9)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - faults
+   * - functional, SS
+     - 9.8
+     - 30.7
+     - 0
+   * - functional, FF
+     - 268.1
+     - 10.9
+     - 0
+   * - shift, SS
+     - 906.8
+     - 30.7
+     - 0
+   * - shift, FF
+     - 1,030.5
+     - 10.9
+     - 0
+
+The LEF read-back found 421 pins on the spine edge and 150 on the outer edge at their drawn depths,
+and the GDS read-back the four partitions at the top DEF's places and orientations.
 
 Known limits
 ------------
